@@ -1,0 +1,362 @@
+Sobral-PBUF interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``pbuf_slice``, fully enough to build a testbench and a reference model from.
+How the slice works inside is in :doc:`specification`.
+
+Ports
+-----
+
+Port i (0 to 3) of each kind belongs to partition Pi. All ports but the
+register port are synchronous to ``clk``. Every input is registered at the
+pin and every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 8 ``clk`` cycles
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low, at least 4 ``reg_clk`` cycles
+   * - ``wr<i>_valid``, ``wr<i>_ready``
+     - in, out
+     - 1
+     - clk
+     - beat handshake, a beat moves when both are high
+   * - ``wr<i>_data``
+     - in
+     - 128
+     - clk
+     - beat
+   * - ``wr<i>_queue``
+     - in
+     - 6
+     - clk
+     - destination queue, constant over a packet
+   * - ``wr<i>_eop``
+     - in
+     - 1
+     - clk
+     - last beat of a packet
+   * - ``dq<i>_valid``, ``dq<i>_ready``
+     - in, out
+     - 1
+     - clk
+     - dequeue request handshake
+   * - ``dq<i>_queue``
+     - in
+     - 6
+     - clk
+     - queue to dequeue one cell from
+   * - ``rd<i>_valid``
+     - out
+     - 1
+     - clk
+     - a data beat is returned
+   * - ``rd<i>_data``
+     - out
+     - 128
+     - clk
+     - beat, meaningful with ``rd<i>_valid``
+   * - ``rd<i>_eop``
+     - out
+     - 1
+     - clk
+     - with ``rd<i>_valid``, the last beat of a packet
+   * - ``rd<i>_empty``
+     - out
+     - 1
+     - clk
+     - the one response beat of a request that found no cell
+   * - ``rd<i>_credit``
+     - in
+     - 1
+     - clk
+     - one beat credit returned by the traffic manager
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1
+     - reg_clk
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - reg_clk
+     - the access is a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg_clk
+     - word address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32
+     - reg_clk
+     - write and read data
+   * - ``reg_error``
+     - out
+     - 1
+     - reg_clk
+     - with ``reg_ack``, the address is not mapped
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift, held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - clk, reg_clk
+     - scan chains, chain 19 on ``reg_clk``
+
+Write ports
+-----------
+
+A packet is a sequence of beats on one write port, ending with a beat that
+has ``wr<i>_eop`` set. ``wr<i>_queue`` is sampled on the first beat of each
+packet. Every four beats of a packet, and the remainder at its end, form a
+cell. A port sends one packet at a time, so the cells of a packet reach their
+queue in order and contiguous, and a second port's packet for the same queue
+follows the first one whole. ``wr<i>_ready`` may fall in any cycle, inside
+a cell too, and ``wr<i>_valid`` may have gaps.
+
+A packet's first cell is admitted when its queue holds fewer cells than the
+queue's threshold register and the queue number is below ``NUM_QUEUES``
+(32). Otherwise the whole packet is dropped: its beats are accepted and
+discarded, and the port's dropped-packet counter counts it once. Admission
+is decided when the first cell is placed, so cells that leave the queue
+meanwhile count. When the buffer is full, ``wr<i>_ready`` falls and nothing
+is dropped.
+
+Dequeue and read ports
+----------------------
+
+A dequeue request (``dq<j>_valid`` and ``dq<j>_ready`` high) asks for one cell
+of queue ``dq<j>_queue``. It is answered on ``rd<j>`` with one of:
+
+* the cell's beats, one to four, on ``rd<j>_valid`` in consecutive cycles,
+  with ``rd<j>_eop`` on the last beat when the cell ends its packet;
+* one beat with ``rd<j>_empty`` high and ``rd<j>_valid`` low, when the queue
+  is empty, is not port j's (queue q belongs to port q mod 4), or is not a
+  queue of this slice (``NUM_QUEUES`` or more).
+
+Responses on a port come in the order of its requests. Beats of one cell are
+never separated, and the beats of different cells may follow back to back.
+Queues of a port are served in the order the traffic manager asks; the
+slice never reorders requests of one port, whatever their queues or banks.
+
+Credits
+~~~~~~~
+
+The egress unit counts beat credits for the traffic manager's receive
+buffer. The count is 0 after a core reset. The traffic manager gives its
+credits by pulsing ``rd<j>_credit``, one credit a cycle, after reset and
+whenever it frees a beat's space. ``dq<j>_ready`` is high only when the
+count holds four credits or more and a request token is free. An accepted
+request takes four credits at once, so a response never waits for credit.
+When the response ends, the credits it did not use come back to the count:
+4 minus the number of data beats, or 3 for an empty response. An empty beat
+uses one credit, which the traffic manager returns like any beat's. The
+count saturates at 255.
+
+The egress unit has four request tokens. Each accepted request takes one,
+and the top gives it back when it takes the request for scheduling, so
+no more than four requests of a port are ever waiting inside the slice.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Dequeue latency is counted in ``clk`` edges from the edge that accepts the
+request (edge 1) to the edge that puts the first beat on ``rd<j>``. Without
+contention it is at most 11 for a cell in a bank and at most 7 for a cell
+still in the deferral buffer, and an empty response takes at most 7. The
+limit is 12.
+
+With every cell full, the slice takes four beats a cycle on the write ports
+and returns four beats a cycle on the read ports together.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - enqueue and dequeue of one queue in the same cycle
+     - the dequeue takes the head as it was before the enqueue; if the queue
+       was empty it gets an empty response
+   * - dequeue of a cell whose write is still under way
+     - the read waits until the write's last row is in its bank; the data
+       are the written cell
+   * - dequeue of a cell that waits in the deferral buffer
+     - read from the deferral buffer, its drain is cancelled, same data
+   * - dequeue of a cell being drained
+     - read from its bank after the drain
+   * - same bank read and written
+     - never at once; the later decision waits for the bank (contention)
+   * - two ports' requests in one cycle
+     - one is taken, in round robin, the other waits a cycle (contention)
+   * - dequeue of the same queue within three cycles
+     - the second waits (contention)
+   * - two ingress ports with cells for one queue
+     - the port whose packet started first keeps the queue until its end of
+       packet, the other waits
+   * - two ingress ports with cells in the same cycle
+     - round robin, one cell a cycle
+   * - register write of the wake delay during a wake
+     - the wake under way keeps its latched delay
+   * - register write of a threshold while a packet is admitted
+     - the order is free: the admission uses the value before or after
+   * - counter read while it counts
+     - the order is free: the value before or after the count
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host sets
+``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and
+holds all of them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_error``
+are valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and
+the slice lowers ``reg_ack``. A new access starts only after ``reg_ack`` has
+fallen. An access takes about four ``clk`` and four ``reg_clk`` cycles each
+way. A write to an unmapped or read-only address changes nothing and sets
+``reg_error``, as does a read of an unmapped address.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x504200A0 (a0), 0x504200B0 (b0)
+     - identity and revision
+   * - 0x001
+     - ``SPARE_COUNT``
+     - RW
+     - 2
+     - [4:0] empty banks kept awake, 0 to 16 (larger values read back as 16)
+   * - 0x002
+     - ``WAKE_DELAY``
+     - RW
+     - 16
+     - [7:0] cycles from wake to first access; 0 acts as 1
+   * - 0x003
+     - ``STATUS``
+     - R
+     - 0
+     - [0] a bank is waking, [1] the deferral buffer holds a cell, [2] a bank
+       state report disagreed with the allocator (sticky)
+   * - 0x004
+     - ``BANK_AWAKE``
+     - R
+     - 0
+     - [15:0] one bit a bank, set while awake
+   * - 0x005
+     - ``FREE_CELLS``
+     - R
+     - 1024
+     - [10:0] free cell slots
+   * - 0x010 + 4p
+     - ``CELLS_WRITTEN<p>``
+     - R
+     - 0
+     - cells placed from ingress port p
+   * - 0x011 + 4p
+     - ``CELLS_READ<p>``
+     - R
+     - 0
+     - cells returned on egress port p
+   * - 0x012 + 4p
+     - ``PACKETS_DROPPED<p>``
+     - R
+     - 0
+     - packets dropped on ingress port p
+   * - 0x013 + 4p
+     - ``EMPTY_RESPONSES<p>``
+     - R
+     - 0
+     - empty responses on egress port p
+   * - 0x020
+     - ``WAKES``
+     - R
+     - 0
+     - bank wakes started
+   * - 0x021
+     - ``DEFERRED_CELLS``
+     - R
+     - 0
+     - cells placed through the deferral buffer
+   * - 0x022
+     - ``CONTENTION``
+     - R
+     - 0
+     - cycles in which a request waited for a taken resource
+   * - 0x100 + q
+     - ``THRESHOLD<q>``
+     - RW
+     - 1024
+     - [10:0] admission threshold of queue q, q below ``NUM_QUEUES``
+   * - 0x200 + q
+     - ``QUEUE_CELLS<q>``
+     - R
+     - 0
+     - [10:0] cells held by queue q
+
+Counters are 32 bits, wrap at the top and are cleared only by a core reset.
+Every other address is unmapped.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset:
+``wr<i>_ready`` and ``dq<i>_ready`` are low, and ``rd<i>_valid`` and
+``rd<i>_empty`` are low, from the cycle after ``rst_n`` falls until the
+slice is ready again after ``rst_n`` rises. ``reg_ack`` is low while
+``reg_rst_n`` is low.
+
+A core reset alone (``rst_n`` low, ``reg_rst_n`` high) empties every queue,
+puts every bank to sleep, clears counters, credits and request tokens and
+sets every register to its reset value. The slice takes beats again within
+8 ``clk`` cycles after ``rst_n`` rises, and the first access after reset may
+come in the first cycle after that. A register access that is under way
+waits: its acknowledge does not rise until the core has left reset, and a
+write that had not been acknowledged is then applied to the reset registers.
+A new access may start in the first ``reg_clk`` cycle after ``rst_n`` rises
+and is served after the core leaves reset.
+
+A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) lowers
+``reg_ack`` and abandons an access under way. A write under way may or may
+not have been applied. Traffic on the data ports carries on unchanged, and
+registers keep their values. The port takes a new access in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises.

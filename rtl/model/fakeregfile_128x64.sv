@@ -1,0 +1,31 @@
+// Simulation model of the 128x64 register file macro
+// The kit's own model has other port names than the macro's abstract, so we
+// model the abstract's pins: write under a bit mask, registered read.
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic wclk,
+  input  logic ren_in,
+  input  logic [6:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic wen_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // a read of the row being written returns the old contents
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+// Shared sizes, command codes and bus formats
+package pbuf_pkg;
+
+  // sizes
+  localparam int BEAT_BITS = 128;
+  localparam int QUEUE_BITS = 6;
+  localparam int BANKS = 16;
+  localparam int BANKS_PER_GROUP = 4;
+  localparam int SLOTS_PER_BANK = 64;
+  localparam int CELL_BITS = 10;
+  localparam int WAKE_DELAY_BITS = 8;
+  localparam int CREDIT_BITS = 8;
+  localparam int DQ_TOKENS = 4;
+  localparam int ASSEMBLY_CELLS = 4;
+  localparam int DEFER_CELLS = 32;
+
+  // bank states reported by sleep control
+  localparam logic [1:0] BANK_ASLEEP = 2'd0;
+  localparam logic [1:0] BANK_WAKING = 2'd1;
+  localparam logic [1:0] BANK_AWAKE = 2'd2;
+
+  // write source select at the bank
+  localparam logic [2:0] WSRC_OWN = 3'd0;
+  localparam logic [2:0] WSRC_OUTER = 3'd1;
+  localparam logic [2:0] WSRC_INNER1 = 3'd2;
+  localparam logic [2:0] WSRC_INNER2 = 3'd3;
+  localparam logic [2:0] WSRC_INNER3 = 3'd4;
+  localparam logic [2:0] WSRC_DRAIN = 3'd5;
+  localparam logic [2:0] WSRC_MOVE = 3'd6;
+
+  // read destination select at the bank
+  localparam logic [2:0] RDST_OWN = 3'd0;
+  localparam logic [2:0] RDST_OUTER = 3'd1;
+  localparam logic [2:0] RDST_INNER1 = 3'd2;
+  localparam logic [2:0] RDST_INNER2 = 3'd3;
+  localparam logic [2:0] RDST_INNER3 = 3'd4;
+
+  // read command operations
+  localparam logic [1:0] ROP_NONE = 2'd0;
+  localparam logic [1:0] ROP_READ = 2'd1;
+  localparam logic [1:0] ROP_EMPTY = 2'd2;
+  localparam logic [1:0] ROP_MOVE = 2'd3;
+
+  // write and drain lane
+  typedef struct packed {
+    logic valid;
+    logic [BEAT_BITS-1:0] data;
+  } wlane_t;
+
+  // read lane
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic eop;
+    logic empty;
+    logic move;
+    logic [BEAT_BITS-1:0] data;
+  } rlane_t;
+
+  // partition to top
+  typedef struct packed {
+    logic cell_valid;
+    logic [QUEUE_BITS-1:0] cell_queue;
+    logic [1:0] cell_beats_m1;
+    logic cell_eop;
+    logic cell_sop;
+    logic dq_valid;
+    logic [QUEUE_BITS-1:0] dq_queue;
+    logic [BANKS_PER_GROUP*2-1:0] bank_state;
+    logic [7:0] spare;
+  } up_bus_t;
+
+  // top to partition
+  typedef struct packed {
+    logic grant_valid;
+    logic grant_drop;
+    logic dq_token;
+    logic wr_valid;
+    logic [1:0] wr_bank;
+    logic [5:0] wr_slot;
+    logic [2:0] wr_src;
+    logic [2:0] wr_wait;
+    logic dr_valid;
+    logic [1:0] dr_bank;
+    logic [5:0] dr_slot;
+    logic [1:0] rd_op;
+    logic [1:0] rd_bank;
+    logic [5:0] rd_slot;
+    logic [2:0] rd_dst;
+    logic [1:0] rd_beats_m1;
+    logic rd_eop;
+    logic wake_valid;
+    logic [1:0] wake_bank;
+    logic [WAKE_DELAY_BITS-1:0] wake_delay;
+    logic sleep_valid;
+    logic [1:0] sleep_bank;
+    logic [7:0] spare;
+  } dn_bus_t;
+
+  localparam int WLANE_BITS = $bits(wlane_t);
+  localparam int RLANE_BITS = $bits(rlane_t);
+  localparam int UP_BITS = $bits(up_bus_t);
+  localparam int DN_BITS = $bits(dn_bus_t);
+
+endpackage

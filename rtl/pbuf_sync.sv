@@ -1,0 +1,22 @@
+// Two-flop level synchronizer
+module pbuf_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic meta;
+
+  // rst_n is already synchronous to clk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      data_out <= 1'b0;
+    end else begin
+      meta <= data_in;
+      data_out <= meta;
+    end
+  end
+
+endmodule
