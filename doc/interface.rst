@@ -339,19 +339,26 @@ Every other address is unmapped.
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset:
-``wr<i>_ready`` and ``dq<i>_ready`` are low, and ``rd<i>_valid`` and
-``rd<i>_empty`` are low, from the cycle after ``rst_n`` falls until the
-slice is ready again after ``rst_n`` rises. ``reg_ack`` is low while
-``reg_rst_n`` is low.
+No port accepts a transfer while the logic behind it is in reset. The
+core reset reaches the port logic through a synchronizer and a pipeline,
+three ``clk`` edges after ``rst_n`` falls. ``wr<i>_ready`` and
+``dq<i>_ready`` are low in every cycle in which that logic is held in reset,
+and a beat or request accepted in the cycles before is lost to the reset.
+``rd<i>_valid`` and ``rd<i>_empty`` are low from the fourth cycle after
+``rst_n`` falls until new responses come. ``reg_ack`` falls at the first
+``reg_clk`` edge after ``reg_rst_n`` falls and stays low while it is low.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) empties every queue,
-puts every bank to sleep, clears counters, credits and request tokens and
-sets every register to its reset value. The slice takes beats again within
+puts every bank to sleep, clears counters and credits, gives every egress
+unit its four request tokens back and sets every register to its reset
+value. The slice takes beats again within
 8 ``clk`` cycles after ``rst_n`` rises, and the first access after reset may
 come in the first cycle after that. A register access that is under way
 waits: its acknowledge does not rise until the core has left reset, and a
 write that had not been acknowledged is then applied to the reset registers.
+An access that the core finished just before the reset may still be
+acknowledged in the first cycles of the reset. It counts as finished before
+the reset, so a write is cleared by it.
 A new access may start in the first ``reg_clk`` cycle after ``rst_n`` rises
 and is served after the core leaves reset.
 

@@ -409,9 +409,13 @@ after ``2 + o(i)`` cycles, the grant comes back to the partition
 With four ports busy the round robin can add three cycles. A cell therefore
 stays in the assembly buffer up to 13 cycles at full rate on an outer
 port, while new beats arrive at one a cycle, so three cells (12 beats) can
-overflow. The assembly buffer holds four cells (16 beats). ``wr<i>_ready``
-is low while fewer than two beats are free, which covers the registered
-ready and the input register.
+overflow. The assembly buffer holds four cells (16 beats).
+
+``wr<i>_ready`` is registered, so a beat can still arrive in the cycle after
+it falls, and one more sits in the input register. Either of the two can end
+a cell (an end-of-packet beat), so we count cell slots and not beats: ready
+stays high while at most two cells are held, and rises again when at most
+three are held after it has been low.
 
 Queue manager
 -------------

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. A second reading of the plan found
+six more cases (C1 to C6), and writing the specification found one (D1).
+Each row gives the failing case, its severity, the fix in the design and
+the test or run that covers it. Bench runs are named by their plusargs
+(see :doc:`verification`). A row marked open names what is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After reset every bank sleeps and four ports start at once. Four
+       cells granted to the deferral buffer in four cycles bring two to four
+       beats a cycle to its single 128-bit write port, and beats are lost.
+     - serious
+     - The deferral write port has its own busy counter, one cell in four
+       cycles. Other cells wait at ingress. Spare banks are kept awake.
+     - @R1
+   * - R2
+     - At full ingress rate the single write grant goes to new cells every
+       cycle, so deferred cells never drain.
+     - serious
+     - The drain has its own decision each cycle, its own lane and its own
+       bank.
+     - @R2
+   * - R3
+     - A deferred one-cell packet is dequeued from its bank before the drain
+       has written it, returns stale data and frees the slot.
+     - serious
+     - Link at grant. A head still in the deferral buffer is read from there
+       and its drain cancelled. A bank's operations run in decision order,
+       so a read never overtakes the write of its cell.
+     - @R3, queue pipeline model
+   * - R4
+     - A later request to a near bank gets an earlier read window than an
+       earlier one to a far bank, and responses swap.
+     - serious
+     - Each port's requests are taken in order and each booking of the
+       egress output starts after the previous one ends. Empty responses
+       book it too.
+     - @R4
+   * - R5
+     - A grant names a send cycle while the ingress pipeline pauses inside
+       the cell, so rows are written from an empty lane.
+     - serious
+     - A cell is requested only when complete.
+     - @R5
+   * - R6
+     - Cells from one port to a far and then a near bank: the near bank's
+       partition takes the far cell off the lane.
+     - serious
+     - Every write command carries the wait from its arrival to beat 0.
+     - @R6
+   * - R7
+     - A dequeue reads a one-cell queue's link entry just before an enqueue
+       writes it, and the new cell is lost.
+     - serious
+     - An enqueue writes only the old tail's entry, head and tail fields
+       stay in registers, and a bypass hands a same-cycle enqueue to the
+       dequeue.
+     - @R7, queue pipeline model
+   * - R8
+     - A rule that bars a port's head banks runs out of banks with eight
+       queues a port, and its fallback lets two ports read one bank.
+     - serious
+     - Binding is strict and head avoidance only a preference. The one
+       fallback (C3) serializes reads through the bank's busy counter.
+     - @R8, assertion on bank ports
+   * - R9
+     - An egress port that accepts only in its own phase adds three cycles
+       and misses the latency limit.
+     - serious
+     - Requests are accepted in any cycle and queued at the top.
+     - test=latency
+   * - R10
+     - A 64 um top region cannot hold the top's later netlist and its hold
+       buffers at the partition's density.
+     - serious
+     - The top region is sized for the later netlist with room for hold
+       buffers.
+     - top placement run (:doc:`floorplan`)
+   * - R11
+     - The bands above and below the banks cannot hold the lane wires.
+     - serious
+     - Lanes run over the banks on M6 with sparse M6 straps there.
+     - partition global route (open until routed)
+   * - R12
+     - Unused inputs of P0's outer edge have nowhere to be tied.
+     - serious
+     - A 2 um top margin on the west, east and south edges holds tie cells.
+     - top placement run and floorplan check
+   * - R13
+     - In the drop, compaction relinks from an old copy and loses a cell
+       enqueued behind it, or a stale back pointer links a foreign queue.
+     - serious
+     - Relink in one queue-manager operation after the copy, abandon the
+       move of a dequeued cell, free the source at relink, entry carries
+       its queue.
+     - queue message model; b0 bench runs (open until b0)
+   * - R14
+     - A wake-delay write during a wake makes the top's count and the
+       partition's disagree.
+     - lesser
+     - The delay is latched for each wake.
+     - @R14
+   * - R15
+     - A core reset during a register handshake leaves the handshake
+       undefined.
+     - lesser
+     - Each domain's reset alone is specified in :doc:`interface`.
+     - @R15
+   * - R16
+     - Admission per cell cuts packets, and a full buffer would defer cells
+       for a bank that cannot wake.
+     - lesser
+     - Admission once per packet and whole-packet drop. A full buffer
+       back-pressures.
+     - @R16
+   * - R17
+     - A bank put to sleep just after it empties meets a write already
+       committed to it.
+     - lesser
+     - A bank sleeps only when empty, unbound and with a zero busy counter.
+     - assertion on access to a sleeping bank, every run
+   * - R18
+     - Chains stitched by location mix clock domains, and scan_en is never
+       timed.
+     - lesser
+     - One clock domain a chain. scan_en is a timed input in shift mode.
+     - floorplan check (chains), shift-mode timing
+   * - C1
+     - Two ports each start a two-cell packet for queue 0 in one cycle. Round
+       robin links A0, B0, A1, B1, and the traffic manager receives two
+       corrupt packets.
+     - serious
+     - A queue is reserved for one ingress port from a packet's first cell
+       to its end-of-packet cell.
+     - @C1
+   * - C2
+     - A drain and a direct read of two deferred heads use the deferral
+       buffer's read port in the same cycles.
+     - serious
+     - The read port has its own busy counter, shared by drains and direct
+       reads.
+     - @C2
+   * - C3
+     - One port's leftover cells in every bank leave all banks bound to it,
+       and the other ports can place nothing in a half-empty buffer.
+     - serious
+     - When no bank is asleep or waking and none qualifies, a cell goes to
+       any awake bank with a free slot. Binding becomes a mask of ports.
+     - @C3
+   * - C4
+     - Accepted dequeue requests overrun a top queue of unknown depth and are
+       lost.
+     - serious
+     - A request queue of four per port at the top, matched by four request
+       tokens in the egress unit.
+     - @C4
+   * - C5
+     - The credit cost of an empty response is undefined, so credits leak or
+       grow, and the count after reset is not given.
+     - serious
+     - An empty beat uses one credit, the other three come back. Credits
+       start at 0 and the traffic manager gives its own after reset.
+     - @C5
+   * - C6
+     - With a spare count of 0 and every bank asleep, no wake condition is
+       ever met and the first cell waits for ever.
+     - serious
+     - A waiting cell that finds no bank and no wake for its port starts a
+       wake bound to that port.
+     - @C6
+   * - D1
+     - With three cells of assembly buffer, a cell on an outer port waits up
+       to 13 cycles for its grant at full rate while beats keep coming, so
+       the buffer fills and the port falls below full rate.
+     - serious
+     - Four cells (16 beats) of assembly buffer.
+     - test=workload

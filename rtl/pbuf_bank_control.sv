@@ -1,0 +1,195 @@
+// Command sequencer of one bank. An ingress write with a wait of two or more
+// cycles waits in the pending register, a write with wait 1 and a drain go
+// straight to the active operation, and a read presents row 0 from the
+// command register in its own cycle and rows 1 to 3 from the active
+// operation. Read rows are followed one cycle later by the drive register,
+// which selects the read lane that takes the macro's output.
+module pbuf_bank_control
+  import pbuf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic awake,
+  input  logic write_start,
+  input  logic [5:0] write_slot,
+  input  logic [2:0] write_source,
+  input  logic [2:0] write_wait,
+  input  logic drain_start,
+  input  logic [5:0] drain_slot,
+  input  logic read_start,
+  input  logic [5:0] read_slot,
+  input  logic [2:0] read_destination,
+  input  logic [1:0] read_beats_m1,
+  input  logic read_eop,
+  output logic sram_enable,
+  output logic sram_write,
+  output logic [7:0] sram_address,
+  output logic [5:0] source_select,
+  output logic [4:0] drive_select,
+  output logic drive_last,
+  output logic drive_eop
+);
+
+  localparam logic [5:0] DRAIN_SELECT = 6'b100000;
+
+  // command decode
+  logic [5:0] write_onehot;
+  logic [4:0] read_onehot;
+  logic write_direct;
+  logic write_later;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      write_onehot[k] = (write_source == 3'(k));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      read_onehot[k] = (read_destination == 3'(k));
+    end
+  end
+
+  assign write_direct = write_start & (write_wait <= 3'd1);
+  assign write_later = write_start & (write_wait > 3'd1);
+
+  // pending command
+  logic pending_valid;
+  logic [1:0] pending_count;
+  logic [5:0] pending_slot;
+  logic [5:0] pending_source;
+  logic pending_fire;
+
+  assign pending_fire = pending_valid & (pending_count == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (write_later) begin
+      pending_valid <= 1'b1;
+    end else if (pending_fire) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_later) begin
+      pending_count <= 2'(write_wait - 3'd1);
+      pending_slot <= write_slot;
+      pending_source <= write_onehot;
+    end else begin
+      pending_count <= pending_count - 2'd1;
+    end
+  end
+
+  // active operation
+  logic write_begin;
+  logic [5:0] begin_slot;
+  logic [5:0] begin_source;
+  logic active_valid;
+  logic active_write;
+  logic [1:0] active_row;
+  logic [5:0] active_slot;
+  logic [4:0] active_destination;
+  logic [1:0] active_beats_m1;
+  logic active_eop;
+  logic active_last;
+
+  assign write_begin = write_direct | drain_start | pending_fire;
+
+  always_comb begin
+    if (drain_start) begin
+      begin_slot = drain_slot;
+      begin_source = DRAIN_SELECT;
+    end else if (write_direct) begin
+      begin_slot = write_slot;
+      begin_source = write_onehot;
+    end else begin
+      begin_slot = pending_slot;
+      begin_source = pending_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+    end else if (read_start | write_begin) begin
+      active_valid <= 1'b1;
+    end else if (active_row == 2'd3) begin
+      active_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      active_write <= 1'b0;
+      active_row <= 2'd1;
+      active_slot <= read_slot;
+      active_destination <= read_onehot;
+      active_beats_m1 <= read_beats_m1;
+      active_eop <= read_eop;
+    end else if (write_begin) begin
+      active_write <= 1'b1;
+      active_row <= 2'd0;
+      active_slot <= begin_slot;
+      source_select <= begin_source;
+    end else begin
+      active_row <= active_row + 2'd1;
+    end
+  end
+
+  // macro inputs, row 0 of a read straight from the command register
+  assign sram_enable = awake & (read_start | active_valid);
+  assign sram_write = active_valid & active_write & ~read_start;
+  assign sram_address = read_start ? {read_slot, 2'b00} : {active_slot, active_row};
+
+  // read lane drive, one cycle after the row
+  assign active_last = (active_row == active_beats_m1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drive_select <= '0;
+    end else if (read_start) begin
+      drive_select <= read_onehot;
+    end else if (active_valid & ~active_write & (active_row <= active_beats_m1)) begin
+      drive_select <= active_destination;
+    end else begin
+      drive_select <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      drive_last <= (read_beats_m1 == 2'd0);
+      drive_eop <= read_eop & (read_beats_m1 == 2'd0);
+    end else begin
+      drive_last <= active_last;
+      drive_eop <= active_eop & active_last;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // overlap checks, the top schedules one operation a bank at a time
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_start & active_valid))
+        else $error("bank read starts during another operation");
+      assert (!(write_begin & read_start))
+        else $error("bank write and read start together");
+      assert (!(write_begin & active_valid & (active_row != 2'd3)))
+        else $error("bank write starts during another operation");
+      assert (!(pending_fire & (write_direct | drain_start)))
+        else $error("bank pending write meets a new write");
+      assert (!(write_start & drain_start))
+        else $error("bank write and drain in one command");
+      assert (!(write_later & pending_valid & ~pending_fire))
+        else $error("bank pending write overwritten");
+      assert (!(write_start & ((write_wait == 3'd0) | (write_wait > 3'd4))))
+        else $error("bank write wait out of range");
+      assert (!((read_start | active_valid) & ~awake))
+        else $error("access to a bank that is not awake");
+    end
+  end
+`endif
+
+endmodule
