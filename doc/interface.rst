@@ -144,7 +144,7 @@ a cell too, and ``wr<i>_valid`` may have gaps.
 
 A packet's first cell is admitted when its queue holds fewer cells than the
 queue's threshold register and the queue number is below ``NUM_QUEUES``
-(32). Otherwise the whole packet is dropped: its beats are accepted and
+(16). Otherwise the whole packet is dropped: its beats are accepted and
 discarded, and the port's dropped-packet counter counts it once. Admission
 is decided when the first cell is placed, so cells that leave the queue
 meanwhile count. When the buffer is full, ``wr<i>_ready`` falls and nothing

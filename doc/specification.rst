@@ -36,8 +36,8 @@ Main sizes
      - 1,024
      - 16 banks x 64 slots, cell identifier {bank[3:0], slot[5:0]}
    * - queues
-     - ``NUM_QUEUES`` = 32 (16 to 40 in steps of 4)
-     - queue q belongs to egress port q mod 4
+     - ``NUM_QUEUES`` = 16 (16 to 40 in steps of 4)
+     - queue q belongs to egress port q mod 4, see `Queue count`_
    * - link list
      - 1,024 entries of 32 bits
      - four 128x64 macros, two entries a row under the write mask
@@ -60,6 +60,21 @@ dequeues one cell a cycle, so a packet whose length is not a multiple of four
 beats still costs a whole cell slot for its short last cell. For packets of
 ``n`` beats the bound is ``4 n / (4 ceil(n/4))`` of the full rate on each side,
 for example 2.5 beats a cycle for 5-beat packets.
+
+Queue count
+~~~~~~~~~~~
+
+The queue count is the parameter that moves the top's size most. The first
+synthesis of the top at 32 queues gave about 37,000 cells (SS, before scan
+and layout), against the plan's estimate of 14,000, so we set
+``NUM_QUEUES`` to 16, the value that comes nearest. The top stays well above
+its estimate even so. The plan's figure left out most of the per-bank state
+that the scheduling rules need (64-bit free bitmaps with a first-free search
+for each of the 16 banks, binding and busy counters), the deferral buffer's
+lookup by cell identifier, and the request queues. The partition is below
+its estimate of 21,000 cells (12,249 at the first synthesis), because its
+lanes and banks need registers and multiplexers but little control.
+Function is neither padded nor cut to move either figure.
 
 Partitions and positions
 ------------------------

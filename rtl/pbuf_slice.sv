@@ -8,7 +8,7 @@
 module pbuf_slice
   import pbuf_pkg::*;
 #(
-  parameter int NUM_QUEUES = 32
+  parameter int NUM_QUEUES = 16
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,0 +1,460 @@
+// Deferral buffer for cells granted into a waking bank
+// A deferred cell is taken off its write lane at the top into one of 32
+// four-row entries, and later leaves either on the drain lane into its bank or
+// as a direct read onto an egress lane. Both reads share one read port, and
+// the drain candidate is picked a cycle ahead from registered state and
+// checked again in the cycle it is used.
+module pbuf_deferral_buffer (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic defer_valid,
+  input  logic [9:0] defer_cell,
+  input  logic [5:0] defer_queue,
+  input  logic [1:0] defer_port,
+  output logic alloc_ready,
+  output logic [4:0] alloc_entry,
+  output logic [3:0] write_busy,
+
+  input  pbuf_pkg::wlane_t [3:0] lane,
+
+  input  logic [15:0][3:0] busy,
+  input  logic [15:0] awake,
+
+  input  logic direct_valid,
+  input  logic [4:0] direct_entry,
+  input  logic [1:0] direct_port,
+  input  logic [1:0] direct_beats_m1,
+  input  logic direct_eop,
+  input  logic bank_read_valid,
+  input  logic [3:0] bank_read_bank,
+  output logic read_port_free,
+  output logic [31:0] direct_ready,
+
+  output logic drain_candidate_valid,
+  output logic [3:0] drain_candidate_bank,
+  output logic drain_fire,
+  output logic [9:0] drain_cell,
+  output logic [5:0] drain_queue,
+  output logic [4:0] drain_entry,
+
+  input  logic [9:0] lookup_cell,
+  output logic lookup_hit,
+  output logic [4:0] lookup_entry,
+
+  output pbuf_pkg::rlane_t [3:0] inject,
+  output pbuf_pkg::wlane_t drain_lane,
+  output logic holds_cell
+);
+
+  import pbuf_pkg::*;
+
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_WAITING = 2'd1;
+  localparam logic [1:0] ENTRY_READING = 2'd2;
+
+  logic [31:0][1:0] state;
+  logic [31:0][9:0] entry_cell;
+  logic [31:0][5:0] entry_queue;
+  logic [31:0][3:0] ready_count;
+
+  logic [3:0] read_busy;
+  logic [3:0] lane_busy;
+
+  logic [7:0] sched_valid;
+  logic [7:0][4:0] sched_entry;
+  logic [7:0][1:0] sched_row;
+  logic [7:0][1:0] sched_port;
+
+  logic job_valid;
+  logic job_drain;
+  logic [4:0] job_entry;
+  logic [1:0] job_row;
+  logic [1:0] job_port;
+  logic [1:0] job_beats_m1;
+  logic job_eop;
+
+  logic out_valid;
+  logic out_drain;
+  logic [1:0] out_row;
+  logic [1:0] out_port;
+  logic [1:0] out_beats_m1;
+  logic out_eop;
+
+  logic [63:0] read_low;
+  logic [63:0] read_high;
+  logic [127:0] read_beat;
+  logic [127:0] write_beat;
+
+  logic [31:0] drain_eligible;
+  logic [31:0] drain_upper;
+  logic [31:0] drain_pick;
+  logic [4:0] drain_choice;
+  logic [9:0] drain_choice_cell;
+  logic [5:0] drain_choice_queue;
+  logic [15:0] bank_drain_ok;
+  logic [31:0][15:0] entry_line;
+  logic drain_candidate_ready;
+  logic [4:0] drain_candidate;
+  logic [9:0] drain_candidate_cell;
+  logic [5:0] drain_candidate_queue;
+  logic [4:0] free_choice;
+  logic free_found;
+  logic [31:0] lookup_match;
+  logic [31:0] from_pointer;
+  logic [31:0] entry_free;
+
+  function automatic logic [4:0] lowest(input logic [31:0] lines);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int e = 31; e >= 0; e--) begin
+      if (lines[e]) begin
+        index = 5'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  // Circular order from the pointer: the lowest line at or above it, else the
+  // lowest line overall.
+  function automatic logic [4:0] first_from(input logic [31:0] lines, input logic [31:0] upper);
+    return (|(lines & upper)) ? lowest(lines & upper) : lowest(lines);
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      entry_free[e] = (state[e] == ENTRY_FREE);
+    end
+  end
+
+  // entries after the last allocation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_pointer <= '1;
+    end else if (defer_valid) begin
+      for (int e = 0; e < 32; e++) begin
+        from_pointer[e] <= (5'(e) >= (alloc_entry + 5'd1));
+      end
+    end
+  end
+  logic defer_outer;
+
+  function automatic logic outer_partition(input logic [1:0] k);
+    return (k == 2'd0) || (k == 2'd3);
+  endfunction
+
+  assign defer_outer = outer_partition(defer_port);
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= '0;
+      ready_count <= '0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        if (ready_count[e] != 4'd0) begin
+          ready_count[e] <= ready_count[e] - 4'd1;
+        end
+      end
+      if (defer_valid) begin
+        state[alloc_entry] <= ENTRY_WAITING;
+        ready_count[alloc_entry] <= defer_outer ? 4'd8 : 4'd6;
+      end
+      if (drain_fire) begin
+        state[drain_candidate] <= ENTRY_READING;
+      end
+      if (direct_valid) begin
+        state[direct_entry] <= ENTRY_READING;
+      end
+      if (job_valid && (job_row == 2'd3)) begin
+        state[job_entry] <= ENTRY_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer_valid) begin
+      entry_cell[alloc_entry] <= defer_cell;
+      entry_queue[alloc_entry] <= defer_queue;
+      entry_line[alloc_entry] <= 16'd1 << defer_cell[9:6];
+    end
+  end
+
+  // next free entry after the last allocation
+  assign free_choice = first_from(entry_free, from_pointer);
+  assign free_found = |entry_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ready <= 1'b0;
+      alloc_entry <= 5'd0;
+    end else begin
+      alloc_ready <= free_found;
+      alloc_entry <= free_choice;
+    end
+  end
+
+  // port busy counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_busy <= 4'd0;
+      read_busy <= 4'd0;
+      lane_busy <= 4'd0;
+    end else begin
+      if (defer_valid) begin
+        write_busy <= defer_outer ? 4'd8 : 4'd6;
+      end else if (write_busy != 4'd0) begin
+        write_busy <= write_busy - 4'd1;
+      end
+      if (drain_fire || direct_valid) begin
+        read_busy <= 4'd4;
+      end else if (read_busy != 4'd0) begin
+        read_busy <= read_busy - 4'd1;
+      end
+      if (drain_fire) begin
+        lane_busy <= 4'd4;
+      end else if (lane_busy != 4'd0) begin
+        lane_busy <= lane_busy - 4'd1;
+      end
+    end
+  end
+
+  assign read_port_free = (read_busy <= 4'd1);
+
+  // Direct read readiness is registered from the next state. An entry that
+  // starts a read in this cycle is never ready again, and a new entry is not
+  // ready before its counter falls to 4.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_ready <= '0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        direct_ready[e] <= (state[e] == ENTRY_WAITING)
+                        && (ready_count[e] <= 4'd5)
+                        && !(drain_fire && (drain_candidate == 5'(e)))
+                        && !(direct_valid && (direct_entry == 5'(e)));
+      end
+    end
+  end
+
+  // drain candidate for the next cycle, oldest first after the last allocation
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      bank_drain_ok[b] = awake[b] && (busy[b] <= (outer_partition(2'(b / 4)) ? 4'd5 : 4'd4));
+    end
+    for (int e = 0; e < 32; e++) begin
+      drain_eligible[e] = (state[e] == ENTRY_WAITING)
+                       && (ready_count[e] <= 4'd1)
+                       && (|(entry_line[e] & bank_drain_ok));
+    end
+  end
+
+  assign drain_upper = drain_eligible & from_pointer;
+  assign drain_pick = (|drain_upper) ? (drain_upper & ~(drain_upper - 32'd1)) : (drain_eligible & ~(drain_eligible - 32'd1));
+
+  always_comb begin
+    drain_choice = 5'd0;
+    drain_choice_cell = 10'd0;
+    drain_choice_queue = 6'd0;
+    for (int e = 0; e < 32; e++) begin
+      if (drain_pick[e]) begin
+        drain_choice = drain_choice | 5'(e);
+        drain_choice_cell = drain_choice_cell | entry_cell[e];
+        drain_choice_queue = drain_choice_queue | entry_queue[e];
+      end
+    end
+  end
+
+  // An entry that starts a read in this cycle is still waiting in the state
+  // seen by the choice, so it is dropped here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_candidate_ready <= 1'b0;
+    end else begin
+      drain_candidate_ready <= (|drain_eligible)
+                            && !(drain_fire && drain_pick[drain_candidate])
+                            && !(direct_valid && drain_pick[direct_entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_candidate <= drain_choice;
+    drain_candidate_cell <= drain_choice_cell;
+    drain_candidate_queue <= drain_choice_queue;
+  end
+
+  assign drain_cell = drain_candidate_cell;
+  assign drain_queue = drain_candidate_queue;
+  assign drain_entry = drain_candidate;
+  assign drain_candidate_bank = drain_candidate_cell[9:6];
+  assign drain_candidate_valid = drain_candidate_ready;
+
+  // the dequeue goes first in a cycle, so it blocks the drain
+  assign drain_fire = drain_candidate_valid
+                   && awake[drain_candidate_bank]
+                   && (busy[drain_candidate_bank] <= (outer_partition(drain_candidate_bank[3:2]) ? 4'd4 : 4'd3))
+                   && read_port_free
+                   && (lane_busy <= 4'd1)
+                   && !direct_valid
+                   && !(bank_read_valid && (bank_read_bank == drain_candidate_bank));
+
+  // cell lookup for a new queue head
+  always_comb begin
+    lookup_entry = 5'd0;
+    for (int e = 0; e < 32; e++) begin
+      lookup_match[e] = (state[e] == ENTRY_WAITING)
+                     && (entry_cell[e] == lookup_cell)
+                     && !(drain_fire && (drain_candidate == 5'(e)));
+      if (lookup_match[e]) begin
+        lookup_entry = 5'(e);
+      end
+    end
+    lookup_hit = |lookup_match;
+  end
+
+  // write schedule, one row a cycle from the lane of the deferred cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sched_valid <= '0;
+    end else begin
+      sched_valid <= {1'b0, sched_valid[7:1]};
+      if (defer_valid) begin
+        for (int r = 0; r < 4; r++) begin
+          sched_valid[(defer_outer ? 4 : 2) + r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 7; n++) begin
+      sched_entry[n] <= sched_entry[n + 1];
+      sched_row[n] <= sched_row[n + 1];
+      sched_port[n] <= sched_port[n + 1];
+    end
+    if (defer_valid) begin
+      for (int r = 0; r < 4; r++) begin
+        sched_entry[(defer_outer ? 4 : 2) + r] <= alloc_entry;
+        sched_row[(defer_outer ? 4 : 2) + r] <= 2'(r);
+        sched_port[(defer_outer ? 4 : 2) + r] <= defer_port;
+      end
+    end
+  end
+
+  assign write_beat = lane[sched_port[0]].data;
+
+  // read job, address registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_row <= 2'd0;
+    end else if (drain_fire || direct_valid) begin
+      job_valid <= 1'b1;
+      job_row <= 2'd0;
+    end else if (job_valid) begin
+      job_valid <= (job_row != 2'd3);
+      job_row <= job_row + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_fire) begin
+      job_drain <= 1'b1;
+      job_entry <= drain_candidate;
+    end else if (direct_valid) begin
+      job_drain <= 1'b0;
+      job_entry <= direct_entry;
+      job_port <= direct_port;
+      job_beats_m1 <= direct_beats_m1;
+      job_eop <= direct_eop;
+    end
+  end
+
+  pbuf_regfile u_low (
+    .clk(clk),
+    .read_enable(job_valid),
+    .read_addr({job_entry, job_row}),
+    .read_data(read_low),
+    .write_enable(sched_valid[0]),
+    .write_addr({sched_entry[0], sched_row[0]}),
+    .write_data(write_beat[63:0]),
+    .write_mask('1)
+  );
+
+  pbuf_regfile u_high (
+    .clk(clk),
+    .read_enable(job_valid),
+    .read_addr({job_entry, job_row}),
+    .read_data(read_high),
+    .write_enable(sched_valid[0]),
+    .write_addr({sched_entry[0], sched_row[0]}),
+    .write_data(write_beat[127:64]),
+    .write_mask('1)
+  );
+
+  assign read_beat = {read_high, read_low};
+
+  // output flags, aligned with the macro data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= job_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_drain <= job_drain;
+    out_row <= job_row;
+    out_port <= job_port;
+    out_beats_m1 <= job_beats_m1;
+    out_eop <= job_eop;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      inject[j].valid = out_valid && !out_drain && (out_port == 2'(j)) && (out_row <= out_beats_m1);
+      inject[j].last = (out_row == out_beats_m1);
+      inject[j].eop = out_eop && (out_row == out_beats_m1);
+      inject[j].empty = 1'b0;
+      inject[j].move = 1'b0;
+      inject[j].data = read_beat;
+    end
+    drain_lane.valid = out_valid && out_drain;
+    drain_lane.data = read_beat;
+  end
+
+  assign holds_cell = (state != '0);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (defer_valid) begin
+        assert (alloc_ready && (state[alloc_entry] == ENTRY_FREE))
+          else $error("deferral write into entry %0d that is not free", alloc_entry);
+        for (int n = 3; n < 8; n++) begin
+          if ((n >= (defer_outer ? 5 : 3)) && (n <= (defer_outer ? 7 : 6))) begin
+            assert (!sched_valid[n])
+              else $error("deferral write overrun at row %0d", n - (defer_outer ? 5 : 3));
+          end
+        end
+      end
+      if (sched_valid[0] && (sched_row[0] == 2'd0)) begin
+        assert (lane[sched_port[0]].valid)
+          else $error("deferral write of entry %0d found no beat on lane %0d", sched_entry[0], sched_port[0]);
+      end
+      if (drain_candidate_valid) begin
+        assert ((state[drain_candidate] == ENTRY_WAITING) && (entry_cell[drain_candidate] == drain_candidate_cell))
+          else $error("drain candidate %0d is no longer waiting", drain_candidate);
+      end
+      if (direct_valid) begin
+        assert (direct_ready[direct_entry] && (state[direct_entry] == ENTRY_WAITING) && (ready_count[direct_entry] <= 4'd4))
+          else $error("direct read of entry %0d that is not ready", direct_entry);
+        assert (read_port_free)
+          else $error("direct read with the deferral read port busy");
+      end
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,247 @@
+// Dequeue scheduling over the oldest request of each egress port
+// Each port's oldest request is classified as an empty response, a direct
+// read from the deferral buffer or a bank read, and the first port in round
+// robin whose outcome fits its busy counters is taken. Every port's
+// candidate bank is also reported, so the write in the same cycle can avoid
+// it without waiting for our choice.
+module pbuf_dequeue_scheduler #(
+  parameter int NUM_QUEUES = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [3:0] request_valid,
+  input  logic [3:0][5:0] request_queue,
+  input  logic [3:0][NUM_QUEUES-1:0] request_select,
+
+  input  logic [NUM_QUEUES-1:0] holding,
+  input  logic [NUM_QUEUES-1:0][9:0] head,
+  input  logic [NUM_QUEUES-1:0][1:0] head_beats_m1,
+  input  logic [NUM_QUEUES-1:0] head_eop,
+  input  logic [NUM_QUEUES-1:0] head_deferred,
+  input  logic [NUM_QUEUES-1:0][4:0] head_entry,
+
+  input  logic [31:0] direct_ready,
+  input  logic read_port_free,
+  input  logic [15:0][3:0] busy,
+
+  output logic take_valid,
+  output logic [3:0] take,
+  output logic [1:0] take_port,
+  output logic [5:0] take_queue,
+  output logic [NUM_QUEUES-1:0] take_select,
+  output logic take_empty,
+  output logic take_direct,
+  output logic take_read,
+  output logic [9:0] take_cell,
+  output logic [1:0] take_beats_m1,
+  output logic take_eop,
+  output logic [4:0] take_entry,
+  output logic [2:0] take_destination,
+  output logic [15:0] take_line,
+
+  output logic [15:0] candidate_banks,
+  output logic [3:0] waiting
+);
+
+  import pbuf_pkg::*;
+
+  function automatic logic outer_partition(input int k);
+    return (k == 0) || (k == 3);
+  endfunction
+
+  function automatic int hop_count(input int a, input int b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
+  // lane code of port x as seen from partition k
+  function automatic logic [2:0] lane_code(input int k, input int x);
+    int inward;
+    if (x == k) begin
+      return RDST_OWN;
+    end
+    if (((k == 1) && (x == 0)) || ((k == 2) && (x == 3))) begin
+      return RDST_OUTER;
+    end
+    inward = hop_count(k, x);
+    return 3'(int'(RDST_INNER1) + inward - 1);
+  endfunction
+
+  logic [3:0][3:0] egress_busy;
+  logic [2:0][NUM_QUEUES-1:0] history;
+  logic [NUM_QUEUES-1:0] recent;
+  logic [3:0][NUM_QUEUES-1:0] own_queue;
+  logic [3:0] port_deferred;
+  logic [3:0][3:0] egress_read_fits;
+  logic [3:0] egress_beat_fits;
+  logic [NUM_QUEUES-1:0][15:0] head_bank_line;
+  logic [NUM_QUEUES-1:0] queue_read_ok;
+  logic [NUM_QUEUES-1:0] queue_direct_ok;
+  logic [1:0] last_port;
+
+  logic [3:0] outcome_empty;
+  logic [3:0] outcome_direct;
+  logic [3:0] outcome_read;
+  logic [3:0] fits;
+  logic [3:0][9:0] port_cell;
+  logic [3:0][1:0] port_beats_m1;
+  logic [3:0] port_eop;
+  logic [3:0][4:0] port_entry;
+  logic [3:0][3:0] port_read_busy;
+
+  logic [15:0] bank_read_fits;
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank_fit
+    assign bank_read_fits[b] = (busy[b] <= (outer_partition(b / 4) ? 4'd3 : 4'd2));
+  end
+
+  // outcome of a request for each queue, ready before the lookup
+  always_comb begin
+    recent = history[0] | history[1] | history[2];
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        egress_read_fits[j][k] = (egress_busy[j] <= 4'(4 + (outer_partition(k) ? 1 : 0) + hop_count(k, j)));
+      end
+      egress_beat_fits[j] = (egress_busy[j] <= (outer_partition(j) ? 4'd4 : 4'd3));
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [3:0] bank;
+      bank = head[q][9:6];
+      for (int j = 0; j < 4; j++) begin
+        own_queue[j][q] = ((q % 4) == j);
+      end
+      head_bank_line[q] = 16'd1 << bank;
+      queue_read_ok[q] = !head_deferred[q]
+                      && !recent[q]
+                      && bank_read_fits[bank]
+                      && egress_read_fits[q % 4][bank[3:2]];
+      queue_direct_ok[q] = head_deferred[q]
+                        && !recent[q]
+                        && direct_ready[head_entry[q]]
+                        && read_port_free
+                        && egress_beat_fits[q % 4];
+    end
+  end
+
+  // each port's oldest request
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic holds;
+      logic [1:0] partition;
+      holds = |(request_select[j] & own_queue[j] & holding);
+      port_cell[j] = '0;
+      port_beats_m1[j] = '0;
+      port_eop[j] = 1'b0;
+      port_entry[j] = '0;
+      port_deferred[j] = 1'b0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (request_select[j][q]) begin
+          port_cell[j] = port_cell[j] | head[q];
+          port_beats_m1[j] = port_beats_m1[j] | head_beats_m1[q];
+          port_eop[j] = port_eop[j] | head_eop[q];
+          port_entry[j] = port_entry[j] | head_entry[q];
+          port_deferred[j] = port_deferred[j] | head_deferred[q];
+        end
+      end
+      partition = port_cell[j][9:8];
+      port_read_busy[j] = 4'(4 + (outer_partition(int'(partition)) ? 1 : 0) + hop_count(int'(partition), j));
+      outcome_empty[j] = !holds;
+      outcome_direct[j] = holds && port_deferred[j];
+      outcome_read[j] = holds && !port_deferred[j];
+      fits[j] = (!holds && egress_beat_fits[j])
+             || (|(request_select[j] & own_queue[j] & holding & (queue_read_ok | queue_direct_ok)));
+    end
+  end
+
+  // banks that a request may read in this cycle, kept from the write
+  always_comb begin
+    candidate_banks = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic requested;
+      requested = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        requested = requested || (request_valid[j] && request_select[j][q] && own_queue[j][q]);
+      end
+      if (requested && holding[q] && !head_deferred[q]) begin
+        candidate_banks = candidate_banks | head_bank_line[q];
+      end
+    end
+  end
+
+  // round robin from the port after the last one taken
+  always_comb begin
+    take = 4'd0;
+    take_port = 2'd0;
+    take_valid = 1'b0;
+    for (int n = 4; n >= 1; n--) begin
+      logic [1:0] j;
+      j = last_port + 2'(n);
+      if (request_valid[j] && fits[j]) begin
+        take_port = j;
+        take_valid = 1'b1;
+      end
+    end
+    if (take_valid) begin
+      take[take_port] = 1'b1;
+    end
+  end
+
+  assign waiting = request_valid & ~take;
+  assign take_queue = request_queue[take_port];
+  assign take_select = (take_read || take_direct) ? request_select[take_port] : '0;
+
+  always_comb begin
+    take_line = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (take[j] && outcome_read[j]) begin
+        take_line = take_line | (16'd1 << port_cell[j][9:6]);
+      end
+    end
+  end
+  assign take_empty = take_valid && outcome_empty[take_port];
+  assign take_direct = take_valid && outcome_direct[take_port];
+  assign take_read = take_valid && outcome_read[take_port];
+  assign take_cell = port_cell[take_port];
+  assign take_beats_m1 = port_beats_m1[take_port];
+  assign take_eop = port_eop[take_port];
+  assign take_entry = port_entry[take_port];
+
+  always_comb begin
+    take_destination = RDST_OWN;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if ((take_cell[9:8] == 2'(k)) && (take_port == 2'(j))) begin
+          take_destination = lane_code(k, j);
+        end
+      end
+    end
+  end
+
+  // egress busy counters and history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_busy <= '0;
+      history <= '0;
+      last_port <= 2'd3;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (take[j]) begin
+          if (outcome_empty[j]) begin
+            egress_busy[j] <= outer_partition(j) ? 4'd4 : 4'd3;
+          end else if (outcome_direct[j]) begin
+            egress_busy[j] <= outer_partition(j) ? 4'd7 : 4'd6;
+          end else begin
+            egress_busy[j] <= port_read_busy[j] + 4'd3;
+          end
+        end else if (egress_busy[j] != 4'd0) begin
+          egress_busy[j] <= egress_busy[j] - 4'd1;
+        end
+      end
+      history <= {history[1:0], take_select};
+      if (take_valid) begin
+        last_port <= take_port;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// Four-entry request queue with the oldest entry always in slot 0
+// The queue number in the top bits of the oldest entry is also kept decoded,
+// one line per queue, so the schedulers look it up without a decoder.
+module pbuf_request_fifo #(
+  parameter int WIDTH = 8,
+  parameter int SELECTS = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [SELECTS-1:0] head_select,
+  output logic overflow
+);
+
+  logic [WIDTH-1:0] entry [4];
+  logic [2:0] count;
+  logic [2:0] count_after_pop;
+  logic [SELECTS-1:0] select_push;
+  logic [SELECTS-1:0] select_first;
+  logic [SELECTS-1:0] select_second;
+
+  function automatic logic [SELECTS-1:0] decode(input logic [5:0] queue);
+    logic [SELECTS-1:0] lines;
+    lines = '0;
+    for (int q = 0; q < SELECTS; q++) begin
+      lines[q] = (queue == 6'(q));
+    end
+    return lines;
+  endfunction
+
+  assign head_valid = (count != 3'd0);
+  assign head_data = entry[0];
+  assign overflow = push && (count == 3'd4) && !pop;
+  assign count_after_pop = count - {2'b00, pop};
+
+  // occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+    end else begin
+      count <= count_after_pop + {2'b00, push};
+    end
+  end
+
+  // shift on pop, write behind the last entry
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (push && (count_after_pop == 3'(n))) begin
+        entry[n] <= push_data;
+      end else if (pop && (n < 3)) begin
+        entry[n] <= entry[(n < 3) ? n + 1 : n];
+      end
+    end
+  end
+
+  // decoded queue of the next oldest entry
+  assign select_push = decode(push_data[WIDTH-1 -: 6]);
+  assign select_first = decode(entry[0][WIDTH-1 -: 6]);
+  assign select_second = decode(entry[1][WIDTH-1 -: 6]);
+
+  always_ff @(posedge clk) begin
+    if (count_after_pop == 3'd0) begin
+      head_select <= select_push;
+    end else if (pop) begin
+      head_select <= select_second;
+    end else begin
+      head_select <= select_first;
+    end
+  end
+
+endmodule
