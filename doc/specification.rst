@@ -383,7 +383,11 @@ waiting, ready entry whose bank fits a drain at ``3 + o(k)`` is drained,
 when the deferral read port and the drain lane are free and no dequeue took
 the bank in this cycle. A drain frees its entry when its last row has been
 read. A direct read does the same, and the cell's bank slot is freed at
-once because the drain never happens.
+once because the drain never happens. A direct read decided in D reads row r
+in D+1+r, and row r of a cell granted in G is written in G+3+2o(i)+r, so a
+direct read is taken only from ``D >= G + 3 + 2 o(i)`` on. A drain waits until
+the entry's last row is written. Until then the dequeue waits and counts as
+contention.
 
 Wake and sleep
 ~~~~~~~~~~~~~~
@@ -448,17 +452,21 @@ entry, the head's, in the cycle after its decision, and its next head is in
 the head register two cycles after the decision. So one link write and one
 link read a cycle are enough, even when both fall in one macro.
 
-* An enqueue and a dequeue of the same queue in one cycle, on a queue of one
-  cell, pass the new cell straight to the head (bypass). The link entry that
-  the enqueue writes is not read.
+* The enqueue of a cycle sees the count after that cycle's dequeue. If that
+  count is 0 it loads head and tail itself and writes no link entry (the
+  bypass). This covers an enqueue and a dequeue of a one-cell queue in the
+  same cycle, and an enqueue into a queue that a dequeue has just emptied.
 * An enqueue that meets a dequeue in flight on the same queue writes the
   entry of the tail, which is never the entry being read, because the
   dequeue in flight left at least one cell in the queue or else set head
   and tail from the enqueue.
-* The link read's result is taken into the head register only if the
-  queue still holds a cell after the dequeue.
-* A queue is not dequeued again until three cycles after its last dequeue,
-  when its head register is up to date.
+* Whether the link read's result is loaded into the head register is
+  decided in the dequeue's own cycle: only if the queue held two cells or
+  more before it. Judging it from the count when the data return is wrong,
+  because an enqueue through the bypass may have refilled the queue.
+* The next head is in the head register at the end of cycle D+2. A queue is
+  not dequeued again in the three cycles after a dequeue, so the earliest
+  next decision is D+4. An empty response starts no such wait.
 
 The model checks described in :doc:`model_check` cover these rules.
 
@@ -515,3 +523,14 @@ list in one queue-manager operation with the back pointer kept in the link
 entry's spare field. The a0 partition already carries every pin, command
 code and tag that this needs, unused, so b0 lands in the same outlines, pins
 and macro placement.
+
+The message model settled these rules for b0. Cell x's link entry holds its
+predecessor in the spare field, written by the enqueue that links x's
+successor, and a new per-queue register holds the tail's predecessor. A
+dequeue of a cell under move does not free its slot. The relink then
+abandons the move and frees both the source and the target slot, because a
+dequeue cannot be told from the list alone when the slot has been reused
+in the same queue. Otherwise the relink takes the predecessor from the
+register or the entry, checks that entry's queue number and next cell,
+repoints it or the head, copies the source entry into the target's, repoints
+the successor's back pointer, and only then frees the source slot.
