@@ -168,7 +168,6 @@ module pbuf_bank_control
     end
   end
 
-`ifndef SYNTHESIS
   // overlap checks, the top schedules one operation a bank at a time
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -190,6 +189,5 @@ module pbuf_bank_control
         else $error("access to a bank that is not awake");
     end
   end
-`endif
 
 endmodule

@@ -211,7 +211,15 @@ module pbuf_bank_group
     .request_queue(status.dq_queue)
   );
 
-  assign status.spare = '0;
+  // The spare field is reserved for compaction. It leaves from a register
+  // like every other up-bus bit, so its pins are timed in a0 already.
+  logic [7:0] spare_status;
+
+  always_ff @(posedge clk) begin
+    spare_status <= '0;
+  end
+
+  assign status.spare = spare_status;
 
   // scan chains and the compaction spare field
   logic unused_inputs;

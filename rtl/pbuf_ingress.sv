@@ -260,7 +260,6 @@ module pbuf_ingress
     end
   end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(beat_valid & (held_cells == HELD_BITS'(ASSEMBLY_CELLS))))
@@ -269,6 +268,5 @@ module pbuf_ingress
         else $error("ingress grant while a cell is being sent");
     end
   end
-`endif
 
 endmodule

@@ -1,0 +1,130 @@
+# Sobral-PBUF: synthesis, layout, checks and sign-off of the bank-group partition and the slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+REV ?= a0
+LEVELS := bank_group slice
+BUILD := $(CURDIR)/build
+SIGNOFF ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(TOOL_THREADS) -D rev=$(REV)
+PYTHON ?= python3
+
+# layout inputs, read by the flow's stages
+LAYOUT_BUILD := $(BUILD)
+NETLIST_bank_group := $(BUILD)/bank_group/synth/pbuf_bank_group.v
+NETLIST_slice := $(BUILD)/slice/synth/pbuf_slice.v
+SDC_bank_group := $(CURDIR)/constraints/bank_group_func.sdc
+SDC_slice := $(CURDIR)/constraints/slice_func.sdc
+
+include tools/tools.mk
+include flow/flow.mk
+
+# RTL of a level, as its design file lists it
+sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stage runs again only when the content of its inputs or its command has changed, whatever the files'
+# dates: the stamp holds a digest of both. $(call stage,STAMP,INPUTS,COMMAND)
+quote = $(subst ','\'',$(1))
+define stage
+	@mkdir -p $(dir $(1))
+	@digest=$$({ sha256sum $(sort $(2)); printf '%s' '$(call quote,$(3))'; } | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$digest" ]; then \
+	  echo "$(patsubst $(BUILD)/%/,%,$(dir $(1))): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  $(3); \
+	  echo "$$digest" > $(1); \
+	fi
+endef
+
+.PHONY: FORCE help
+help:
+	@echo "targets: synth-bank_group synth-slice lint bench mutants model equiv-bank_group early ci signoff"
+
+# synthesis
+# The top reads the partition as a black box until its timing view is built.
+PARTITION_LIB = $(wildcard $(BANK_GROUP_ABSTRACT)/pbuf_bank_group_ss.lib)
+synth_inputs_bank_group = $(call sources,bank_group) designs/bank_group.json
+synth_inputs_slice = $(call sources,slice) designs/slice.json $(PARTITION_LIB)
+
+define synth_level
+$(NETLIST_$(1)): FORCE
+	$$(call stage,$(BUILD)/$(1)/synth/inputs.sha256,$$(synth_inputs_$(1)) constraints/$(1)_func.sdc tools/synth.tcl,\
+	  PARTITION_LIB=$$(PARTITION_LIB) $$(call synth_command,$(1),$(BUILD)/$(1)/synth,$$(call sources,$(1))))
+
+.PHONY: synth-$(1)
+synth-$(1): $(NETLIST_$(1))
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log
+	@sed -n '/^ *[0-9]* *[0-9.]* cells$$$$/p' $(BUILD)/$(1)/synth/cells.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# lint
+.PHONY: lint
+lint:
+	$(call lint_command,pbuf_slice,$(call sources,slice),$(wildcard rtl/model/*.sv),$(BUILD)/lint)
+
+# testbench and mutants through the sign-off command, each in its own folder
+.PHONY: bench mutants
+bench:
+	$(SIGNOFF_RUN) signoff/slice.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	$(SIGNOFF_RUN) signoff/slice.toml --only mutants --out $(BUILD)/signoff-mutants
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# equivalence of the partition's stitched placement with its RTL
+PLACED_bank_group := $(BUILD)/bank_group/scan_stitch
+EQUIV_DIR := $(BUILD)/bank_group/equiv
+.PHONY: equiv-bank_group
+equiv-bank_group: $(PLACED_bank_group).odb
+	$(call stage,$(EQUIV_DIR)/inputs.sha256,$(PLACED_bank_group).odb $(call sources,bank_group) $(equiv_inputs),\
+	  $(call layout_netlist_command,$(PLACED_bank_group).odb,$(EQUIV_DIR)/placed.v,$(EQUIV_DIR)/netlist.log) && \
+	  $(call equiv_command,bank_group,$(EQUIV_DIR)/placed.v,$(EQUIV_DIR)/work,$(BUILD)/bank_group/synth/stages,clk,\
+	    $(call sources,bank_group)) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -5 $(EQUIV_DIR)/equiv.log; false; })
+	@$(call equiv_summary,$(EQUIV_DIR)/equiv.log)
+
+# constraints and taps before routing: the partition as placed, the top as synthesized
+.PHONY: early early-bank_group early-slice
+early: early-bank_group early-slice
+early-bank_group: $(PLACED_bank_group).odb
+	$(SIGNOFF_RUN) signoff/bank_group.toml --early $(PLACED_bank_group).def
+early-slice: $(NETLIST_slice)
+	$(SIGNOFF_RUN) signoff/slice.toml --early $(NETLIST_slice)
+
+# every landing
+# Each step runs even when an earlier one failed, so one landing shows every failure. A program that is
+# missing fails at once. Mutants wait for a passing testbench, and the placed partition's checks wait for
+# its placement.
+.PHONY: ci
+ci:
+	@for program in $(TOOL_PROGRAMS) $(SIGNOFF) $(IMAGE_TOOL); do \
+	  command -v $$program > /dev/null || { echo "ci: $$program is not installed"; exit 1; }; \
+	done
+	@failed=""; \
+	step() { echo "== ci: $$1"; $(MAKE) --no-print-directory $$1 || { failed="$$failed $$1"; return 1; }; }; \
+	if step bench; then step mutants || true; fi; \
+	step synth-bank_group || true; \
+	if step bank_group-scan_stitch; then \
+	  step equiv-bank_group || true; \
+	  step early-bank_group || true; \
+	  step floorplan-check || true; \
+	  step bank_group-abstract || true; \
+	fi; \
+	if step synth-slice; then step early-slice || true; fi; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+# whole sign-off, outside CI
+# It is not complete yet: routing, the partition's final views and the top's layout are still to come, so
+# this target stops with an error instead of passing.
+.PHONY: signoff
+signoff:
+	@echo "signoff: the flow ends at detailed placement so far, so no level can be signed off yet" >&2
+	@false
