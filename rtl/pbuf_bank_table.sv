@@ -10,6 +10,7 @@ module pbuf_bank_table (
   input  logic alloc_valid,
   input  logic [3:0] alloc_bank,
   input  logic [15:0] alloc_line,
+  input  logic [5:0] alloc_slot,
   input  logic [1:0] alloc_port,
   input  logic alloc_direct,
   input  logic [3:0] alloc_busy,
@@ -32,6 +33,7 @@ module pbuf_bank_table (
   input  logic [15:0] awake,
 
   output logic [15:0][3:0] busy,
+  output logic [15:0] read_fits,
   output logic [15:0][5:0] first_free,
   output logic [15:0] has_free,
   output logic [15:0] granted_last,
@@ -44,7 +46,6 @@ module pbuf_bank_table (
   logic [15:0][6:0] occupancy;
   logic [15:0][5:0] lowest_free;
   logic [15:0] any_free;
-  logic [5:0] alloc_slot;
   logic alloc_late;
   logic [3:0] alloc_late_bank;
   logic [5:0] alloc_late_slot;
@@ -52,8 +53,6 @@ module pbuf_bank_table (
   logic release_late;
   logic [9:0] release_late_cell;
   logic [15:0] granted_before;
-
-  assign alloc_slot = first_free[alloc_bank];
 
   // decisions, registered before the bitmap update
   always_ff @(posedge clk) begin
@@ -88,6 +87,20 @@ module pbuf_bank_table (
         end else if (busy[b] != 4'd0) begin
           busy[b] <= busy[b] - 4'd1;
         end
+      end
+    end
+  end
+
+  // Read fit for the next cycle, at offset 2 + o(k). Every use sets the
+  // counter above that offset, so a bank used now does not fit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_fits <= '1;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        logic used;
+        used = (alloc_direct && alloc_line[b]) || (read_valid && read_line[b]) || (drain_valid && (drain_bank == 4'(b)));
+        read_fits[b] <= !used && (busy[b] <= (((b / 4) == 0) || ((b / 4) == 3) ? 4'd4 : 4'd3));
       end
     end
   end
@@ -175,7 +188,6 @@ module pbuf_bank_table (
     end
   end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (alloc_valid) begin
@@ -190,6 +202,5 @@ module pbuf_bank_table (
       end
     end
   end
-`endif
 
 endmodule

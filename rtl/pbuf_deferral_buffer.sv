@@ -26,10 +26,10 @@ module pbuf_deferral_buffer (
   input  logic [1:0] direct_port,
   input  logic [1:0] direct_beats_m1,
   input  logic direct_eop,
-  input  logic bank_read_valid,
-  input  logic [3:0] bank_read_bank,
+  input  logic direct_possible,
+  input  logic [15:0] read_banks,
   output logic read_port_free,
-  output logic [31:0] direct_ready,
+  output logic [31:0] entry_ready,
 
   output logic drain_candidate_valid,
   output logic [3:0] drain_candidate_bank,
@@ -93,7 +93,7 @@ module pbuf_deferral_buffer (
   logic [9:0] drain_choice_cell;
   logic [5:0] drain_choice_queue;
   logic [15:0] bank_drain_ok;
-  logic [31:0][15:0] entry_line;
+  logic [31:0] entry_bank_ok;
   logic drain_candidate_ready;
   logic [4:0] drain_candidate;
   logic [9:0] drain_candidate_cell;
@@ -176,7 +176,6 @@ module pbuf_deferral_buffer (
     if (defer_valid) begin
       entry_cell[alloc_entry] <= defer_cell;
       entry_queue[alloc_entry] <= defer_queue;
-      entry_line[alloc_entry] <= 16'd1 << defer_cell[9:6];
     end
   end
 
@@ -221,31 +220,36 @@ module pbuf_deferral_buffer (
 
   assign read_port_free = (read_busy <= 4'd1);
 
-  // Direct read readiness is registered from the next state. An entry that
-  // starts a read in this cycle is never ready again, and a new entry is not
-  // ready before its counter falls to 4.
+  // Entries that a direct read may take in the next cycle. The dequeue
+  // registers this per queue head.
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      entry_ready[e] = (state[e] == ENTRY_WAITING) && (ready_count[e] <= 4'd5);
+    end
+  end
+
+  // Drain candidate for the next cycle, oldest first after the last
+  // allocation. Each entry's bank check is registered a cycle earlier still,
+  // so it takes the busy counter two cycles ahead. An entry written in that
+  // cycle is not ready for five more, so its stale bank check is never used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      direct_ready <= '0;
+      entry_bank_ok <= '0;
     end else begin
       for (int e = 0; e < 32; e++) begin
-        direct_ready[e] <= (state[e] == ENTRY_WAITING)
-                        && (ready_count[e] <= 4'd5)
-                        && !(drain_fire && (drain_candidate == 5'(e)))
-                        && !(direct_valid && (direct_entry == 5'(e)));
+        entry_bank_ok[e] <= bank_drain_ok[entry_cell[e][9:6]];
       end
     end
   end
 
-  // drain candidate for the next cycle, oldest first after the last allocation
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      bank_drain_ok[b] = awake[b] && (busy[b] <= (outer_partition(2'(b / 4)) ? 4'd5 : 4'd4));
+      bank_drain_ok[b] = awake[b] && (busy[b] <= (outer_partition(2'(b / 4)) ? 4'd6 : 4'd5));
     end
     for (int e = 0; e < 32; e++) begin
       drain_eligible[e] = (state[e] == ENTRY_WAITING)
                        && (ready_count[e] <= 4'd1)
-                       && (|(entry_line[e] & bank_drain_ok));
+                       && entry_bank_ok[e];
     end
   end
 
@@ -289,14 +293,16 @@ module pbuf_deferral_buffer (
   assign drain_candidate_bank = drain_candidate_cell[9:6];
   assign drain_candidate_valid = drain_candidate_ready;
 
-  // the dequeue goes first in a cycle, so it blocks the drain
+  // The dequeue goes first in a cycle. To keep its decision off this path,
+  // the drain waits while any oldest request may read the bank or may take
+  // the read port for a direct read.
   assign drain_fire = drain_candidate_valid
                    && awake[drain_candidate_bank]
                    && (busy[drain_candidate_bank] <= (outer_partition(drain_candidate_bank[3:2]) ? 4'd4 : 4'd3))
                    && read_port_free
                    && (lane_busy <= 4'd1)
-                   && !direct_valid
-                   && !(bank_read_valid && (bank_read_bank == drain_candidate_bank));
+                   && !direct_possible
+                   && !read_banks[drain_candidate_bank];
 
   // cell lookup for a new queue head
   always_comb begin
@@ -426,7 +432,6 @@ module pbuf_deferral_buffer (
 
   assign holds_cell = (state != '0);
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (defer_valid) begin
@@ -448,13 +453,12 @@ module pbuf_deferral_buffer (
           else $error("drain candidate %0d is no longer waiting", drain_candidate);
       end
       if (direct_valid) begin
-        assert (direct_ready[direct_entry] && (state[direct_entry] == ENTRY_WAITING) && (ready_count[direct_entry] <= 4'd4))
+        assert ((state[direct_entry] == ENTRY_WAITING) && (ready_count[direct_entry] <= 4'd4) && !(drain_fire && (drain_candidate == direct_entry)))
           else $error("direct read of entry %0d that is not ready", direct_entry);
         assert (read_port_free)
           else $error("direct read with the deferral read port busy");
       end
     end
   end
-`endif
 
 endmodule

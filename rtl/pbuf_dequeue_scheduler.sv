@@ -20,10 +20,11 @@ module pbuf_dequeue_scheduler #(
   input  logic [NUM_QUEUES-1:0] head_eop,
   input  logic [NUM_QUEUES-1:0] head_deferred,
   input  logic [NUM_QUEUES-1:0][4:0] head_entry,
+  input  logic [NUM_QUEUES-1:0] head_load,
 
-  input  logic [31:0] direct_ready,
+  input  logic [31:0] entry_ready,
   input  logic read_port_free,
-  input  logic [15:0][3:0] busy,
+  input  logic [15:0] bank_read_fits,
 
   output logic take_valid,
   output logic [3:0] take,
@@ -41,6 +42,9 @@ module pbuf_dequeue_scheduler #(
   output logic [15:0] take_line,
 
   output logic [15:0] candidate_banks,
+  output logic [3:0][3:0] read_bank,
+  output logic [3:0] read_bank_valid,
+  output logic direct_possible,
   output logic [3:0] waiting
 );
 
@@ -74,9 +78,9 @@ module pbuf_dequeue_scheduler #(
   logic [3:0] port_deferred;
   logic [3:0][3:0] egress_read_fits;
   logic [3:0] egress_beat_fits;
-  logic [NUM_QUEUES-1:0][15:0] head_bank_line;
   logic [NUM_QUEUES-1:0] queue_read_ok;
   logic [NUM_QUEUES-1:0] queue_direct_ok;
+  logic [NUM_QUEUES-1:0] head_ready;
   logic [1:0] last_port;
 
   logic [3:0] outcome_empty;
@@ -89,11 +93,7 @@ module pbuf_dequeue_scheduler #(
   logic [3:0][4:0] port_entry;
   logic [3:0][3:0] port_read_busy;
 
-  logic [15:0] bank_read_fits;
 
-  for (genvar b = 0; b < 16; b++) begin : g_bank_fit
-    assign bank_read_fits[b] = (busy[b] <= (outer_partition(b / 4) ? 4'd3 : 4'd2));
-  end
 
   // outcome of a request for each queue, ready before the lookup
   always_comb begin
@@ -110,14 +110,13 @@ module pbuf_dequeue_scheduler #(
       for (int j = 0; j < 4; j++) begin
         own_queue[j][q] = ((q % 4) == j);
       end
-      head_bank_line[q] = 16'd1 << bank;
       queue_read_ok[q] = !head_deferred[q]
                       && !recent[q]
                       && bank_read_fits[bank]
                       && egress_read_fits[q % 4][bank[3:2]];
       queue_direct_ok[q] = head_deferred[q]
                         && !recent[q]
-                        && direct_ready[head_entry[q]]
+                        && head_ready[q]
                         && read_port_free
                         && egress_beat_fits[q % 4];
     end
@@ -153,17 +152,27 @@ module pbuf_dequeue_scheduler #(
     end
   end
 
-  // banks that a request may read in this cycle, kept from the write
+  // Banks that a request may read and whether one may read the deferral
+  // buffer in this cycle, kept from the write and the drain. A request for
+  // another port's queue holds nothing, so it reads no bank.
   always_comb begin
     candidate_banks = '0;
+    direct_possible = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      read_bank[j] = port_cell[j][9:6];
+      read_bank_valid[j] = request_valid[j] && outcome_read[j];
+      if (read_bank_valid[j]) begin
+        candidate_banks = candidate_banks | (16'd1 << read_bank[j]);
+      end
+    end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic requested;
       requested = 1'b0;
       for (int j = 0; j < 4; j++) begin
         requested = requested || (request_valid[j] && request_select[j][q] && own_queue[j][q]);
       end
-      if (requested && holding[q] && !head_deferred[q]) begin
-        candidate_banks = candidate_banks | head_bank_line[q];
+      if (requested && holding[q] && queue_direct_ok[q]) begin
+        direct_possible = 1'b1;
       end
     end
   end
@@ -213,6 +222,19 @@ module pbuf_dequeue_scheduler #(
         if ((take_cell[9:8] == 2'(k)) && (take_port == 2'(j))) begin
           take_destination = lane_code(k, j);
         end
+      end
+    end
+  end
+
+  // Direct read readiness of each head, registered. A head written in this
+  // cycle is not ready in the next, which holds because a new deferred cell
+  // needs three cycles and a next head comes while the queue is still locked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        head_ready[q] <= entry_ready[head_entry[q]] && !head_load[q];
       end
     end
   end

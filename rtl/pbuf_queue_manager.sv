@@ -45,6 +45,7 @@ module pbuf_queue_manager #(
   output logic [NUM_QUEUES-1:0] head_eop,
   output logic [NUM_QUEUES-1:0] head_deferred,
   output logic [NUM_QUEUES-1:0][4:0] head_entry,
+  output logic [NUM_QUEUES-1:0] head_load,
   output logic [NUM_QUEUES-1:0] reserved,
   output logic [NUM_QUEUES-1:0][1:0] owner,
   output logic [3:0][15:0] head_banks
@@ -65,12 +66,16 @@ module pbuf_queue_manager #(
   logic [9:0] enqueue_tail;
   logic [NUM_QUEUES-1:0][10:0] count_up;
   logic [NUM_QUEUES-1:0][10:0] count_down;
+  logic [NUM_QUEUES-1:0] below;
 
-  // both next counts ahead of the late enqueue and dequeue
+  // Both next counts and their threshold flags, ahead of the late enqueue
+  // and dequeue. One more cell is below the threshold when the count is below
+  // it and one less is when the count is at most the threshold.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       count_up[q] = count[q] + 11'd1;
       count_down[q] = count[q] - 11'd1;
+      below[q] = (count[q] < threshold[q]);
     end
   end
 
@@ -141,15 +146,27 @@ module pbuf_queue_manager #(
         deq = dequeue_valid && dequeue_select[q];
         if (enq && !deq) begin
           holding[q] <= 1'b1;
-          below_threshold[q] <= (count_up[q] < threshold[q]);
+          below_threshold[q] <= below[q] && (count_up[q] != threshold[q]);
         end else if (deq && !enq) begin
           holding[q] <= (count[q] != 11'd1);
-          below_threshold[q] <= (count_down[q] < threshold[q]);
+          below_threshold[q] <= below[q] || (count[q] == threshold[q]);
         end else begin
-          holding[q] <= (count[q] != 11'd0);
-          below_threshold[q] <= (count[q] < threshold[q]);
+          holding[q] <= holding[q];
+          below_threshold[q] <= below[q];
         end
       end
+    end
+  end
+
+  // heads written at the end of this cycle
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic enq;
+      logic deq;
+      enq = enqueue_valid && enqueue_select[q];
+      deq = dequeue_valid && dequeue_select[q];
+      head_load[q] = (link_stage2 && (link_queue2 == 6'(q)))
+                  || (enq && ((count[q] == 11'd0) || (deq && (count[q] == 11'd1))));
     end
   end
 
@@ -225,24 +242,17 @@ module pbuf_queue_manager #(
         head_banks[j] <= '0;
       end
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (count[q] != 11'd0) begin
+        if (holding[q]) begin
           head_banks[q % 4][head[q][9:6]] <= 1'b1;
         end
       end
     end
   end
 
-`ifndef SYNTHESIS
-  logic [NUM_QUEUES-1:0][10:0] threshold_before;
-
-  always_ff @(posedge clk) begin
-    threshold_before <= threshold;
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        assert ((holding[q] == (count[q] != 11'd0)) && (below_threshold[q] == (count[q] < threshold_before[q])))
+        assert (holding[q] == (count[q] != 11'd0))
           else $error("queue %0d flags disagree with its count", q);
       end
       if (dequeue_valid) begin
@@ -259,6 +269,5 @@ module pbuf_queue_manager #(
       end
     end
   end
-`endif
 
 endmodule

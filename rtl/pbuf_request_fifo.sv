@@ -46,14 +46,15 @@ module pbuf_request_fifo #(
     end
   end
 
-  // shift on pop, write behind the last entry
+  // Shift on pop, write behind the last entry. The pop comes late in the
+  // cycle, so both next values are formed first and the pop picks one.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (push && (count_after_pop == 3'(n))) begin
-        entry[n] <= push_data;
-      end else if (pop && (n < 3)) begin
-        entry[n] <= entry[(n < 3) ? n + 1 : n];
-      end
+      logic [WIDTH-1:0] kept;
+      logic [WIDTH-1:0] shifted;
+      kept = (push && (count == 3'(n))) ? push_data : entry[n];
+      shifted = (push && (count == 3'(n + 1))) ? push_data : entry[(n < 3) ? n + 1 : n];
+      entry[n] <= pop ? shifted : kept;
     end
   end
 
@@ -63,12 +64,10 @@ module pbuf_request_fifo #(
   assign select_second = decode(entry[1][WIDTH-1 -: 6]);
 
   always_ff @(posedge clk) begin
-    if (count_after_pop == 3'd0) begin
-      head_select <= select_push;
-    end else if (pop) begin
-      head_select <= select_second;
+    if (pop) begin
+      head_select <= (count <= 3'd1) ? select_push : select_second;
     end else begin
-      head_select <= select_first;
+      head_select <= (count == 3'd0) ? select_push : select_first;
     end
   end
 

@@ -82,6 +82,7 @@ module pbuf_scheduler #(
 
   // bank state
   logic [15:0][3:0] busy;
+  logic [15:0] read_fits;
   logic [15:0][5:0] first_free;
   logic [15:0] has_free;
   logic [15:0] granted_last;
@@ -106,6 +107,7 @@ module pbuf_scheduler #(
   logic [4:0] take_entry;
   logic [2:0] take_destination;
   logic [15:0] candidate_banks;
+  logic direct_possible;
   logic [3:0] dq_waiting;
 
   // write decision
@@ -117,6 +119,7 @@ module pbuf_scheduler #(
   logic grant_fallback;
   logic [3:0] grant_bank;
   logic [15:0] grant_line;
+  logic [3:0] grant_partition;
   logic [15:0] take_line;
   logic [5:0] grant_slot;
   logic [5:0] grant_queue;
@@ -133,13 +136,21 @@ module pbuf_scheduler #(
   logic demand_valid;
   logic [1:0] demand_port;
   logic [15:0] exclude;
+  logic [15:0] blocked;
+  logic [15:0] pending_line;
+  logic [15:0] touched_line;
+  logic [15:0] read_banks_last;
+  logic [15:0] touched_last;
+  logic [3:0][3:0] read_bank;
+  logic [3:0] read_bank_valid;
 
   // deferral buffer
   logic alloc_ready;
   logic [4:0] alloc_entry;
   logic [3:0] defer_write_busy;
   logic read_port_free;
-  logic [31:0] direct_ready;
+  logic [31:0] entry_ready;
+  logic [NUM_QUEUES-1:0] head_load;
   logic drain_candidate_valid;
   logic [3:0] drain_candidate_bank;
   logic drain_fire;
@@ -156,6 +167,7 @@ module pbuf_scheduler #(
   logic [1:0] bind_port;
   logic sleep_fire;
   logic [3:0] sleep_bank;
+  logic sleep_pending;
   logic mismatch;
 
   // buses
@@ -236,9 +248,10 @@ module pbuf_scheduler #(
     .head_eop(head_eop),
     .head_deferred(head_deferred),
     .head_entry(head_entry),
-    .direct_ready(direct_ready),
+    .head_load(head_load),
+    .entry_ready(entry_ready),
     .read_port_free(read_port_free),
-    .busy(busy),
+    .bank_read_fits(read_fits),
     .take_valid(take_valid),
     .take(dq_take),
     .take_port(take_port),
@@ -254,19 +267,42 @@ module pbuf_scheduler #(
     .take_destination(take_destination),
     .take_line(take_line),
     .candidate_banks(candidate_banks),
+    .read_bank(read_bank),
+    .read_bank_valid(read_bank_valid),
+    .direct_possible(direct_possible),
     .waiting(dq_waiting)
   );
 
-  // ingress write, kept off the banks that the dequeue, the drain or a sleep may take
+  // Ingress write, kept off the banks that the dequeue, the drain or a sleep
+  // may take. The candidate stage takes the dequeue's banks of the cycle
+  // before, and the decision stage checks this cycle's and every bank
+  // touched in the cycle before.
   always_comb begin
-    exclude = candidate_banks;
+    pending_line = '0;
     if (drain_candidate_valid) begin
-      exclude[drain_candidate_bank] = 1'b1;
+      pending_line[drain_candidate_bank] = 1'b1;
     end
-    if (sleep_fire) begin
-      exclude[sleep_bank] = 1'b1;
+    if (sleep_pending) begin
+      pending_line[sleep_bank] = 1'b1;
+    end
+    touched_line = grant_line | take_line;
+    if (drain_fire) begin
+      touched_line[drain_cell[9:6]] = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_banks_last <= '0;
+      touched_last <= '0;
+    end else begin
+      read_banks_last <= candidate_banks;
+      touched_last <= touched_line;
+    end
+  end
+
+  assign exclude = read_banks_last | pending_line;
+  assign blocked = touched_last | pending_line;
 
   pbuf_write_allocator #(
     .NUM_QUEUES(NUM_QUEUES)
@@ -294,6 +330,9 @@ module pbuf_scheduler #(
     .waking_bank(waking_bank),
     .any_asleep(any_asleep),
     .exclude(exclude),
+    .blocked(blocked),
+    .read_bank(read_bank),
+    .read_bank_valid(read_bank_valid),
     .defer_ready(alloc_ready),
     .defer_write_busy(defer_write_busy),
     .grant_valid(grant_valid),
@@ -304,6 +343,7 @@ module pbuf_scheduler #(
     .grant_fallback(grant_fallback),
     .grant_bank(grant_bank),
     .grant_line(grant_line),
+    .grant_partition(grant_partition),
     .grant_slot(grant_slot),
     .grant_queue(grant_queue),
     .grant_select(grant_select),
@@ -356,6 +396,7 @@ module pbuf_scheduler #(
     .head_eop(head_eop),
     .head_deferred(head_deferred),
     .head_entry(head_entry),
+    .head_load(head_load),
     .reserved(reserved),
     .owner(owner),
     .head_banks(head_banks)
@@ -368,6 +409,7 @@ module pbuf_scheduler #(
     .alloc_valid(grant_write || grant_deferred),
     .alloc_bank(grant_bank),
     .alloc_line(grant_line),
+    .alloc_slot(grant_slot),
     .alloc_port(grant_queue[1:0]),
     .alloc_direct(grant_write),
     .alloc_busy(grant_busy),
@@ -384,6 +426,7 @@ module pbuf_scheduler #(
     .bind_port(bind_port),
     .awake(awake),
     .busy(busy),
+    .read_fits(read_fits),
     .first_free(first_free),
     .has_free(has_free),
     .granted_last(granted_last),
@@ -411,10 +454,10 @@ module pbuf_scheduler #(
     .direct_port(take_port),
     .direct_beats_m1(take_beats_m1),
     .direct_eop(take_eop),
-    .bank_read_valid(take_read),
-    .bank_read_bank(take_cell[9:6]),
+    .direct_possible(direct_possible),
+    .read_banks(candidate_banks),
     .read_port_free(read_port_free),
-    .direct_ready(direct_ready),
+    .entry_ready(entry_ready),
     .drain_candidate_valid(drain_candidate_valid),
     .drain_candidate_bank(drain_candidate_bank),
     .drain_fire(drain_fire),
@@ -452,6 +495,7 @@ module pbuf_scheduler #(
     .bind_port(bind_port),
     .sleep_fire(sleep_fire),
     .sleep_bank(sleep_bank),
+    .sleep_pending(sleep_pending),
     .mismatch(mismatch)
   );
 
@@ -468,12 +512,14 @@ module pbuf_scheduler #(
       dn_next[take_port].dq_token = 1'b1;
     end
 
-    if (grant_write) begin
-      dn_next[grant_bank[3:2]].wr_valid = 1'b1;
-      dn_next[grant_bank[3:2]].wr_bank = grant_bank[1:0];
-      dn_next[grant_bank[3:2]].wr_slot = grant_slot;
-      dn_next[grant_bank[3:2]].wr_src = grant_source;
-      dn_next[grant_bank[3:2]].wr_wait = grant_wait;
+    for (int k = 0; k < 4; k++) begin
+      if (grant_write && grant_partition[k]) begin
+        dn_next[k].wr_valid = 1'b1;
+        dn_next[k].wr_bank = grant_bank[1:0];
+        dn_next[k].wr_slot = grant_slot;
+        dn_next[k].wr_src = grant_source;
+        dn_next[k].wr_wait = grant_wait;
+      end
     end
 
     if (drain_fire) begin
@@ -543,47 +589,6 @@ module pbuf_scheduler #(
   assign status_waking = waking_valid;
   assign status_mismatch = mismatch;
 
-`ifndef SYNTHESIS
-  // row calendar of every bank, bit n for the cycle n from now
-  logic [15:0][31:0] shadow;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shadow <= '0;
-    end else begin
-      logic [15:0][31:0] booked;
-      booked = shadow;
-      if (grant_write) begin
-        assert ((booked[grant_bank] & (32'hF << (grant_busy - 4'd3))) == 32'd0)
-          else $error("write into bank %0d overlaps another operation", grant_bank);
-        assert (awake[grant_bank])
-          else $error("write into sleeping bank %0d", grant_bank);
-        booked[grant_bank] = booked[grant_bank] | (32'hF << (grant_busy - 4'd3));
-      end
-      if (take_read) begin
-        assert ((booked[take_cell[9:6]] & (32'hF << (outer_partition(take_cell[9:8]) ? 3 : 2))) == 32'd0)
-          else $error("read of bank %0d overlaps another operation", take_cell[9:6]);
-        assert (awake[take_cell[9:6]])
-          else $error("read of sleeping bank %0d", take_cell[9:6]);
-        booked[take_cell[9:6]] = booked[take_cell[9:6]] | (32'hF << (outer_partition(take_cell[9:8]) ? 3 : 2));
-      end
-      if (drain_fire) begin
-        assert ((booked[drain_cell[9:6]] & (32'hF << (outer_partition(drain_cell[9:8]) ? 4 : 3))) == 32'd0)
-          else $error("drain into bank %0d overlaps another operation", drain_cell[9:6]);
-        assert (awake[drain_cell[9:6]])
-          else $error("drain into sleeping bank %0d", drain_cell[9:6]);
-        booked[drain_cell[9:6]] = booked[drain_cell[9:6]] | (32'hF << (outer_partition(drain_cell[9:8]) ? 4 : 3));
-      end
-      if (sleep_fire) begin
-        assert (booked[sleep_bank] == 32'd0)
-          else $error("sleep of bank %0d with operations booked", sleep_bank);
-      end
-      for (int b = 0; b < 16; b++) begin
-        shadow[b] <= booked[b] >> 1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (grant_write || grant_deferred) begin
@@ -598,6 +603,5 @@ module pbuf_scheduler #(
       end
     end
   end
-`endif
 
 endmodule

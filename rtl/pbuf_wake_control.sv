@@ -34,6 +34,7 @@ module pbuf_wake_control (
 
   output logic sleep_fire,
   output logic [3:0] sleep_bank,
+  output logic sleep_pending,
 
   output logic mismatch
 );
@@ -54,6 +55,7 @@ module pbuf_wake_control (
   logic [4:0] spare_total;
   logic [4:0] spare_target;
   logic [3:0] first_asleep;
+  logic [15:0] first_asleep_line;
   logic [15:0] sleep_eligible;
   logic sleep_candidate_valid;
   logic [3:0] sleep_candidate;
@@ -77,6 +79,7 @@ module pbuf_wake_control (
       asleep[b] = !awake[b] && !(waking_valid && (waking_bank == 4'(b)));
     end
     any_asleep = |asleep;
+    first_asleep_line = asleep & ~(asleep - 16'd1);
     first_asleep = 4'd0;
     for (int b = 15; b >= 0; b--) begin
       if (asleep[b]) begin
@@ -151,12 +154,13 @@ module pbuf_wake_control (
       sleep_candidate_valid <= 1'b0;
       sleep_candidate <= 4'd0;
     end else begin
-      sleep_candidate_valid <= |sleep_eligible;
+      sleep_candidate_valid <= (|sleep_eligible) && (spare_total > spare_target);
       sleep_candidate <= sleep_choice;
     end
   end
 
   assign sleep_bank = sleep_candidate;
+  assign sleep_pending = sleep_candidate_valid;
   assign sleep_fire = sleep_candidate_valid
                    && sleep_eligible[sleep_candidate]
                    && (spare_total > spare_target);
@@ -181,7 +185,7 @@ module pbuf_wake_control (
     end else begin
       for (int b = 0; b < 16; b++) begin
         logic changes;
-        changes = (wake_fire && (wake_bank == 4'(b)))
+        changes = (wake_fire && first_asleep_line[b])
                || (sleep_fire && (sleep_bank == 4'(b)))
                || ((phase == PHASE_WAKING) && (remaining == 8'd1) && (waking_bank == 4'(b)));
         if (changes) begin

@@ -1,12 +1,12 @@
-// Ingress write placement, one cell grant a cycle
-// Each port's oldest cell request is checked for drop, queue reservation,
-// write lane and a bank, and the first port in round robin that can go is
-// granted. Banks are preferred bound to the cell's egress port without a head
-// of that port, then empty, then bound with heads. A cell with no bank goes
-// to the waking bank through the deferral buffer, or, with no bank asleep or
-// waking, to any awake bank (fallback).
+// Ingress write placement, one cell grant a cycle, in two stages
+// In the cycle before the decision each port's oldest cell gets a candidate
+// bank and slot from registered state: bound to the cell's egress port without
+// a head of that port, then empty, then bound with heads, else the waking bank
+// through the deferral buffer or, with no bank asleep or waking, any awake bank.
+// In the decision cycle a port whose candidate is still good and whose queue
+// checks pass is taken in round robin, and its registered fields drive the grant.
 module pbuf_write_allocator #(
-  parameter int NUM_QUEUES = 32
+  parameter int NUM_QUEUES = 16
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -34,6 +34,9 @@ module pbuf_write_allocator #(
   input  logic [3:0] waking_bank,
   input  logic any_asleep,
   input  logic [15:0] exclude,
+  input  logic [15:0] blocked,
+  input  logic [3:0][3:0] read_bank,
+  input  logic [3:0] read_bank_valid,
 
   input  logic defer_ready,
   input  logic [3:0] defer_write_busy,
@@ -46,6 +49,7 @@ module pbuf_write_allocator #(
   output logic grant_fallback,
   output logic [3:0] grant_bank,
   output logic [15:0] grant_line,
+  output logic [3:0] grant_partition,
   output logic [5:0] grant_slot,
   output logic [5:0] grant_queue,
   output logic [NUM_QUEUES-1:0] grant_select,
@@ -89,48 +93,170 @@ module pbuf_write_allocator #(
   logic [3:0] dropping;
   logic [1:0] last_port;
 
+  // candidates for the next cycle
+  logic [3:0][15:0] next_line;
+  logic [3:0][3:0] next_bank;
+  logic [3:0][5:0] next_slot;
+  logic [3:0][2:0] next_source;
+  logic [3:0][2:0] next_wait;
+  logic [3:0][3:0] next_busy;
+  logic [3:0] next_place;
+  logic [3:0] next_defer;
+  logic [3:0] next_fallback;
+  logic [3:0] port_needs_wake;
+
+  // candidates in use
+  logic [3:0] candidate_held;
+  logic [3:0] candidate_defer;
+  logic [3:0] candidate_fallback;
+  logic [3:0][15:0] candidate_line;
+  logic [3:0][3:0] candidate_bank;
+  logic [3:0][5:0] candidate_slot;
+  logic [3:0][2:0] candidate_source;
+  logic [3:0][2:0] candidate_wait;
+  logic [3:0][3:0] candidate_busy;
+
   logic [3:0] case_drop;
   logic [3:0] case_place;
-  logic [3:0] port_defer;
-  logic [3:0] port_fallback;
   logic [3:0] port_ok;
-  logic [3:0] port_needs_wake;
-  logic [3:0][3:0] port_bank;
-  logic [3:0][5:0] port_slot;
-  logic [3:0][2:0] port_source;
-  logic [3:0][2:0] port_wait;
-  logic [3:0][3:0] port_busy;
-  logic [3:0][NUM_QUEUES-1:0] held_other;
+  logic [3:0][15:0] others;
 
-  // per queue admission and reservation, ready before the lookup
+  // candidate banks that a grant in this cycle may write
   always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      for (int i = 0; i < 4; i++) begin
-        held_other[i][q] = reserved[q] && (owner[q] != 2'(i));
+    for (int i = 0; i < 4; i++) begin
+      others[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if ((j != i) && candidate_held[j]) begin
+          others[i] = others[i] | candidate_line[j];
+        end
       end
     end
   end
-  // per port placement
+
+  // Candidate stage. Busy counters of banks that no decision touches in this
+  // cycle fall by one, so a use at offset L next cycle fits when busy <= L + 1.
+  // Banks that the dequeue, the drain, a sleep or another port's candidate
+  // is likely to take are left out, and the decision stage checks again.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [1:0] p;
-      logic mapped;
-      logic held_elsewhere;
-      logic admit;
-      logic lane_fits;
       logic [15:0] base;
       logic [15:0] static_candidate;
       logic [15:0] prefer_first;
       logic [15:0] prefer_second;
       logic [15:0] prefer_third;
-      logic [15:0] any_binding;
+      logic [15:0] pick;
+      logic [3:0] pick_partition;
       logic defer_target;
       logic found;
+      logic fallback_allowed;
+      logic [15:0] waking_line;
+
       p = request_queue[i][1:0];
+      for (int b = 0; b < 16; b++) begin
+        logic [3:0] offset;
+        offset = 4'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
+        base[b] = awake[b] && has_free[b] && (busy[b] <= offset) && !granted_last[b] && !exclude[b] && !others[i][b];
+        static_candidate[b] = awake[b] && has_free[b] && (binding[b][p] || ((binding[b] == 4'd0) && empty[b]));
+        prefer_first[b] = base[b] && binding[b][p] && !head_banks[p][b];
+        prefer_second[b] = base[b] && (binding[b] == 4'd0) && empty[b];
+        prefer_third[b] = base[b] && binding[b][p] && head_banks[p][b];
+      end
+
+      waking_line = 16'd1 << waking_bank;
+      defer_target = waking_valid
+                  && (binding[waking_bank][p] || (binding[waking_bank] == 4'd0))
+                  && has_free[waking_bank]
+                  && !granted_last[waking_bank]
+                  && !(|(waking_line & others[i]));
+
+      found = (|prefer_first) || (|prefer_second) || (|prefer_third);
+      fallback_allowed = !any_asleep && !waking_valid;
+
+      // the first bank of each class, found side by side
+      if (|prefer_first) begin
+        pick = prefer_first & ~(prefer_first - 16'd1);
+      end else if (|prefer_second) begin
+        pick = prefer_second & ~(prefer_second - 16'd1);
+      end else if (|prefer_third) begin
+        pick = prefer_third & ~(prefer_third - 16'd1);
+      end else if (defer_target) begin
+        pick = waking_line;
+      end else if (fallback_allowed) begin
+        pick = base & ~(base - 16'd1);
+      end else begin
+        pick = '0;
+      end
+
+      next_line[i] = pick;
+      next_bank[i] = '0;
+      next_slot[i] = '0;
+      for (int b = 0; b < 16; b++) begin
+        if (pick[b]) begin
+          next_bank[i] = next_bank[i] | 4'(b);
+          next_slot[i] = next_slot[i] | first_free[b];
+        end
+      end
+
+      next_source[i] = '0;
+      next_wait[i] = '0;
+      next_busy[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        pick_partition[k] = |pick[k*4 +: 4];
+        if (pick_partition[k]) begin
+          next_source[i] = next_source[i] | lane_code(k, i);
+          next_wait[i] = next_wait[i] | 3'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0));
+          next_busy[i] = next_busy[i] | 4'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k));
+        end
+      end
+
+      next_place[i] = found;
+      next_defer[i] = !found && defer_target;
+      next_fallback[i] = !found && !defer_target && fallback_allowed && (|base);
+
+      port_needs_wake[i] = request_valid[i]
+                        && case_place[i]
+                        && !(|static_candidate)
+                        && !defer_target
+                        && any_asleep
+                        && !waking_valid;
+    end
+  end
+
+  // A candidate serves the oldest cell of its port while that cell is not taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_held <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        candidate_held[i] <= request_valid[i] && !take[i] && (next_place[i] || next_defer[i] || next_fallback[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_defer <= next_defer;
+    candidate_fallback <= next_fallback;
+    candidate_line <= next_line;
+    candidate_bank <= next_bank;
+    candidate_slot <= next_slot;
+    candidate_source <= next_source;
+    candidate_wait <= next_wait;
+    candidate_busy <= next_busy;
+  end
+
+  // queue checks of each port's oldest cell, from registered flags
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic mapped;
+      logic held_elsewhere;
+      logic admit;
       mapped = |request_select[i];
-      held_elsewhere = |(request_select[i] & held_other[i]);
+      held_elsewhere = 1'b0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        held_elsewhere = held_elsewhere || (request_select[i][q] && reserved[q] && (owner[q] != 2'(i)));
+      end
       admit = |(request_select[i] & below_threshold);
-      lane_fits = (lane_busy[i] <= (outer_partition(i) ? 4'd4 : 4'd3));
       if (request_sop[i]) begin
         case_drop[i] = !mapped || (!held_elsewhere && !admit);
         case_place[i] = mapped && !held_elsewhere && admit;
@@ -138,68 +264,26 @@ module pbuf_write_allocator #(
         case_drop[i] = dropping[i];
         case_place[i] = !dropping[i];
       end
+    end
+  end
 
-      for (int b = 0; b < 16; b++) begin
-        logic [3:0] offset;
-        offset = 4'(3 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
-        base[b] = awake[b] && has_free[b] && (busy[b] <= offset) && !granted_last[b] && !exclude[b];
-        static_candidate[b] = awake[b] && has_free[b] && (binding[b][p] || ((binding[b] == 4'd0) && empty[b]));
-        prefer_first[b] = base[b] && binding[b][p] && !head_banks[p][b];
-        prefer_second[b] = base[b] && (binding[b] == 4'd0) && empty[b];
-        prefer_third[b] = base[b] && binding[b][p] && head_banks[p][b];
-        any_binding[b] = base[b];
-      end
-
-      defer_target = waking_valid
-                  && (binding[waking_bank][p] || (binding[waking_bank] == 4'd0))
-                  && has_free[waking_bank]
-                  && !granted_last[waking_bank];
-
-      found = 1'b0;
-      port_bank[i] = 4'd0;
-      for (int b = 15; b >= 0; b--) begin
-        if (prefer_third[b]) begin
-          port_bank[i] = 4'(b);
-          found = 1'b1;
+  // Decision stage. The candidate's bank must be free of this cycle's
+  // dequeue, drain and sleep and untouched by the last cycle's decisions.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic lane_fits;
+      logic defer_fits;
+      logic bank_free;
+      lane_fits = (lane_busy[i] <= (outer_partition(i) ? 4'd4 : 4'd3));
+      defer_fits = defer_ready && (defer_write_busy <= (outer_partition(i) ? 4'd5 : 4'd3));
+      bank_free = candidate_held[i] && !(|(candidate_line[i] & blocked));
+      for (int j = 0; j < 4; j++) begin
+        if (read_bank_valid[j] && (read_bank[j] == candidate_bank[i])) begin
+          bank_free = 1'b0;
         end
       end
-      for (int b = 15; b >= 0; b--) begin
-        if (prefer_second[b]) begin
-          port_bank[i] = 4'(b);
-          found = 1'b1;
-        end
-      end
-      for (int b = 15; b >= 0; b--) begin
-        if (prefer_first[b]) begin
-          port_bank[i] = 4'(b);
-          found = 1'b1;
-        end
-      end
-
-      port_defer[i] = 1'b0;
-      port_fallback[i] = 1'b0;
-      if (!found) begin
-        if (defer_target) begin
-          port_defer[i] = defer_ready && (defer_write_busy <= (outer_partition(i) ? 4'd5 : 4'd3));
-          port_bank[i] = waking_bank;
-        end else if (!any_asleep && !waking_valid) begin
-          for (int b = 15; b >= 0; b--) begin
-            if (any_binding[b]) begin
-              port_bank[i] = 4'(b);
-              port_fallback[i] = 1'b1;
-            end
-          end
-        end
-      end
-
       port_ok[i] = request_valid[i]
-                && (case_drop[i] || (case_place[i] && lane_fits && (found || port_defer[i] || port_fallback[i])));
-      port_needs_wake[i] = request_valid[i]
-                        && case_place[i]
-                        && !(|static_candidate)
-                        && !defer_target
-                        && any_asleep
-                        && !waking_valid;
+                && (case_drop[i] || (case_place[i] && lane_fits && bank_free && (!candidate_defer[i] || defer_fits)));
     end
   end
 
@@ -222,55 +306,54 @@ module pbuf_write_allocator #(
   end
 
   assign waiting = request_valid & ~take;
-  assign grant_drop = case_drop[grant_port];
-  assign grant_deferred = grant_valid && !grant_drop && port_defer[grant_port];
-  assign grant_write = grant_valid && !grant_drop && !port_defer[grant_port];
-  assign grant_fallback = grant_write && port_fallback[grant_port];
-  // command fields of each port's choice, ready before the round robin
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      port_slot[i] = first_free[port_bank[i]];
-      port_source[i] = WSRC_OWN;
-      port_wait[i] = 3'd1;
-      port_busy[i] = 4'd0;
-      for (int k = 0; k < 4; k++) begin
-        if (port_bank[i][3:2] == 2'(k)) begin
-          port_source[i] = lane_code(k, i);
-          port_wait[i] = 3'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0));
-          port_busy[i] = 4'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k));
-        end
-      end
-    end
-  end
 
+  // grant fields, one-hot over the ports
   always_comb begin
+    grant_drop = 1'b0;
+    grant_deferred = 1'b0;
+    grant_write = 1'b0;
+    grant_fallback = 1'b0;
     grant_bank = '0;
+    grant_line = '0;
+    grant_partition = '0;
     grant_slot = '0;
     grant_source = '0;
     grant_wait = '0;
     grant_busy = '0;
-    grant_line = '0;
+    grant_queue = '0;
+    grant_select = '0;
+    grant_beats_m1 = '0;
+    grant_eop = 1'b0;
+    packet_dropped = 1'b0;
+    reserve_valid = 1'b0;
+    release_valid = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (take[i]) begin
-        grant_bank = grant_bank | port_bank[i];
-        grant_slot = grant_slot | port_slot[i];
-        grant_source = grant_source | port_source[i];
-        grant_wait = grant_wait | port_wait[i];
-        grant_busy = grant_busy | port_busy[i];
-        if (!case_drop[i]) begin
-          grant_line = grant_line | (16'd1 << port_bank[i]);
+        grant_drop = grant_drop | case_drop[i];
+        grant_queue = grant_queue | request_queue[i];
+        grant_select = grant_select | request_select[i];
+        grant_beats_m1 = grant_beats_m1 | request_beats_m1[i];
+        grant_eop = grant_eop | request_eop[i];
+        packet_dropped = packet_dropped | (case_drop[i] && request_sop[i]);
+        reserve_valid = reserve_valid | (!case_drop[i] && request_sop[i] && !request_eop[i]);
+        release_valid = release_valid | (!case_drop[i] && !request_sop[i] && request_eop[i]);
+      end
+      if (take[i] && !case_drop[i]) begin
+        grant_deferred = grant_deferred | candidate_defer[i];
+        grant_write = grant_write | !candidate_defer[i];
+        grant_fallback = grant_fallback | candidate_fallback[i];
+        grant_bank = grant_bank | candidate_bank[i];
+        grant_line = grant_line | candidate_line[i];
+        grant_slot = grant_slot | candidate_slot[i];
+        grant_source = grant_source | candidate_source[i];
+        grant_wait = grant_wait | candidate_wait[i];
+        grant_busy = grant_busy | candidate_busy[i];
+        for (int k = 0; k < 4; k++) begin
+          grant_partition[k] = grant_partition[k] | (|candidate_line[i][k*4 +: 4]);
         end
       end
     end
   end
-
-  assign grant_queue = request_queue[grant_port];
-  assign grant_select = grant_valid ? request_select[grant_port] : '0;
-  assign grant_beats_m1 = request_beats_m1[grant_port];
-  assign grant_eop = request_eop[grant_port];
-  assign packet_dropped = grant_valid && grant_drop && request_sop[grant_port];
-  assign reserve_valid = grant_valid && !grant_drop && request_sop[grant_port] && !request_eop[grant_port];
-  assign release_valid = grant_valid && !grant_drop && !request_sop[grant_port] && request_eop[grant_port];
 
   // lane busy, drop state and round robin pointer
   always_ff @(posedge clk) begin
@@ -306,6 +389,17 @@ module pbuf_write_allocator #(
       for (int i = 3; i >= 0; i--) begin
         if (port_needs_wake[i]) begin
           demand_port <= request_queue[i][1:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        if (take[i] && !case_drop[i]) begin
+          assert ($onehot(candidate_line[i]))
+            else $error("grant of port %0d without one candidate bank", i);
         end
       end
     end
