@@ -335,8 +335,15 @@ Write placement
 ~~~~~~~~~~~~~~~
 
 Cell requests wait at the top in a queue of four per ingress port, the
-depth of the assembly buffer. Each cycle the top takes the oldest request of
-the first ingress port, in round robin, that can be placed:
+depth of the assembly buffer. Placement takes two cycles. In the cycle
+before the decision, each port's oldest request gets a candidate bank and
+slot, chosen from registered state by the rules below. In the decision cycle
+the top takes the first port, in round robin, whose candidate is still good:
+its bank was not touched by any decision in the cycle before (write,
+deferral, read, drain) and is not wanted in this cycle by the dequeue, the
+drain or a sleep, and the queue and lane checks below hold now. A port whose
+candidate fails waits a cycle, so a port is granted at most every other
+cycle, which is twice what full rate needs. The rules are:
 
 * The write lane of the port must be free at ``3 + o(i)``.
 * The queue must not be reserved by another port. From a packet's first
@@ -348,10 +355,11 @@ the first ingress port, in round robin, that can be placed:
   of packet are granted with the drop bit, and their beats are discarded.
   A dropped packet reserves no queue.
 * A bank qualifies when it is awake, has a free slot, fits the write at
-  ``A - D``, was not granted in the cycle before (its first-free-slot
-  register is then stale), and is not the bank of any port's oldest dequeue
-  request. It must be bound to the cell's egress port or be empty and
-  unbound.
+  ``A - D`` (its busy counter one cycle earlier is at most ``A - D + 1``),
+  was not granted in the two cycles before (its first-free-slot register is
+  then stale), is not held by another port's candidate, and is not the bank
+  that any port's oldest dequeue request could read. It must be bound to the
+  cell's egress port or be empty and unbound.
 * Among qualifying banks the top prefers a bank bound to the port that holds
   no head of that port's queues, then an empty bank, then a bound bank with
   heads, each in the fixed order 0 to 15, so cells pack into the fewest banks.
@@ -378,10 +386,12 @@ Deferral buffer and drain
 The deferral buffer has 32 entries of four rows. An entry holds its cell
 identifier, a ready counter that ends when its last row is written, and a
 state (waiting, draining or direct read). A deferred cell has its bank slot
-taken at grant, so its cell identifier is final. Each cycle the oldest
-waiting, ready entry whose bank fits a drain at ``3 + o(k)`` is drained,
-when the deferral read port and the drain lane are free and no dequeue took
-the bank in this cycle. A drain frees its entry when its last row has been
+taken at grant, so its cell identifier is final. The drain is also chosen
+a cycle ahead: the oldest waiting, ready entry whose bank was awake and fit
+a drain at ``3 + o(k)`` two cycles ahead becomes the candidate, and it is
+drained when its bank fits exactly, the deferral read port and the drain lane
+are free, and no port's oldest dequeue request could read its bank or take
+the read port for a direct read. A drain frees its entry when its last row has been
 read. A direct read does the same, and the cell's bank slot is freed at
 once because the drain never happens. A direct read decided in D reads row r
 in D+1+r, and row r of a cell granted in G is written in G+3+2o(i)+r, so a
@@ -425,10 +435,10 @@ ingress unit then sends its cell request in the next cycle, while the beat
 is written into the assembly buffer. The request reaches the top's queue
 after ``2 + o(i)`` cycles, the grant comes back to the partition
 ``2 + o(i)`` cycles after the decision, and beat 0 leaves one cycle later.
-With four ports busy the round robin can add three cycles. A cell therefore
-stays in the assembly buffer up to 13 cycles at full rate on an outer
-port, while new beats arrive at one a cycle, so three cells (12 beats) can
-overflow. The assembly buffer holds four cells (16 beats).
+With four ports busy the round robin can add three cycles, and the
+candidate stage one more. A cell therefore stays in the assembly buffer up
+to 14 cycles at full rate on an outer port, while new beats arrive at one a
+cycle, so three cells (12 beats) can overflow. The assembly buffer holds four cells (16 beats).
 
 ``wr<i>_ready`` is registered, so a beat can still arrive in the cycle after
 it falls, and one more sits in the input register. Either of the two can end

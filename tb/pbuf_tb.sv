@@ -1,0 +1,1887 @@
+// Top-level testbench of pbuf_slice
+`timescale 1ns/1ps
+
+module pbuf_tb;
+
+  localparam int NUM_QUEUES = 32;
+  localparam int QUEUE_CODES = 64;
+  localparam int MAX_CELLS = 32768;
+  localparam int MAX_PACKETS = 16384;
+  localparam int REQ_DEPTH = 512;
+  localparam int SCRIPT_DEPTH = 1024;
+  localparam int LATENCY_LIMIT = 12;
+
+  // Run selection
+  string test;
+  bit trace;
+  int seed;
+  int unsigned watchdog_cycles;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 40000;
+  end
+
+  // Clocks
+  real period_ns;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk runs 0.05% slow of 5.0 ns from an odd offset, so its phase
+  // against clk sweeps through every position during a run.
+  initial begin
+    #1.37;
+    forever #2.50125 reg_clk = ~reg_clk;
+  end
+
+  // Design under test
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic [3:0] wr_valid = '0;
+  logic [3:0] wr_ready;
+  logic [3:0] wr_eop = '0;
+  logic [127:0] wr_data [4];
+  logic [5:0] wr_queue [4];
+
+  logic [3:0] dq_valid = '0;
+  logic [3:0] dq_ready;
+  logic [5:0] dq_queue [4];
+
+  logic [3:0] rd_valid;
+  logic [3:0] rd_eop;
+  logic [3:0] rd_empty;
+  logic [3:0] rd_credit = '0;
+  logic [127:0] rd_data [4];
+
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic reg_error;
+
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      wr_data[i] = '0;
+      wr_queue[i] = '0;
+      dq_queue[i] = '0;
+    end
+  end
+
+  pbuf_slice dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .wr0_valid (wr_valid[0]), .wr0_ready (wr_ready[0]), .wr0_data (wr_data[0]), .wr0_queue (wr_queue[0]), .wr0_eop (wr_eop[0]),
+    .wr1_valid (wr_valid[1]), .wr1_ready (wr_ready[1]), .wr1_data (wr_data[1]), .wr1_queue (wr_queue[1]), .wr1_eop (wr_eop[1]),
+    .wr2_valid (wr_valid[2]), .wr2_ready (wr_ready[2]), .wr2_data (wr_data[2]), .wr2_queue (wr_queue[2]), .wr2_eop (wr_eop[2]),
+    .wr3_valid (wr_valid[3]), .wr3_ready (wr_ready[3]), .wr3_data (wr_data[3]), .wr3_queue (wr_queue[3]), .wr3_eop (wr_eop[3]),
+    .dq0_valid (dq_valid[0]), .dq0_ready (dq_ready[0]), .dq0_queue (dq_queue[0]),
+    .dq1_valid (dq_valid[1]), .dq1_ready (dq_ready[1]), .dq1_queue (dq_queue[1]),
+    .dq2_valid (dq_valid[2]), .dq2_ready (dq_ready[2]), .dq2_queue (dq_queue[2]),
+    .dq3_valid (dq_valid[3]), .dq3_ready (dq_ready[3]), .dq3_queue (dq_queue[3]),
+    .rd0_valid (rd_valid[0]), .rd0_data (rd_data[0]), .rd0_eop (rd_eop[0]), .rd0_empty (rd_empty[0]), .rd0_credit (rd_credit[0]),
+    .rd1_valid (rd_valid[1]), .rd1_data (rd_data[1]), .rd1_eop (rd_eop[1]), .rd1_empty (rd_empty[1]), .rd1_credit (rd_credit[1]),
+    .rd2_valid (rd_valid[2]), .rd2_data (rd_data[2]), .rd2_eop (rd_eop[2]), .rd2_empty (rd_empty[2]), .rd2_credit (rd_credit[2]),
+    .rd3_valid (rd_valid[3]), .rd3_data (rd_data[3]), .rd3_eop (rd_eop[3]), .rd3_empty (rd_empty[3]), .rd3_credit (rd_credit[3]),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .reg_error (reg_error),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Failure reporting
+  int unsigned cycle = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test, message, cycle, $time);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // Packets and cells seen at the write ports
+  int packet_count;
+  int packet_queue [MAX_PACKETS];
+  int packet_port [MAX_PACKETS];
+  int packet_beats [MAX_PACKETS];
+  int packet_first [MAX_PACKETS];
+  int packet_cells [MAX_PACKETS];
+  int packet_next [MAX_PACKETS];
+  int packet_done [MAX_PACKETS];
+
+  int cell_count;
+  logic [127:0] cell_data [MAX_CELLS * 4];
+  int cell_beats [MAX_CELLS];
+  int cell_done [MAX_CELLS];
+
+  // Per queue and ingress port: packets in arrival order, not yet read
+  int list_head [QUEUE_CODES][4];
+  int list_tail [QUEUE_CODES][4];
+  int read_packet [QUEUE_CODES];
+  int read_cell [QUEUE_CODES];
+
+  // Scoreboard counts since the last core reset
+  int count_accepted_cells [4];
+  int count_placed_cells [4];
+  int count_read_cells [4];
+  int count_empty [4];
+  int count_dropped [4];
+  int count_write_beats [4];
+  int count_read_beats [4];
+  int queue_done_cells [QUEUE_CODES];
+  int queue_requested [QUEUE_CODES];
+  int queue_outstanding [QUEUE_CODES];
+
+  // Scoreboard options set per run
+  bit drops_possible = 1'b0;
+  bit strict_empty = 1'b0;
+  int settle_cycles = 60;
+
+  // Ingress configuration (sequencer) and state (clock process)
+  int in_goal [4];
+  int in_sent [4];
+  logic [63:0] in_queue_mask [4];
+  bit in_rotate [4];
+  int in_length_min [4];
+  int in_length_max [4];
+  bit in_multiple4 [4];
+  int in_gap_percent [4];
+  bit in_busy [4];
+  int in_packet [4];
+  int in_position [4];
+  int in_last_queue [4];
+  int first_accept_after_reset [4];
+
+  // Traffic manager configuration and state
+  int tm_mode [4];
+  int tm_capacity [4];
+  int tm_free_percent [4];
+  bit tm_hold [4];
+  int tm_bonus [4];
+  int tm_bonus_seen [4];
+  int tm_buffer [4];
+  int tm_pending [4];
+  int tm_held [4];
+  int tm_margin;
+  int tm_rotor [4];
+  int credits_given [4];
+  int credits_used [4];
+  int accepted_requests [4];
+
+  int script_queue [4][SCRIPT_DEPTH];
+  int script_length [4];
+  int script_position [4];
+  bit script_wait [4];
+  int script_spacing [4];
+  int script_last [4];
+
+  int drain_epoch;
+  int drain_epoch_seen;
+  bit drain_flag [QUEUE_CODES];
+
+  // Requests accepted at dq<j>, answered in order on rd<j>
+  int request_queue [4][REQ_DEPTH];
+  int request_cycle [4][REQ_DEPTH];
+  int request_head [4];
+  int request_tail [4];
+  bit response_active [4];
+  int response_cell [4];
+  int response_beat [4];
+  int response_queue [4];
+  int response_last [4];
+
+  // Latency statistics
+  bit measure_latency = 1'b0;
+  int latency_worst [4];
+  int latency_worst_empty [4];
+
+  // Throughput window
+  bit window_open = 1'b0;
+  int window_write_beats;
+  int window_read_beats;
+  int window_cycles;
+
+  // Reset tracking
+  bit rst_previous = 1'b0;
+  bit released_once = 1'b0;
+  int reset_low_cycles = 0;
+  int cycles_since_release;
+
+  function automatic int outstanding(input int port);
+    return request_tail[port] - request_head[port];
+  endfunction
+
+  function automatic int pick_bit(input logic [63:0] mask, input int after, input bit rotate);
+    int choices;
+    int chosen;
+    choices = $countones(mask);
+    if (choices == 0)
+      return 0;
+    if (rotate) begin
+      for (int k = 1; k <= 64; k++)
+        if (mask[(after + k) % 64])
+          return (after + k) % 64;
+    end
+    chosen = $urandom_range(choices - 1);
+    for (int q = 0; q < 64; q++)
+      if (mask[q]) begin
+        if (chosen == 0)
+          return q;
+        chosen--;
+      end
+    return 0;
+  endfunction
+
+  function automatic bit own_queue(input int port, input int queue);
+    return queue < NUM_QUEUES && queue % 4 == port;
+  endfunction
+
+  // Bench state back to the empty slice
+  task automatic clear_state();
+    for (int q = 0; q < QUEUE_CODES; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        list_head[q][p] = -1;
+        list_tail[q][p] = -1;
+      end
+      read_packet[q] = -1;
+      read_cell[q] = 0;
+      queue_done_cells[q] = 0;
+      queue_requested[q] = 0;
+      queue_outstanding[q] = 0;
+      drain_flag[q] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      count_accepted_cells[p] = 0;
+      count_placed_cells[p] = 0;
+      count_read_cells[p] = 0;
+      count_empty[p] = 0;
+      count_dropped[p] = 0;
+      in_busy[p] = 1'b0;
+      request_head[p] = 0;
+      request_tail[p] = 0;
+      response_active[p] = 1'b0;
+      tm_buffer[p] = 0;
+      tm_pending[p] = 0;
+      tm_held[p] = 0;
+      credits_given[p] = 0;
+      credits_used[p] = 0;
+      accepted_requests[p] = 0;
+      script_position[p] = script_length[p];
+      first_accept_after_reset[p] = -1;
+    end
+  endtask
+
+  initial begin
+    packet_count = 0;
+    cell_count = 0;
+    drain_epoch = 0;
+    drain_epoch_seen = 0;
+    tm_margin = 2;
+    for (int p = 0; p < 4; p++) begin
+      in_goal[p] = 0;
+      in_sent[p] = 0;
+      in_queue_mask[p] = 64'h1;
+      in_rotate[p] = 1'b0;
+      in_length_min[p] = 4;
+      in_length_max[p] = 4;
+      in_multiple4[p] = 1'b0;
+      in_gap_percent[p] = 0;
+      in_last_queue[p] = 0;
+      tm_mode[p] = 0;
+      tm_capacity[p] = 64;
+      tm_free_percent[p] = 100;
+      tm_hold[p] = 1'b0;
+      tm_bonus[p] = 0;
+      tm_bonus_seen[p] = 0;
+      tm_rotor[p] = 0;
+      script_length[p] = 0;
+      script_wait[p] = 1'b0;
+      script_spacing[p] = 0;
+      script_last[p] = 0;
+      latency_worst[p] = 0;
+      latency_worst_empty[p] = 0;
+      count_write_beats[p] = 0;
+      count_read_beats[p] = 0;
+    end
+    clear_state();
+  end
+
+  // New packet at an ingress port
+  task automatic start_packet(input int port);
+    int queue;
+    int beats;
+    int id;
+    queue = pick_bit(in_queue_mask[port], in_last_queue[port], in_rotate[port]);
+    in_last_queue[port] = queue;
+    beats = $urandom_range(in_length_max[port], in_length_min[port]);
+    if (in_multiple4[port])
+      beats = (beats + 3) / 4 * 4;
+    if (packet_count >= MAX_PACKETS || cell_count + 4 >= MAX_CELLS)
+      fail("bench packet store exhausted");
+    id = packet_count;
+    packet_count++;
+    packet_queue[id] = queue;
+    packet_port[id] = port;
+    packet_beats[id] = beats;
+    packet_first[id] = cell_count;
+    packet_cells[id] = (beats + 3) / 4;
+    packet_next[id] = -1;
+    packet_done[id] = -1;
+    for (int c = 0; c < packet_cells[id]; c++) begin
+      cell_beats[cell_count + c] = (c == packet_cells[id] - 1) ? beats - 4 * c : 4;
+      cell_done[cell_count + c] = -1;
+    end
+    cell_count += packet_cells[id];
+    if (queue < NUM_QUEUES) begin
+      if (list_tail[queue][port] < 0)
+        list_head[queue][port] = id;
+      else
+        packet_next[list_tail[queue][port]] = id;
+      list_tail[queue][port] = id;
+    end
+    in_busy[port] = 1'b1;
+    in_packet[port] = id;
+    in_position[port] = 0;
+  endtask
+
+  // Oldest unread packet of a queue that starts with this beat, searched in
+  // the list of every ingress port. Packets skipped on the way were dropped.
+  function automatic int find_packet(input int queue, input logic [127:0] beat);
+    int id;
+    for (int p = 0; p < 4; p++) begin
+      id = list_head[queue][p];
+      while (id >= 0) begin
+        if (cell_done[packet_first[id]] >= 0) begin
+          if (cell_data[packet_first[id] * 4] === beat) begin
+            while (list_head[queue][p] != id) begin
+              count_dropped[p]++;
+              list_head[queue][p] = packet_next[list_head[queue][p]];
+            end
+            list_head[queue][p] = packet_next[id];
+            if (list_head[queue][p] < 0)
+              list_tail[queue][p] = -1;
+            return id;
+          end
+        end
+        if (!drops_possible)
+          break;
+        id = packet_next[id];
+      end
+    end
+    return -1;
+  endfunction
+
+  // A queue has a cell that must be placed by now
+  function automatic int stale_cell(input int queue, input int accept_cycle);
+    int id;
+    if (read_packet[queue] >= 0) begin
+      id = packet_first[read_packet[queue]] + read_cell[queue];
+      if (cell_done[id] >= 0 && cell_done[id] + settle_cycles < accept_cycle)
+        return id;
+      return -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      id = list_head[queue][p];
+      if (id >= 0 && cell_done[packet_first[id]] >= 0 && cell_done[packet_first[id]] + settle_cycles < accept_cycle)
+        return packet_first[id];
+    end
+    return -1;
+  endfunction
+
+  // Start of a response on port j
+  task automatic response_start(input int port, input bit empty, input logic [127:0] beat, input bit eop);
+    int queue;
+    int accept_cycle;
+    int latency;
+    int id;
+    int cell_id;
+    if (outstanding(port) == 0)
+      fail($sformatf("rd%0d: %s beat with no request outstanding", port, empty ? "empty" : "data"));
+    queue = request_queue[port][request_head[port] % REQ_DEPTH];
+    accept_cycle = request_cycle[port][request_head[port] % REQ_DEPTH];
+    request_head[port]++;
+    queue_outstanding[queue]--;
+    latency = cycle - accept_cycle;
+    if (measure_latency) begin
+      if (empty && latency > latency_worst_empty[port])
+        latency_worst_empty[port] = latency;
+      if (!empty && latency > latency_worst[port])
+        latency_worst[port] = latency;
+      $display("latency port %0d queue %0d %s %0d", port, queue, empty ? "empty" : "cell", latency);
+    end
+
+    if (empty) begin
+      credits_used[port] += 1;
+      count_empty[port]++;
+      if (own_queue(port, queue)) begin
+        if (strict_empty) begin
+          cell_id = stale_cell(queue, accept_cycle);
+          if (cell_id >= 0)
+            fail($sformatf("rd%0d: empty response for queue %0d accepted at %0d, but cell %0d was complete at %0d",
+                           port, queue, accept_cycle, cell_id, cell_done[cell_id]));
+        end
+        if (tm_mode[port] == 1 && queue_requested[queue] > 0)
+          queue_requested[queue]--;
+        drain_flag[queue] = 1'b0;
+      end
+      return;
+    end
+
+    if (!own_queue(port, queue))
+      fail($sformatf("rd%0d: data for queue %0d, which needs an empty response", port, queue));
+    if (read_packet[queue] < 0) begin
+      id = find_packet(queue, beat);
+      if (id < 0)
+        fail($sformatf("rd%0d: queue %0d returned %032h, which starts no waiting packet", port, queue, beat));
+      read_packet[queue] = id;
+      read_cell[queue] = 0;
+    end
+    id = read_packet[queue];
+    cell_id = packet_first[id] + read_cell[queue];
+    if (cell_done[cell_id] < 0)
+      fail($sformatf("rd%0d: queue %0d cell %0d returned before all its beats were written", port, queue, cell_id));
+    credits_used[port] += cell_beats[cell_id];
+    count_placed_cells[packet_port[id]]++;
+    count_read_cells[port]++;
+    response_active[port] = 1'b1;
+    response_cell[port] = cell_id;
+    response_beat[port] = 0;
+    response_queue[port] = queue;
+    response_last[port] = (read_cell[queue] == packet_cells[id] - 1);
+    read_cell[queue]++;
+    if (read_cell[queue] == packet_cells[id])
+      read_packet[queue] = -1;
+  endtask
+
+  task automatic response_beat_check(input int port, input logic [127:0] beat, input bit eop);
+    int cell_id;
+    int index;
+    bit last_beat;
+    cell_id = response_cell[port];
+    index = response_beat[port];
+    last_beat = (index == cell_beats[cell_id] - 1);
+    if (beat !== cell_data[cell_id * 4 + index])
+      fail($sformatf("rd%0d: queue %0d cell %0d beat %0d is %032h, expected %032h",
+                     port, response_queue[port], cell_id, index, beat, cell_data[cell_id * 4 + index]));
+    if (eop !== (last_beat && response_last[port]))
+      fail($sformatf("rd%0d: queue %0d cell %0d beat %0d eop %0b, expected %0b",
+                     port, response_queue[port], cell_id, index, eop, last_beat && response_last[port]));
+    response_beat[port]++;
+    if (last_beat)
+      response_active[port] = 1'b0;
+  endtask
+
+  // Next dequeue request of the traffic manager, -1 for none
+  function automatic int next_request(input int port);
+    int queue;
+    case (tm_mode[port])
+      1: begin
+        for (int k = 1; k <= 8; k++) begin
+          queue = ((tm_rotor[port] + k) % 8) * 4 + port;
+          if (queue_done_cells[queue] - queue_requested[queue] > tm_margin)
+            return queue;
+        end
+        return -1;
+      end
+      2: begin
+        if (script_position[port] >= script_length[port])
+          return -1;
+        if (script_wait[port] && (outstanding(port) != 0 || response_active[port]))
+          return -1;
+        if (cycle - script_last[port] < script_spacing[port])
+          return -1;
+        return script_queue[port][script_position[port] % SCRIPT_DEPTH];
+      end
+      3: begin
+        for (int k = 1; k <= 8; k++) begin
+          queue = ((tm_rotor[port] + k) % 8) * 4 + port;
+          if (drain_flag[queue] && queue_outstanding[queue] < 2)
+            return queue;
+        end
+        return -1;
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  // Clock process: reset monitor, drivers, traffic manager, scoreboard
+  always @(posedge clk) begin
+    bit accepted;
+    int queue;
+    int id;
+    int cell_id;
+    int limit;
+
+    // reset monitor, silent until the power-on reset has acted
+    if (!rst_previous && (released_once || reset_low_cycles > 8)) begin
+      if (wr_ready !== 4'b0 || dq_ready !== 4'b0 || rd_valid !== 4'b0 || rd_empty !== 4'b0)
+        fail($sformatf("port active %0d cycles into core reset: wr_ready %b dq_ready %b rd_valid %b rd_empty %b",
+                       reset_low_cycles, wr_ready, dq_ready, rd_valid, rd_empty));
+    end
+    if (rst_previous && released_once && $isunknown({wr_ready, dq_ready, rd_valid, rd_empty}))
+      fail($sformatf("unknown handshake output: wr_ready %b dq_ready %b rd_valid %b rd_empty %b",
+                     wr_ready, dq_ready, rd_valid, rd_empty));
+    if (rst_n) begin
+      cycles_since_release++;
+      reset_low_cycles = 0;
+      if (cycles_since_release > 8)
+        released_once = 1'b1;
+    end else begin
+      reset_low_cycles++;
+    end
+
+    // write ports
+    for (int p = 0; p < 4; p++) begin
+      if (wr_valid[p] && wr_ready[p] === 1'b1 && rst_previous) begin
+        id = in_packet[p];
+        cell_id = packet_first[id] + in_position[p] / 4;
+        cell_data[cell_id * 4 + in_position[p] % 4] = wr_data[p];
+        if (trace)
+          $display("TRACE %0d W %0d %0d %0d %032h", cycle, p, wr_queue[p], wr_eop[p], wr_data[p]);
+        if (first_accept_after_reset[p] < 0)
+          first_accept_after_reset[p] = cycles_since_release;
+        count_write_beats[p]++;
+        if (window_open)
+          window_write_beats++;
+        in_position[p]++;
+        if (in_position[p] % 4 == 0 || wr_eop[p]) begin
+          cell_done[cell_id] = cycle;
+          count_accepted_cells[p]++;
+          queue_done_cells[packet_queue[id]]++;
+        end
+        if (wr_eop[p]) begin
+          packet_done[id] = cycle;
+          in_busy[p] = 1'b0;
+          in_sent[p]++;
+          if (packet_queue[id] >= NUM_QUEUES)
+            count_dropped[p]++;
+        end
+      end
+    end
+
+    // dequeue handshakes
+    for (int j = 0; j < 4; j++) begin
+      if (dq_valid[j] && dq_ready[j] === 1'b1 && rst_previous) begin
+        limit = credits_given[j] - credits_used[j] - outstanding(j);
+        if (limit < 4)
+          fail($sformatf("dq%0d accepted with at most %0d credits", j, limit));
+        if (outstanding(j) >= REQ_DEPTH)
+          fail("bench request queue overflow");
+        request_queue[j][request_tail[j] % REQ_DEPTH] = dq_queue[j];
+        request_cycle[j][request_tail[j] % REQ_DEPTH] = cycle;
+        request_tail[j]++;
+        queue_outstanding[dq_queue[j]]++;
+        accepted_requests[j]++;
+        if (trace)
+          $display("TRACE %0d D %0d %0d", cycle, j, dq_queue[j]);
+        if (tm_mode[j] == 2) begin
+          script_position[j]++;
+          script_last[j] = cycle;
+        end
+        if (tm_mode[j] == 1 || tm_mode[j] == 3)
+          tm_rotor[j] = dq_queue[j] / 4;
+        if (tm_mode[j] == 1)
+          queue_requested[dq_queue[j]]++;
+      end
+    end
+
+    // read ports
+    for (int j = 0; j < 4; j++) begin
+      if (rst_previous && (rd_valid[j] === 1'b1 || rd_empty[j] === 1'b1)) begin
+        tm_buffer[j]++;
+        if (tm_buffer[j] > tm_capacity[j] + tm_bonus_seen[j])
+          fail($sformatf("rd%0d: beat beyond the traffic manager's credits", j));
+        if (window_open)
+          window_read_beats += rd_valid[j];
+      end
+      if (rst_previous && rd_empty[j] === 1'b1) begin
+        if (trace)
+          $display("TRACE %0d E %0d", cycle, j);
+        if (rd_valid[j] !== 1'b0)
+          fail($sformatf("rd%0d: empty and valid together", j));
+        if (response_active[j])
+          fail($sformatf("rd%0d: empty response inside a cell", j));
+        response_start(j, 1'b1, '0, 1'b0);
+      end else if (rst_previous && rd_valid[j] === 1'b1) begin
+        if (trace)
+          $display("TRACE %0d B %0d %0d %032h", cycle, j, rd_eop[j], rd_data[j]);
+        count_read_beats[j]++;
+        if (!response_active[j])
+          response_start(j, 1'b0, rd_data[j], rd_eop[j]);
+        response_beat_check(j, rd_data[j], rd_eop[j]);
+      end else if (rst_previous && rd_valid[j] === 1'b0 && response_active[j]) begin
+        fail($sformatf("rd%0d: gap inside cell %0d", j, response_cell[j]));
+      end else if (rst_previous && rd_valid[j] !== 1'b0) begin
+        fail($sformatf("rd%0d: valid is unknown", j));
+      end
+    end
+
+    // core reset clears everything behind the ports
+    if (!rst_n) begin
+      clear_state();
+      cycles_since_release = 0;
+    end
+
+    // traffic manager: free beats and return credits
+    for (int j = 0; j < 4; j++) begin
+      if (tm_bonus[j] != tm_bonus_seen[j]) begin
+        tm_pending[j] += tm_bonus[j] - tm_bonus_seen[j];
+        tm_bonus_seen[j] = tm_bonus[j];
+      end
+      if (rst_n && cycles_since_release == 8)
+        tm_pending[j] += tm_capacity[j];
+      if (tm_buffer[j] > 0 && $urandom_range(99) < tm_free_percent[j]) begin
+        tm_buffer[j]--;
+        if (tm_hold[j])
+          tm_held[j]++;
+        else
+          tm_pending[j]++;
+      end
+      if (!tm_hold[j] && tm_held[j] > 0) begin
+        tm_pending[j] += tm_held[j];
+        tm_held[j] = 0;
+      end
+      if (rst_n && cycles_since_release >= 8 && tm_pending[j] > 0) begin
+        rd_credit[j] <= 1'b1;
+        tm_pending[j]--;
+        credits_given[j]++;
+        if (trace)
+          $display("TRACE %0d C %0d", cycle + 1, j);
+      end else begin
+        rd_credit[j] <= 1'b0;
+      end
+    end
+
+    // drain request from the sequencer
+    if (drain_epoch != drain_epoch_seen) begin
+      drain_epoch_seen = drain_epoch;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        drain_flag[q] = 1'b1;
+    end
+
+    // dequeue driver
+    for (int j = 0; j < 4; j++) begin
+      accepted = dq_valid[j] && dq_ready[j] === 1'b1 && rst_previous;
+      if (dq_valid[j] && !accepted && rst_n) begin
+        // hold the request
+      end else begin
+        queue = (rst_n && cycles_since_release >= 8) ? next_request(j) : -1;
+        if (queue >= 0) begin
+          dq_valid[j] <= 1'b1;
+          dq_queue[j] <= 6'(queue);
+        end else begin
+          dq_valid[j] <= 1'b0;
+        end
+      end
+    end
+
+    // ingress drivers
+    for (int p = 0; p < 4; p++) begin
+      accepted = wr_valid[p] && wr_ready[p] === 1'b1 && rst_previous;
+      if (!rst_n && in_busy[p])
+        in_busy[p] = 1'b0;
+      if (wr_valid[p] && !accepted && rst_n) begin
+        // hold the beat
+      end else begin
+        if (!in_busy[p] && in_sent[p] < in_goal[p])
+          start_packet(p);
+        if (in_busy[p] && (in_position[p] == 0 || $urandom_range(99) >= in_gap_percent[p])) begin
+          id = in_packet[p];
+          wr_valid[p] <= 1'b1;
+          wr_data[p] <= {$urandom, $urandom, $urandom, $urandom};
+          wr_queue[p] <= 6'(packet_queue[id]);
+          wr_eop[p] <= (in_position[p] == packet_beats[id] - 1);
+        end else begin
+          wr_valid[p] <= 1'b0;
+          wr_eop[p] <= 1'b0;
+          wr_data[p] <= {$urandom, $urandom, $urandom, $urandom};
+          wr_queue[p] <= 6'($urandom);
+        end
+      end
+    end
+
+    if (window_open)
+      window_cycles++;
+    rst_previous = rst_n;
+    cycle <= cycle + 1;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+  end
+
+  // Register host on reg_clk
+  int host_requests = 0;
+  int host_completions = 0;
+  bit host_write;
+  logic [11:0] host_addr;
+  logic [31:0] host_wdata;
+  logic [31:0] host_rdata;
+  bit host_error;
+  bit host_busy = 1'b0;
+  bit host_abandoned = 1'b0;
+  int host_wait;
+  bit ack_previous = 1'b0;
+  bit check_ack_in_core_reset = 1'b0;
+  int host_served_after_release;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (host_busy) begin
+        host_abandoned = 1'b1;
+        if (trace)
+          $display("TRACE %0d X %0d %03h %08h", cycle, host_write, host_addr, host_wdata);
+        host_completions++;
+      end
+      host_busy = 1'b0;
+      reg_req <= 1'b0;
+    end else if (!host_busy && host_requests != host_completions) begin
+      host_busy = 1'b1;
+      host_wait = 0;
+      reg_addr <= host_addr;
+      reg_write <= host_write;
+      reg_wdata <= host_wdata;
+      reg_req <= 1'b1;
+    end else if (host_busy && reg_req) begin
+      if (reg_ack === 1'b1) begin
+        if (check_ack_in_core_reset && (!rst_n || cycles_since_release < 2))
+          fail("reg_ack rose while the core was in reset");
+        host_rdata = reg_rdata;
+        host_error = reg_error;
+        host_served_after_release = cycles_since_release;
+        reg_req <= 1'b0;
+        if (trace)
+          $display("TRACE %0d A %0d %03h %08h %08h %0d", cycle, host_write, host_addr, host_wdata, reg_rdata, reg_error);
+      end else begin
+        host_wait++;
+        if (host_wait > 2000)
+          fail($sformatf("register access to %03h never acknowledged", host_addr));
+      end
+    end else if (host_busy && !reg_req) begin
+      if (reg_ack === 1'b0) begin
+        host_busy = 1'b0;
+        host_completions++;
+      end else begin
+        host_wait++;
+        if (host_wait > 4000)
+          fail($sformatf("reg_ack of %03h never fell", host_addr));
+      end
+    end
+    ack_previous = reg_ack;
+  end
+
+  bit reg_reset_previous = 1'b0;
+  int reg_reset_low_cycles = 0;
+  bit reg_released_once = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_reset_previous && (reg_released_once || reg_reset_low_cycles > 2) && reg_ack !== 1'b0)
+      fail("reg_ack high in register port reset");
+    if (reg_rst_n) begin
+      reg_reset_low_cycles = 0;
+      reg_released_once = 1'b1;
+    end else
+      reg_reset_low_cycles++;
+    if (reg_reset_previous && reg_rst_n && host_busy && $isunknown(reg_ack))
+      fail("reg_ack unknown");
+    reg_reset_previous = reg_rst_n;
+  end
+
+  // Sequencer loops run to bounds held in variables. With constant bounds the
+  // simulator unrolls them around timed tasks, and the generated code then
+  // takes many minutes to compile.
+  int port_count = 4;
+  int queue_count = NUM_QUEUES;
+  int queues_per_port = NUM_QUEUES / 4;
+
+  // Sequencer helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  task automatic register_start(input bit write, input int addr, input logic [31:0] data);
+    while (host_requests != host_completions)
+      @(negedge clk);
+    host_write = write;
+    host_addr = 12'(addr);
+    host_wdata = data;
+    host_abandoned = 1'b0;
+    host_requests++;
+  endtask
+
+  task automatic register_finish(output logic [31:0] data, output bit error);
+    while (host_requests != host_completions)
+      @(negedge clk);
+    data = host_rdata;
+    error = host_error;
+  endtask
+
+  task automatic register_read(input int addr, output logic [31:0] data);
+    bit error;
+    register_start(1'b0, addr, '0);
+    register_finish(data, error);
+    if (error)
+      fail($sformatf("read of %03h flagged an error", addr));
+  endtask
+
+  task automatic register_write(input int addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    register_start(1'b1, addr, data);
+    register_finish(ignored, error);
+    if (error)
+      fail($sformatf("write of %03h flagged an error", addr));
+  endtask
+
+  task automatic register_expect(input int addr, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    register_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, addr, value & mask, expected & mask));
+  endtask
+
+  task automatic register_expect_error(input bit write, input int addr);
+    logic [31:0] value;
+    bit error;
+    register_start(write, addr, 32'h0000_0123);
+    register_finish(value, error);
+    if (!error)
+      fail($sformatf("%s of %03h gave no error", write ? "write" : "read", addr));
+  endtask
+
+  task automatic set_core_reset(input bit level);
+    @(negedge clk);
+    rst_n = level;
+    if (trace)
+      $display("TRACE %0d R %0d %0d", cycle, rst_n, reg_rst_n);
+  endtask
+
+  task automatic set_register_reset(input bit level);
+    @(negedge reg_clk);
+    reg_rst_n = level;
+    if (trace)
+      $display("TRACE %0d R %0d %0d", cycle, rst_n, reg_rst_n);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    set_register_reset(1'b1);
+    wait_cycles(4);
+    set_core_reset(1'b1);
+    wait_cycles(12);
+  endtask
+
+  task automatic core_reset(input int length);
+    set_core_reset(1'b0);
+    wait_cycles(length);
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic ingress(input int port, input logic [63:0] mask, input int length_min, input int length_max, input int packets);
+    @(negedge clk);
+    in_queue_mask[port] = mask;
+    in_length_min[port] = length_min;
+    in_length_max[port] = length_max;
+    in_goal[port] = in_sent[port] + (in_busy[port] ? 1 : 0) + packets;
+  endtask
+
+  task automatic ingress_stop();
+    @(negedge clk);
+    for (int p = 0; p < port_count; p++)
+      in_goal[p] = in_sent[p] + (in_busy[p] ? 1 : 0);
+  endtask
+
+  // Slice state for the log of a failing run
+  task automatic report_state();
+    logic [31:0] value;
+    register_read(12'h003, value);
+    note($sformatf("STATUS %08h", value));
+    register_read(12'h004, value);
+    note($sformatf("BANK_AWAKE %08h", value));
+    register_read(12'h005, value);
+    note($sformatf("FREE_CELLS %0d", value));
+    register_read(12'h020, value);
+    note($sformatf("WAKES %0d", value));
+    register_read(12'h021, value);
+    note($sformatf("DEFERRED_CELLS %0d", value));
+  endtask
+
+  task automatic wait_ingress(input int limit);
+    int waited;
+    waited = 0;
+    while (in_sent[0] < in_goal[0] || in_sent[1] < in_goal[1] || in_sent[2] < in_goal[2] || in_sent[3] < in_goal[3]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_state();
+        fail($sformatf("ingress stalled: sent %0d %0d %0d %0d of %0d %0d %0d %0d", in_sent[0], in_sent[1], in_sent[2],
+                       in_sent[3], in_goal[0], in_goal[1], in_goal[2], in_goal[3]));
+      end
+    end
+  endtask
+
+  task automatic dequeue(input int port, input int queue);
+    @(negedge clk);
+    script_queue[port][script_length[port] % SCRIPT_DEPTH] = queue;
+    script_length[port]++;
+  endtask
+
+  task automatic wait_responses(input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int j = 0; j < port_count; j++)
+        if (outstanding(j) != 0 || response_active[j] || dq_valid[j]
+            || (tm_mode[j] == 2 && script_position[j] < script_length[j]))
+          busy = 1'b1;
+      waited++;
+      if (waited > limit)
+        fail("responses missing");
+    end while (busy);
+  endtask
+
+  task automatic drain_all(input int limit);
+    int waited;
+    bit busy;
+    @(negedge clk);
+    for (int j = 0; j < port_count; j++)
+      tm_mode[j] = 3;
+    drain_epoch++;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int q = 0; q < queue_count; q++)
+        if (drain_flag[q] || drain_epoch_seen != drain_epoch)
+          busy = 1'b1;
+      for (int j = 0; j < port_count; j++)
+        if (outstanding(j) != 0 || response_active[j] || dq_valid[j])
+          busy = 1'b1;
+      waited++;
+      if (waited > limit)
+        fail("drain did not finish");
+    end while (busy);
+    for (int j = 0; j < port_count; j++)
+      tm_mode[j] = 0;
+    wait_cycles(4);
+    check_all_read();
+  endtask
+
+  // Every packet still listed was dropped, or is an error
+  task automatic check_all_read();
+    int id;
+    for (int q = 0; q < queue_count; q++) begin
+      if (read_packet[q] >= 0)
+        fail($sformatf("queue %0d: packet %0d only partly returned", q, read_packet[q]));
+      for (int p = 0; p < port_count; p++) begin
+        id = list_head[q][p];
+        while (id >= 0) begin
+          if (!drops_possible)
+            fail($sformatf("queue %0d: packet %0d from port %0d never returned", q, id, p));
+          if (packet_done[id] >= 0)
+            count_dropped[p]++;
+          id = packet_next[id];
+        end
+        list_head[q][p] = -1;
+        list_tail[q][p] = -1;
+      end
+    end
+  endtask
+
+  // Counters against the scoreboard, with the slice idle and drained
+  task automatic check_counters(input bit drained);
+    if (trace)
+      $display("TRACE %0d Q %0d", cycle, drained);
+    for (int p = 0; p < port_count; p++) begin
+      register_expect(12'h011 + 4 * p, count_read_cells[p], '1, $sformatf("CELLS_READ%0d", p));
+      register_expect(12'h013 + 4 * p, count_empty[p], '1, $sformatf("EMPTY_RESPONSES%0d", p));
+      if (drained) begin
+        register_expect(12'h010 + 4 * p, count_placed_cells[p], '1, $sformatf("CELLS_WRITTEN%0d", p));
+        register_expect(12'h012 + 4 * p, count_dropped[p], '1, $sformatf("PACKETS_DROPPED%0d", p));
+      end
+    end
+    if (drained) begin
+      register_expect(12'h005, 1024, 32'h7ff, "FREE_CELLS");
+      for (int q = 0; q < queue_count; q++)
+        register_expect(12'h200 + q, 0, 32'h7ff, $sformatf("QUEUE_CELLS%0d", q));
+      register_expect(12'h003, 0, 32'h6, "STATUS");
+    end
+  endtask
+
+  task automatic idle_ports();
+    @(negedge clk);
+    for (int j = 0; j < port_count; j++)
+      tm_mode[j] = 0;
+  endtask
+
+  task automatic wait_awake(input logic [15:0] expected, input int limit);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      register_read(12'h004, value);
+      tries++;
+      if (tries > limit)
+        fail($sformatf("BANK_AWAKE stays %04h, waiting for %04h", value[15:0], expected));
+    end while (value[15:0] != expected);
+  endtask
+
+  function automatic logic [63:0] port_queues(input int port);
+    logic [63:0] mask;
+    mask = '0;
+    for (int q = port; q < queue_count; q += 4)
+      mask[q] = 1'b1;
+    return mask;
+  endfunction
+
+  // Register addresses
+  localparam int ID = 12'h000;
+  localparam int SPARE_COUNT = 12'h001;
+  localparam int WAKE_DELAY = 12'h002;
+  localparam int STATUS = 12'h003;
+  localparam int BANK_AWAKE = 12'h004;
+  localparam int FREE_CELLS = 12'h005;
+  localparam int CELLS_WRITTEN = 12'h010;
+  localparam int CELLS_READ = 12'h011;
+  localparam int PACKETS_DROPPED = 12'h012;
+  localparam int EMPTY_RESPONSES = 12'h013;
+  localparam int WAKES = 12'h020;
+  localparam int DEFERRED_CELLS = 12'h021;
+  localparam int CONTENTION = 12'h022;
+  localparam int THRESHOLD = 12'h100;
+  localparam int QUEUE_CELLS = 12'h200;
+
+  task automatic traffic_manager(input int mode, input int free_percent);
+    @(negedge clk);
+    for (int j = 0; j < port_count; j++) begin
+      tm_mode[j] = mode;
+      tm_free_percent[j] = free_percent;
+    end
+  endtask
+
+  task automatic check_first_accepts();
+    for (int p = 0; p < port_count; p++)
+      if (first_accept_after_reset[p] < 1 || first_accept_after_reset[p] > 8)
+        fail($sformatf("wr%0d took its first beat %0d cycles after reset", p, first_accept_after_reset[p]));
+  endtask
+
+  task automatic expect_id();
+    logic [31:0] value;
+    register_read(ID, value);
+    if (value !== 32'h504200A0 && value !== 32'h504200B0)
+      fail($sformatf("ID reads %08h", value));
+  endtask
+
+  // Sustained full rate, four ports each way
+  task automatic run_workload();
+    logic [31:0] value;
+    int write_rate;
+    int read_rate;
+    power_on();
+    for (int p = 0; p < port_count; p++) begin
+      in_multiple4[p] = 1'b1;
+      in_gap_percent[p] = 0;
+    end
+    // ingress port i owns the queues with q[3:2] = i, two of every egress port
+    for (int p = 0; p < port_count; p++)
+      ingress(p, 64'hF << (4 * p) | 64'hF << (4 * p + 16), 4, 16, 1000000);
+    traffic_manager(1, 100);
+    wait_cycles(600);
+
+    window_write_beats = 0;
+    window_read_beats = 0;
+    window_cycles = 0;
+    window_open = 1'b1;
+    wait_cycles(2000);
+    @(negedge clk);
+    window_open = 1'b0;
+    write_rate = window_write_beats * 1000 / window_cycles;
+    read_rate = window_read_beats * 1000 / window_cycles;
+    note($sformatf("window of %0d cycles: %0d beats written, %0d read", window_cycles, window_write_beats, window_read_beats));
+
+    ingress_stop();
+    wait_ingress(2000);
+    wait_cycles(200);
+    drain_all(8000);
+    check_counters(1'b1);
+    register_read(CONTENTION, value);
+    $display("FIGURE write_beats_per_kcycle %0d", write_rate);
+    $display("FIGURE read_beats_per_kcycle %0d", read_rate);
+    $display("FIGURE contention_cycles %0d", value);
+  endtask
+
+  // Uncontended dequeue latency, near and far banks on every port
+  task automatic run_latency();
+    int first_port [4] = '{1, 0, 3, 2};
+    int second_port [4] = '{0, 1, 2, 3};
+    int worst;
+    strict_empty = 1'b1;
+    settle_cycles = 30;
+    power_on();
+    register_write(WAKE_DELAY, 1);
+    register_write(SPARE_COUNT, 16);
+    wait_awake(16'hFFFF, 200);
+    for (int pair = 0; pair < port_count; pair++) begin
+
+      // one cell in each queue, so each takes its own empty bank in order
+      for (int k = 0; k < queues_per_port; k++) begin
+        ingress(first_port[pair], 64'h1 << (first_port[pair] + 4 * k), 4, 4, 1);
+        wait_ingress(200);
+        wait_cycles(10);
+      end
+      for (int k = 0; k < queues_per_port; k++) begin
+        ingress(second_port[pair], 64'h1 << (second_port[pair] + 4 * k), 4, 4, 1);
+        wait_ingress(200);
+        wait_cycles(10);
+      end
+      wait_cycles(60);
+
+      @(negedge clk);
+      measure_latency = 1'b1;
+      for (int j = 0; j < port_count; j++) begin
+        tm_mode[j] = 2;
+        script_wait[j] = 1'b1;
+        script_spacing[j] = 6;
+      end
+      for (int k = 0; k < queues_per_port; k++)
+        dequeue(first_port[pair], first_port[pair] + 4 * k);
+      dequeue(first_port[pair], first_port[pair]);
+      dequeue(first_port[pair], (first_port[pair] + 1) % 4);
+      dequeue(first_port[pair], 40 + first_port[pair]);
+      wait_responses(500);
+      for (int k = 0; k < queues_per_port; k++)
+        dequeue(second_port[pair], second_port[pair] + 4 * k);
+      dequeue(second_port[pair], second_port[pair]);
+      wait_responses(500);
+      @(negedge clk);
+      measure_latency = 1'b0;
+      check_counters(1'b1);
+    end
+
+    worst = 0;
+    for (int j = 0; j < port_count; j++) begin
+      note($sformatf("port %0d worst latency: cell %0d, empty %0d", j, latency_worst[j], latency_worst_empty[j]));
+      if (latency_worst[j] > worst)
+        worst = latency_worst[j];
+      if (latency_worst_empty[j] > worst)
+        worst = latency_worst_empty[j];
+      if (latency_worst[j] == 0)
+        fail($sformatf("no cell latency measured on port %0d", j));
+    end
+    $display("FIGURE dequeue_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("dequeue latency %0d above the limit of %0d", worst, LATENCY_LIMIT));
+  endtask
+
+  task automatic background_traffic();
+    for (int p = 0; p < port_count; p++) begin
+      in_multiple4[p] = 1'b0;
+      in_gap_percent[p] = 10;
+      ingress(p, 64'hFFFF_FFFF, 1, 12, 1000000);
+    end
+    traffic_manager(1, 90);
+  endtask
+
+  task automatic finish_traffic();
+    ingress_stop();
+    wait_ingress(3000);
+    wait_cycles(200);
+    drain_all(8000);
+    check_counters(1'b1);
+  endtask
+
+  // Core reset alone, mid-traffic and mid-access
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit error;
+    power_on();
+    register_write(THRESHOLD + 7, 500);
+    register_write(SPARE_COUNT, 3);
+    background_traffic();
+    wait_cycles(400);
+
+    // write under way: applied after the core leaves reset
+    note("core reset during a register write");
+    check_ack_in_core_reset = 1'b1;
+    register_start(1'b1, THRESHOLD + 9, 32'h155);
+    while (!reg_req)
+      @(negedge clk);
+    core_reset(10);
+    register_finish(value, error);
+    if (error)
+      fail("write under a core reset flagged an error");
+    wait_cycles(12);
+    check_first_accepts();
+    register_expect(THRESHOLD + 9, 32'h155, 32'h7FF, "THRESHOLD9 written during reset");
+    register_expect(THRESHOLD + 7, 1024, 32'h7FF, "THRESHOLD7 after reset");
+    register_expect(SPARE_COUNT, 2, 32'h1F, "SPARE_COUNT after reset");
+    register_expect(WAKE_DELAY, 16, 32'hFF, "WAKE_DELAY after reset");
+    wait_cycles(300);
+
+    // read under way: served after reset, so it returns the reset value
+    note("core reset during a register read");
+    register_write(THRESHOLD + 7, 32'h33);
+    register_start(1'b0, THRESHOLD + 7, '0);
+    while (!reg_req)
+      @(negedge clk);
+    core_reset(9);
+    register_finish(value, error);
+    if (error || value[10:0] !== 11'd1024)
+      fail($sformatf("read under a core reset returned %08h error %0d, expected the reset value 1024", value, error));
+    wait_cycles(12);
+    check_first_accepts();
+    wait_cycles(300);
+
+    // no access under way: a new one in the first reg_clk cycle after release
+    note("core reset, then an access at once");
+    check_ack_in_core_reset = 1'b0;
+    wait_cycles(2);
+    core_reset(12);
+    register_start(1'b1, SPARE_COUNT, 4);
+    register_finish(value, error);
+    if (error)
+      fail("first write after core reset flagged an error");
+    register_expect(SPARE_COUNT, 4, 32'h1F, "SPARE_COUNT written right after reset");
+    expect_id();
+    wait_cycles(12);
+    check_first_accepts();
+    wait_cycles(400);
+    finish_traffic();
+  endtask
+
+  // Register port reset alone, mid-traffic and mid-access
+  task automatic run_reset_register();
+    logic [31:0] value;
+    bit error;
+    power_on();
+    register_write(SPARE_COUNT, 5);
+    register_write(THRESHOLD + 3, 32'h200);
+    register_write(WAKE_DELAY, 20);
+    background_traffic();
+    wait_cycles(300);
+
+    // write under way
+    note("register port reset during a write");
+    register_start(1'b1, THRESHOLD + 3, 32'h77);
+    while (!reg_req)
+      @(negedge clk);
+    @(posedge reg_clk);
+    set_register_reset(1'b0);
+    repeat (5) @(posedge reg_clk);
+    set_register_reset(1'b1);
+    register_start(1'b0, THRESHOLD + 3, '0);
+    register_finish(value, error);
+    if (error || (value[10:0] !== 11'h200 && value[10:0] !== 11'h077))
+      fail($sformatf("THRESHOLD3 reads %08h error %0d after an abandoned write", value, error));
+    register_expect(SPARE_COUNT, 5, 32'h1F, "SPARE_COUNT kept over a register port reset");
+    register_expect(WAKE_DELAY, 20, 32'hFF, "WAKE_DELAY kept over a register port reset");
+    wait_cycles(200);
+
+    // reset while the acknowledge of a read is high
+    note("register port reset during a read");
+    register_start(1'b0, CELLS_WRITTEN, '0);
+    while (reg_ack !== 1'b1)
+      @(negedge clk);
+    set_register_reset(1'b0);
+    repeat (4) @(posedge reg_clk);
+    set_register_reset(1'b1);
+    register_start(1'b1, THRESHOLD + 4, 32'h66);
+    register_finish(value, error);
+    if (error)
+      fail("first write after a register port reset flagged an error");
+    register_expect(THRESHOLD + 4, 32'h66, 32'h7FF, "THRESHOLD4 written right after a register port reset");
+
+    // reset with the request just raised, then a read at once
+    register_start(1'b0, FREE_CELLS, '0);
+    while (!reg_req)
+      @(negedge clk);
+    set_register_reset(1'b0);
+    repeat (4) @(posedge reg_clk);
+    set_register_reset(1'b1);
+    expect_id();
+    wait_cycles(300);
+    finish_traffic();
+  endtask
+
+  // Wakes: SPARE_COUNT = 0 with every bank asleep, repeated wakes, delay writes mid-wake
+  task automatic run_wakes();
+    int bursts = 2;
+    int delay_writes = 8;
+    logic [31:0] value;
+    logic [31:0] wakes_before;
+    power_on();
+    strict_empty = 1'b1;
+    settle_cycles = 400;
+    register_write(SPARE_COUNT, 0);
+    wait_awake(16'h0000, 100);
+    register_expect(STATUS, 0, 32'h3, "STATUS with every bank asleep");
+
+    note("one cell with every bank asleep");
+    ingress(0, 64'h1 << 1, 4, 4, 1);
+    wait_ingress(500);
+    wait_cycles(120);
+    @(negedge clk);
+    tm_mode[1] = 2;
+    dequeue(1, 1);
+    wait_responses(500);
+    if (count_read_cells[1] != 1)
+      fail("the cell written with every bank asleep did not come back");
+    register_read(WAKES, value);
+    if (value == 0)
+      fail("WAKES did not count");
+    register_read(DEFERRED_CELLS, value);
+    note($sformatf("DEFERRED_CELLS %0d after the first cell", value));
+
+    // two bursts across several wakes, with the delay rewritten meanwhile
+    register_read(WAKES, wakes_before);
+    for (int burst = 0; burst < bursts; burst++) begin
+      note($sformatf("burst %0d", burst));
+      for (int p = 0; p < port_count; p++) begin
+        in_multiple4[p] = 1'b1;
+        in_gap_percent[p] = 0;
+        ingress(p, 64'hFFFF_FFFF, 4, 16, 40);
+      end
+      for (int k = 0; k < delay_writes; k++) begin
+        register_write(WAKE_DELAY, (k % 2) ? 3 : 40);
+        wait_cycles(37);
+      end
+      wait_ingress(4000);
+      wait_cycles(300);
+      register_expect(STATUS, 0, 32'h6, "STATUS after a burst");
+    end
+    register_read(WAKES, value);
+    note($sformatf("%0d wakes in the bursts", value - wakes_before));
+    if (value - wakes_before < 4)
+      fail($sformatf("only %0d wakes in the bursts", value - wakes_before));
+    register_read(DEFERRED_CELLS, value);
+    if (value == 0)
+      fail("no cell went through the deferral buffer");
+    register_write(WAKE_DELAY, 16);
+    drain_all(8000);
+    check_counters(1'b1);
+  endtask
+
+  // Deferred heads: direct read, drain against direct read, cells in flight
+  task automatic run_deferral();
+    int steps = 12;
+    int offsets = 16;
+    int port;
+    int delays [12] = '{2, 10, 20, 30, 40, 48, 54, 58, 62, 66, 72, 84};
+    power_on();
+    strict_empty = 1'b1;
+    settle_cycles = 30;
+    register_write(SPARE_COUNT, 0);
+    wait_awake(16'h0000, 100);
+    register_write(WAKE_DELAY, 50);
+
+    for (int step = 0; step < steps; step++) begin
+      port = step % 4;
+      note($sformatf("two deferred heads on port %0d, dequeue after %0d cycles", port, delays[step]));
+      ingress(port, 64'h1 << port, 4, 4, 1);
+      wait_ingress(300);
+      ingress(port, 64'h1 << (port + 4), 4, 4, 1);
+      wait_ingress(300);
+      wait_cycles(delays[step]);
+      @(negedge clk);
+      tm_mode[port] = 2;
+      script_wait[port] = 1'b0;
+      script_spacing[port] = 0;
+      dequeue(port, port + 4);
+      wait_cycles(3);
+      dequeue(port, port);
+      wait_responses(500);
+      drain_all(2000);
+      wait_awake(16'h0000, 100);
+    end
+
+    note("cells dequeued while their write is under way");
+    register_write(SPARE_COUNT, 2);
+    register_write(WAKE_DELAY, 16);
+    wait_cycles(200);
+    for (int offset = 0; offset < offsets; offset++) begin
+      port = offset % 4;
+      ingress(port, 64'h1 << (port + 8), 4, 4, 1);
+      wait_ingress(300);
+      wait_cycles(offset);
+      @(negedge clk);
+      tm_mode[port] = 2;
+      dequeue(port, port + 8);
+      wait_responses(500);
+      drain_all(2000);
+    end
+    check_counters(1'b1);
+  endtask
+
+  // Order on every port with near and far banks, contention and empties
+  task automatic run_order();
+    int fill_cells = 12;
+    int queues [4][$];
+    int requests [4][$];
+    int index;
+    int swap;
+    int start;
+    int expected;
+    int accepted_before;
+    int first_cycle;
+    int last_cycle;
+    int base_requests;
+    power_on();
+    strict_empty = 1'b1;
+    settle_cycles = 60;
+    register_write(WAKE_DELAY, 1);
+    register_write(SPARE_COUNT, 16);
+    wait_awake(16'hFFFF, 200);
+
+    // bind banks: port 0 to 0-7, port 1 to 8-11, port 3 to 12-15
+    for (int k = 0; k < queues_per_port; k++)
+      queues[0].push_back(4 * k);
+    for (int k = 0; k < port_count; k++)
+      queues[1].push_back(4 * k + 1);
+    for (int k = 0; k < port_count; k++)
+      queues[3].push_back(4 * k + 3);
+    foreach (queues[j])
+      foreach (queues[j][k]) begin
+        ingress(0, 64'h1 << queues[j][k], 4, 4, 1);
+        wait_ingress(200);
+        wait_cycles(8);
+      end
+
+    // back-to-back cells from one port to a far and then a near bank
+    note("back-to-back cells to far and near banks");
+    @(negedge clk);
+    in_rotate[0] = 1'b1;
+    in_rotate[3] = 1'b1;
+    ingress(0, 64'h1 << 19 | 64'h1 << 16, 4, 4, 16);
+    ingress(3, 64'h1 << 20 | 64'h1 << 23, 4, 4, 16);
+    wait_ingress(500);
+    wait_cycles(80);
+
+    // every port at once, queues shuffled, with empty and foreign requests
+    note("requests on every port, shuffled");
+    for (int j = 0; j < port_count; j++) begin
+      for (int q = j; q < queue_count; q += 4)
+        for (int n = 0; n <= queue_done_cells[q]; n++)
+          requests[j].push_back(q);
+      requests[j].push_back((j + 1) % 4);
+      requests[j].push_back(40 + j);
+      requests[j].push_back(63);
+      for (int k = requests[j].size() - 1; k > 0; k--) begin
+        index = $urandom_range(k);
+        swap = requests[j][k];
+        requests[j][k] = requests[j][index];
+        requests[j][index] = swap;
+      end
+    end
+    @(negedge clk);
+    for (int j = 0; j < port_count; j++) begin
+      tm_mode[j] = 2;
+      script_wait[j] = 1'b0;
+      script_spacing[j] = 0;
+      foreach (requests[j][k]) begin
+        script_queue[j][script_length[j] % SCRIPT_DEPTH] = requests[j][k];
+        script_length[j]++;
+      end
+    end
+    wait_responses(3000);
+    check_all_read();
+    check_counters(1'b1);
+
+    // sixteen requests in sixteen cycles with 64 credits
+    note("sixteen requests back to back");
+    for (int k = 0; k < fill_cells; k++) begin
+      ingress(0, 64'h1 << ((k % 2) * 4), 4, 4, 1);
+      wait_ingress(200);
+    end
+    wait_cycles(60);
+    accepted_before = accepted_requests[0];
+    @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      script_queue[0][script_length[0] % SCRIPT_DEPTH] = (k < 14) ? (k % 2) * 4 : 8;
+      script_length[0]++;
+    end
+    first_cycle = cycle;
+    while (accepted_requests[0] - accepted_before < 16) begin
+      @(negedge clk);
+      if (cycle - first_cycle > 200)
+        fail("sixteen requests were not all accepted");
+    end
+    last_cycle = cycle;
+    note($sformatf("sixteen requests accepted in %0d cycles", last_cycle - first_cycle));
+    wait_responses(500);
+    check_all_read();
+
+    // empty responses: credits neither leak nor grow
+    note("empty polls with credit accounting");
+    @(negedge clk);
+    tm_free_percent[2] = 40;
+    for (int k = 0; k < 300; k++) begin
+      script_queue[2][script_length[2] % SCRIPT_DEPTH] = (k % 3 == 0) ? 2 + 4 * (k % 8) : ((k % 3 == 1) ? 63 : 1);
+      script_length[2]++;
+    end
+    wait_responses(3000);
+    @(negedge clk);
+    tm_hold[2] = 1'b1;
+    wait_cycles(100);
+    while (tm_pending[2] != 0 || tm_buffer[2] != 0)
+      @(negedge clk);
+    wait_cycles(10);
+    expected = credits_given[2] - credits_used[2] - 3;
+    base_requests = accepted_requests[2];
+    note($sformatf("slice holds %0d credits, so %0d polls must be taken", expected + 3, expected));
+    @(negedge clk);
+    for (int k = 0; k < expected + 20; k++) begin
+      script_queue[2][script_length[2] % SCRIPT_DEPTH] = 63;
+      script_length[2]++;
+    end
+    start = cycle;
+    while (cycle - start < 600)
+      @(negedge clk);
+    if (accepted_requests[2] - base_requests != expected)
+      fail($sformatf("dq2 took %0d polls with credits held back, expected %0d", accepted_requests[2] - base_requests, expected));
+
+    // the count saturates at 255
+    note("credit count saturation");
+    @(negedge clk);
+    script_position[2] = script_length[2];
+    tm_bonus[2] += 300;
+    wait_cycles(320);
+    while (tm_pending[2] != 0 || tm_buffer[2] != 0 || outstanding(2) != 0)
+      @(negedge clk);
+    wait_cycles(10);
+    base_requests = accepted_requests[2];
+    @(negedge clk);
+    for (int k = 0; k < 280; k++) begin
+      script_queue[2][script_length[2] % SCRIPT_DEPTH] = 63;
+      script_length[2]++;
+    end
+    start = cycle;
+    while (cycle - start < 1200)
+      @(negedge clk);
+    if (accepted_requests[2] - base_requests != 252)
+      fail($sformatf("dq2 took %0d polls from a saturated count, expected 252", accepted_requests[2] - base_requests));
+    @(negedge clk);
+    script_position[2] = script_length[2];
+    tm_hold[2] = 1'b0;
+    wait_cycles(20);
+    wait_responses(500);
+    check_counters(1'b1);
+  endtask
+
+  // Valid gaps inside cells, shared queues, packets that start together
+  task automatic run_gaps();
+    int rounds = 8;
+    power_on();
+    note("two ports start packets for one queue in the same cycle");
+    for (int round = 0; round < rounds; round++) begin
+      @(negedge clk);
+      in_queue_mask[0] = 64'h1 << 5;
+      in_length_min[0] = 5 + round;
+      in_length_max[0] = 5 + round;
+      in_goal[0] = in_sent[0] + 1;
+      in_queue_mask[2] = 64'h1 << 5;
+      in_length_min[2] = 12;
+      in_length_max[2] = 12;
+      in_goal[2] = in_sent[2] + 1;
+      in_queue_mask[1] = 64'h1 << 6;
+      in_length_min[1] = 9;
+      in_length_max[1] = 9;
+      in_goal[1] = in_sent[1] + 1;
+      in_queue_mask[3] = 64'h1 << 6;
+      in_length_min[3] = 3 + round;
+      in_length_max[3] = 3 + round;
+      in_goal[3] = in_sent[3] + 1;
+      in_gap_percent[1] = 25;
+      in_gap_percent[3] = 25;
+      wait_ingress(500);
+    end
+    wait_cycles(100);
+    drain_all(3000);
+
+    note("random valid gaps at full rate");
+    for (int p = 0; p < port_count; p++) begin
+      in_multiple4[p] = 1'b0;
+      in_gap_percent[p] = 30;
+      ingress(p, 64'hFFFF_FFFF, 1, 16, 1000000);
+    end
+    traffic_manager(1, 70);
+    wait_cycles(1500);
+    finish_traffic();
+  endtask
+
+  // Enqueue and dequeue meeting on a one-cell queue
+  task automatic run_one_cell();
+    int last_offset = 4;
+    power_on();
+    register_write(SPARE_COUNT, 4);
+    wait_awake(16'h000F, 40);
+    strict_empty = 1'b1;
+    settle_cycles = 40;
+    for (int j = 0; j < port_count; j++)
+      tm_mode[j] = 2;
+    for (int offset = -12; offset <= last_offset; offset++) begin
+      // the head, placed long ago
+      for (int j = 0; j < port_count; j++)
+        ingress(j, 64'h1 << (j + 12), 4, 4, 1);
+      wait_ingress(300);
+      wait_cycles(50);
+
+      // dequeue the head while the next cell is enqueued
+      if (offset < 0) begin
+        for (int j = 0; j < port_count; j++)
+          ingress(j, 64'h1 << (j + 12), 4, 4, 1);
+        wait_cycles(-offset);
+        for (int j = 0; j < port_count; j++)
+          dequeue(j, j + 12);
+      end else begin
+        for (int j = 0; j < port_count; j++)
+          dequeue(j, j + 12);
+        wait_cycles(offset);
+        for (int j = 0; j < port_count; j++)
+          ingress(j, 64'h1 << (j + 12), 4, 4, 1);
+      end
+      wait_ingress(300);
+      wait_responses(300);
+      wait_cycles(50);
+      for (int j = 0; j < port_count; j++)
+        dequeue(j, j + 12);
+      wait_responses(300);
+      for (int j = 0; j < port_count; j++)
+        dequeue(j, j + 12);
+      wait_responses(300);
+      check_all_read();
+    end
+    check_counters(1'b1);
+  endtask
+
+  // Threshold drops, full buffer back-pressure, leftover cells over every bank
+  task automatic run_admission();
+    int small_packets = 6;
+    int large_packets = 2;
+    int blocked_window = 100;
+    logic [31:0] value;
+    int held;
+    int blocked;
+    int accepted_base;
+    int read_base;
+    power_on();
+    drops_possible = 1'b1;
+    register_write(THRESHOLD + 5, 3);
+    register_write(THRESHOLD + 6, 2);
+
+    note("threshold drops");
+    for (int k = 0; k < small_packets; k++) begin
+      ingress(0, 64'h1 << 5, 4, 4, 1);
+      wait_ingress(200);
+      wait_cycles(30);
+    end
+    for (int k = 0; k < large_packets; k++) begin
+      ingress(1, 64'h1 << 6, 12, 12, 1);
+      wait_ingress(200);
+      wait_cycles(30);
+    end
+    ingress(1, 64'h1 << 40, 8, 8, 2);
+    wait_ingress(200);
+    wait_cycles(40);
+    register_expect(QUEUE_CELLS + 5, 3, 32'h7FF, "QUEUE_CELLS5 at its threshold");
+    register_expect(QUEUE_CELLS + 6, 3, 32'h7FF, "QUEUE_CELLS6 over its threshold");
+    register_expect(PACKETS_DROPPED, 3, '1, "PACKETS_DROPPED0");
+    register_expect(PACKETS_DROPPED + 4, 3, '1, "PACKETS_DROPPED1");
+    register_expect(CELLS_WRITTEN, 3, '1, "CELLS_WRITTEN0");
+    register_expect(CELLS_WRITTEN + 4, 3, '1, "CELLS_WRITTEN1");
+    drain_all(2000);
+    if (count_dropped[0] != 3 || count_dropped[1] != 3)
+      fail($sformatf("scoreboard saw %0d and %0d drops, expected 3 and 3", count_dropped[0], count_dropped[1]));
+    check_counters(1'b1);
+    register_write(THRESHOLD + 5, 1024);
+    register_write(THRESHOLD + 6, 1024);
+    drops_possible = 1'b0;
+
+    note("fill the buffer with port 0's queues");
+    accepted_base = count_accepted_cells[0] + count_accepted_cells[1] + count_accepted_cells[2] + count_accepted_cells[3];
+    read_base = count_read_cells[0] + count_read_cells[1] + count_read_cells[2] + count_read_cells[3];
+    accepted_base -= read_base;
+    for (int p = 0; p < port_count; p++) begin
+      in_rotate[p] = 1'b1;
+      in_multiple4[p] = 1'b1;
+      in_gap_percent[p] = 0;
+      ingress(p, 64'h1 << (8 * p) | 64'h1 << (8 * p + 4), 16, 16, 68);
+    end
+    wait_cycles(1800);
+    blocked = 0;
+    for (int k = 0; k < blocked_window; k++) begin
+      @(negedge clk);
+      if ((wr_valid & wr_ready) == 4'b0)
+        blocked++;
+    end
+    if (blocked != 100)
+      fail("write ports still take beats with the buffer full");
+    register_expect(FREE_CELLS, 0, 32'h7FF, "FREE_CELLS with the buffer full");
+    for (int p = 0; p < port_count; p++)
+      register_expect(PACKETS_DROPPED + 4 * p, count_dropped[p], '1, "PACKETS_DROPPED with the buffer full");
+
+    note("drain queues 4, 12, 20 and 28 partly, then send to port 1");
+    @(negedge clk);
+    tm_mode[0] = 2;
+    script_wait[0] = 1'b0;
+    script_spacing[0] = 0;
+    for (int k = 0; k < 128; k++) begin
+      script_queue[0][script_length[0] % SCRIPT_DEPTH] = 4 + 8 * (k % 4);
+      script_length[0]++;
+    end
+    wait_responses(2000);
+    wait_ingress(1000);
+    wait_cycles(50);
+    for (int p = 1; p < 3; p++) begin
+      in_rotate[p] = 1'b0;
+      ingress(p, 64'h1 << (p == 1 ? 1 : 5), 4, 4, 8);
+    end
+    wait_ingress(1000);
+    wait_cycles(60);
+    @(negedge clk);
+    tm_mode[1] = 2;
+    for (int k = 0; k < 9; k++) begin
+      script_queue[1][script_length[1] % SCRIPT_DEPTH] = 1;
+      script_length[1]++;
+      script_queue[1][script_length[1] % SCRIPT_DEPTH] = 5;
+      script_length[1]++;
+    end
+    wait_responses(1000);
+    if (read_packet[1] >= 0 || read_packet[5] >= 0 || list_head[1][1] >= 0 || list_head[5][2] >= 0)
+      fail("cells for port 1 were not all returned");
+
+    held = count_accepted_cells[0] + count_accepted_cells[1] + count_accepted_cells[2] + count_accepted_cells[3];
+    held -= count_read_cells[0] + count_read_cells[1] + count_read_cells[2] + count_read_cells[3];
+    held -= accepted_base;
+    register_expect(FREE_CELLS, 1024 - held, 32'h7FF, "FREE_CELLS after the partial drain");
+    register_expect(QUEUE_CELLS + 1, 0, 32'h7FF, "QUEUE_CELLS1");
+    register_expect(QUEUE_CELLS + 5, 0, 32'h7FF, "QUEUE_CELLS5");
+    for (int p = 0; p < port_count; p++)
+      register_expect(PACKETS_DROPPED + 4 * p, count_dropped[p], '1, "PACKETS_DROPPED after the fill");
+  endtask
+
+  // Register map: reset values, masks, read-only and unmapped addresses
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    power_on();
+    expect_id();
+    register_expect(SPARE_COUNT, 2, '1, "SPARE_COUNT reset");
+    register_expect(WAKE_DELAY, 16, '1, "WAKE_DELAY reset");
+    register_expect(FREE_CELLS, 1024, '1, "FREE_CELLS reset");
+    register_expect(STATUS, 0, 32'hFFFF_FFFE, "STATUS reset");
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < port_count; k++)
+        register_expect(CELLS_WRITTEN + 4 * p + k, 0, '1, "port counter reset");
+    register_expect(DEFERRED_CELLS, 0, '1, "DEFERRED_CELLS reset");
+    register_expect(CONTENTION, 0, '1, "CONTENTION reset");
+    for (int q = 0; q < queue_count; q++) begin
+      register_expect(THRESHOLD + q, 1024, '1, "THRESHOLD reset");
+      register_expect(QUEUE_CELLS + q, 0, '1, "QUEUE_CELLS reset");
+    end
+
+    note("writable fields");
+    register_write(SPARE_COUNT, 5);
+    register_expect(SPARE_COUNT, 5, 32'h1F, "SPARE_COUNT");
+    register_write(SPARE_COUNT, 31);
+    register_expect(SPARE_COUNT, 16, 32'h1F, "SPARE_COUNT above 16");
+    register_write(SPARE_COUNT, 0);
+    register_expect(SPARE_COUNT, 0, 32'h1F, "SPARE_COUNT zero");
+    register_write(WAKE_DELAY, 32'h1A5);
+    register_expect(WAKE_DELAY, 32'hA5, 32'hFF, "WAKE_DELAY");
+    register_write(WAKE_DELAY, 0);
+    register_expect(WAKE_DELAY, 0, 32'hFF, "WAKE_DELAY zero");
+    for (int q = 0; q < queue_count; q++) begin
+      pattern = (q * 37 + 5) & 32'h7FF;
+      register_write(THRESHOLD + q, pattern | 32'hFFFF_F800);
+    end
+    for (int q = 0; q < queue_count; q++)
+      register_expect(THRESHOLD + q, (q * 37 + 5) & 32'h7FF, 32'h7FF, $sformatf("THRESHOLD%0d", q));
+
+    note("read-only and unmapped addresses");
+    register_expect_error(1'b1, ID);
+    expect_id();
+    register_expect_error(1'b1, STATUS);
+    register_expect_error(1'b1, FREE_CELLS);
+    register_expect(FREE_CELLS, 1024, 32'h7FF, "FREE_CELLS after a write");
+    register_expect_error(1'b1, CELLS_WRITTEN);
+    register_expect(CELLS_WRITTEN, 0, '1, "CELLS_WRITTEN0 after a write");
+    register_expect_error(1'b1, CONTENTION);
+    register_expect_error(1'b1, QUEUE_CELLS + 3);
+    register_expect(QUEUE_CELLS + 3, 0, '1, "QUEUE_CELLS3 after a write");
+    register_expect_error(1'b0, 12'h006);
+    register_expect_error(1'b0, 12'h00F);
+    register_expect_error(1'b0, 12'h023);
+    register_expect_error(1'b0, 12'h030);
+    register_expect_error(1'b0, THRESHOLD + NUM_QUEUES);
+    register_expect_error(1'b1, THRESHOLD + NUM_QUEUES);
+    register_expect_error(1'b0, QUEUE_CELLS + NUM_QUEUES);
+    register_expect_error(1'b0, 12'h300);
+    register_expect_error(1'b0, 12'hFFF);
+    register_expect_error(1'b1, 12'h7FF);
+    for (int q = 0; q < queue_count; q++)
+      register_expect(THRESHOLD + q, (q * 37 + 5) & 32'h7FF, 32'h7FF, "THRESHOLD after unmapped writes");
+    register_expect(SPARE_COUNT, 0, 32'h1F, "SPARE_COUNT after unmapped writes");
+  endtask
+
+  initial begin
+    int name_sum;
+    name_sum = 0;
+    for (int k = 0; k < test.len(); k++)
+      name_sum = name_sum * 31 + test[k];
+    @(negedge clk);
+    void'($urandom(seed * 7919 + name_sum));
+    note($sformatf("run %s, clk %0.3f ns", test, period_ns));
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_register();
+      "wakes": run_wakes();
+      "deferral": run_deferral();
+      "order": run_order();
+      "gaps": run_gaps();
+      "onecell": run_one_cell();
+      "admission": run_admission();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
