@@ -182,8 +182,10 @@ the test or run that covers it. Bench runs are named by their plusargs
      - @C6
    * - D1
      - With three cells of assembly buffer, a cell on an outer port waits up
-       to 13 cycles for its grant at full rate while beats keep coming, so
-       the buffer fills and the port falls below full rate.
+       to 14 cycles for its grant at full rate while beats keep coming, and
+       ready must keep two cell slots free for end-of-packet beats, so the
+       buffer fills and the port falls below full rate.
      - serious
-     - Four cells (16 beats) of assembly buffer.
+     - Six cells (24 beats) of assembly buffer, and a top request queue of
+       the same depth.
      - test=workload

@@ -45,7 +45,7 @@ Main sizes
      - 128 beats, 32 cells
      - two 128x64 macros side by side, one beat a row
    * - assembly buffer
-     - 16 beats, 4 cells per ingress port
+     - 24 beats, 6 cells per ingress port
      - see `Ingress loop`_
    * - dequeue request queue
      - 4 per egress port, at the top
@@ -334,10 +334,12 @@ never overtake each other.
 Write placement
 ~~~~~~~~~~~~~~~
 
-Cell requests wait at the top in a queue of four per ingress port, the
+Cell requests wait at the top in a queue of six per ingress port, the
 depth of the assembly buffer. Placement takes two cycles. In the cycle
-before the decision, each port's oldest request gets a candidate bank and
-slot, chosen from registered state by the rules below. In the decision cycle
+before the decision, each port's oldest request that is to be placed gets a
+candidate bank and slot, chosen from registered state by the rules below. A
+request whose queue is reserved by another port, or whose packet is being
+dropped, gets no candidate, so it holds no bank from the other ports. In the decision cycle
 the top takes the first port, in round robin, whose candidate is still good:
 its bank was not touched by any decision in the cycle before (write,
 deferral, read, drain) and is not wanted in this cycle by the dequeue, the
@@ -368,9 +370,11 @@ cycle, which is twice what full rate needs. The rules are:
   bank through the deferral buffer, when the deferral write port fits at
   ``3 + 2 o(i)`` and an entry is free. The deferral binds a spare wake's
   bank to the port.
-* If no bank qualifies, no bank is asleep or waking, and some awake bank has
-  a free slot and fits, the cell goes to the first such bank whatever its
-  binding. A bank's binding is a mask of ports, so two ports can then read
+* If no awake bank with a free slot is bound to the port or empty and
+  unbound, no bank is asleep or waking, and some awake bank has a free slot
+  and fits, the cell goes to the first such bank whatever its binding. A
+  bound bank that is only busy or excluded for the moment does not count as
+  missing, so the cell waits for it and the ports' bindings stay apart. A bank's binding is a mask of ports, so two ports can then read
   one bank, and the bank counter serializes those reads. Without this, one
   port's leftover cells spread over all sixteen banks could lock the other
   ports out of a half-empty buffer.
@@ -437,14 +441,17 @@ after ``2 + o(i)`` cycles, the grant comes back to the partition
 ``2 + o(i)`` cycles after the decision, and beat 0 leaves one cycle later.
 With four ports busy the round robin can add three cycles, and the
 candidate stage one more. A cell therefore stays in the assembly buffer up
-to 14 cycles at full rate on an outer port, while new beats arrive at one a
-cycle, so three cells (12 beats) can overflow. The assembly buffer holds four cells (16 beats).
+to 14 cycles at full rate on an outer port, while a new cell completes
+every four cycles, so up to four complete cells are held while the next one
+fills. The plan's three cells (12 beats) overflow, and with four cells the
+ports reached only about 80% of the full rate in the workload run. The
+assembly buffer holds six cells (24 beats).
 
 ``wr<i>_ready`` is registered, so a beat can still arrive in the cycle after
 it falls, and one more sits in the input register. Either of the two can end
 a cell (an end-of-packet beat), so we count cell slots and not beats: ready
-stays high while at most two cells are held, and rises again when at most
-three are held after it has been low.
+stays high while at most four cells are held, and rises again when at most
+five are held after it has been low.
 
 Queue manager
 -------------

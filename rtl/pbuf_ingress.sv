@@ -1,5 +1,5 @@
-// Ingress unit. Accepted beats are collected into cells in a four-cell
-// assembly buffer, and each completed cell (fourth beat or end of packet) is
+// Ingress unit. Accepted beats are collected into cells in the assembly
+// buffer, and each completed cell (fourth beat or end of packet) is
 // announced to the top by one cell request pulse. Grants come back in cell
 // order: a grant sends the oldest ungranted cell on the own write lane with
 // its beats back to back, and a grant with the drop bit discards it.
@@ -29,6 +29,11 @@ module pbuf_ingress
   localparam int SLOT_BITS = CELL_INDEX_BITS + 2;
   localparam int SLOTS = ASSEMBLY_CELLS * 4;
   localparam int HELD_BITS = CELL_INDEX_BITS + 1;
+
+  // cell index after c, wrapping at the buffer size
+  function automatic logic [CELL_INDEX_BITS-1:0] following(input logic [CELL_INDEX_BITS-1:0] c);
+    return (c == CELL_INDEX_BITS'(ASSEMBLY_CELLS - 1)) ? '0 : c + CELL_INDEX_BITS'(1);
+  endfunction
 
   // input register
   logic accept;
@@ -79,7 +84,7 @@ module pbuf_ingress
       fill_beat <= '0;
       packet_first <= 1'b1;
     end else if (beat_valid) begin
-      fill_cell <= fill_cell + CELL_INDEX_BITS'(cell_complete);
+      fill_cell <= cell_complete ? following(fill_cell) : fill_cell;
       fill_beat <= cell_complete ? 2'd0 : fill_beat + 2'd1;
       packet_first <= beat_eop;
     end
@@ -153,7 +158,7 @@ module pbuf_ingress
 
   assign grant_send = grant_valid & ~grant_drop;
   assign grant_skip = grant_valid & grant_drop;
-  assign grant_cell_next = grant_cell + CELL_INDEX_BITS'(grant_valid);
+  assign grant_cell_next = grant_valid ? following(grant_cell) : grant_cell;
   assign grant_single = (cell_last[grant_cell] == 2'd0);
   assign send_end = send_active & (send_beat == send_last);
 
@@ -233,7 +238,7 @@ module pbuf_ingress
     if (!rst_n) begin
       free_cell <= '0;
     end else begin
-      free_cell <= free_cell + CELL_INDEX_BITS'(free_now);
+      free_cell <= free_now ? following(free_cell) : free_cell;
     end
   end
 

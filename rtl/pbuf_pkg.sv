@@ -11,7 +11,7 @@ package pbuf_pkg;
   localparam int WAKE_DELAY_BITS = 8;
   localparam int CREDIT_BITS = 8;
   localparam int DQ_TOKENS = 4;
-  localparam int ASSEMBLY_CELLS = 4;
+  localparam int ASSEMBLY_CELLS = 6;
   localparam int DEFER_CELLS = 32;
 
   // bank states reported by sleep control

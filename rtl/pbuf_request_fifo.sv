@@ -1,8 +1,9 @@
-// Four-entry request queue with the oldest entry always in slot 0
+// Request queue with the oldest entry always in slot 0
 // The queue number in the top bits of the oldest entry is also kept decoded,
 // one line per queue, so the schedulers look it up without a decoder.
 module pbuf_request_fifo #(
   parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
   parameter int SELECTS = 32
 ) (
   input  logic clk,
@@ -16,9 +17,11 @@ module pbuf_request_fifo #(
   output logic overflow
 );
 
-  logic [WIDTH-1:0] entry [4];
-  logic [2:0] count;
-  logic [2:0] count_after_pop;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_after_pop;
   logic [SELECTS-1:0] select_push;
   logic [SELECTS-1:0] select_first;
   logic [SELECTS-1:0] select_second;
@@ -32,28 +35,28 @@ module pbuf_request_fifo #(
     return lines;
   endfunction
 
-  assign head_valid = (count != 3'd0);
+  assign head_valid = (count != '0);
   assign head_data = entry[0];
-  assign overflow = push && (count == 3'd4) && !pop;
-  assign count_after_pop = count - {2'b00, pop};
+  assign overflow = push && (count == COUNT_BITS'(DEPTH)) && !pop;
+  assign count_after_pop = count - COUNT_BITS'(pop);
 
   // occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= '0;
     end else begin
-      count <= count_after_pop + {2'b00, push};
+      count <= count_after_pop + COUNT_BITS'(push);
     end
   end
 
   // Shift on pop, write behind the last entry. The pop comes late in the
   // cycle, so both next values are formed first and the pop picks one.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < DEPTH; n++) begin
       logic [WIDTH-1:0] kept;
       logic [WIDTH-1:0] shifted;
-      kept = (push && (count == 3'(n))) ? push_data : entry[n];
-      shifted = (push && (count == 3'(n + 1))) ? push_data : entry[(n < 3) ? n + 1 : n];
+      kept = (push && (count == COUNT_BITS'(n))) ? push_data : entry[n];
+      shifted = (push && (count == COUNT_BITS'(n + 1))) ? push_data : entry[(n < DEPTH - 1) ? n + 1 : n];
       entry[n] <= pop ? shifted : kept;
     end
   end
@@ -65,9 +68,9 @@ module pbuf_request_fifo #(
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_select <= (count <= 3'd1) ? select_push : select_second;
+      head_select <= (count <= COUNT_BITS'(1)) ? select_push : select_second;
     end else begin
-      head_select <= (count == 3'd0) ? select_push : select_first;
+      head_select <= (count == '0) ? select_push : select_first;
     end
   end
 

@@ -199,6 +199,7 @@ module pbuf_scheduler #(
   for (genvar k = 0; k < 4; k++) begin : g_requests
     pbuf_request_fifo #(
       .WIDTH(10),
+      .DEPTH(ASSEMBLY_CELLS),
       .SELECTS(NUM_QUEUES)
     ) u_cell_fifo (
       .clk(clk),
@@ -219,6 +220,7 @@ module pbuf_scheduler #(
 
     pbuf_request_fifo #(
       .WIDTH(6),
+      .DEPTH(DQ_TOKENS),
       .SELECTS(NUM_QUEUES)
     ) u_dequeue_fifo (
       .clk(clk),

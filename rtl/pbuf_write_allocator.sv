@@ -2,7 +2,8 @@
 // In the cycle before the decision each port's oldest cell gets a candidate
 // bank and slot from registered state: bound to the cell's egress port without
 // a head of that port, then empty, then bound with heads, else the waking bank
-// through the deferral buffer or, with no bank asleep or waking, any awake bank.
+// through the deferral buffer or, when no bank is asleep or waking and no awake
+// bank with room is bound to the port or empty, any awake bank.
 // In the decision cycle a port whose candidate is still good and whose queue
 // checks pass is taken in round robin, and its registered fields drive the grant.
 module pbuf_write_allocator #(
@@ -171,7 +172,7 @@ module pbuf_write_allocator #(
                   && !(|(waking_line & others[i]));
 
       found = (|prefer_first) || (|prefer_second) || (|prefer_third);
-      fallback_allowed = !any_asleep && !waking_valid;
+      fallback_allowed = !any_asleep && !waking_valid && !(|static_candidate);
 
       // the first bank of each class, found side by side
       if (|prefer_first) begin
@@ -223,13 +224,16 @@ module pbuf_write_allocator #(
     end
   end
 
-  // A candidate serves the oldest cell of its port while that cell is not taken.
+  // A candidate serves the oldest cell of its port while that cell is not
+  // taken. A cell that waits for its queue's reservation holds no candidate,
+  // because its bank would otherwise be kept from the port that owns the
+  // queue, and both would wait with no demand wake to free them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_held <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        candidate_held[i] <= request_valid[i] && !take[i] && (next_place[i] || next_defer[i] || next_fallback[i]);
+        candidate_held[i] <= request_valid[i] && !take[i] && case_place[i] && (next_place[i] || next_defer[i] || next_fallback[i]);
       end
     end
   end
