@@ -24,14 +24,14 @@ the test or run that covers it. Bench runs are named by their plusargs
      - serious
      - The deferral write port has its own busy counter, one cell in four
        cycles. Other cells wait at ingress. Spare banks are kept awake.
-     - @R1
+     - test=workload, test=wakes
    * - R2
      - At full ingress rate the single write grant goes to new cells every
        cycle, so deferred cells never drain.
      - serious
      - The drain has its own decision each cycle, its own lane and its own
        bank.
-     - @R2
+     - test=wakes
    * - R3
      - A deferred one-cell packet is dequeued from its bank before the drain
        has written it, returns stale data and frees the slot.
@@ -39,7 +39,7 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Link at grant. A head still in the deferral buffer is read from there
        and its drain cancelled. A bank's operations run in decision order,
        so a read never overtakes the write of its cell.
-     - @R3, queue pipeline model
+     - test=deferral, queue pipeline model
    * - R4
      - A later request to a near bank gets an earlier read window than an
        earlier one to a far bank, and responses swap.
@@ -47,19 +47,19 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Each port's requests are taken in order and each booking of the
        egress output starts after the previous one ends. Empty responses
        book it too.
-     - @R4
+     - test=order
    * - R5
      - A grant names a send cycle while the ingress pipeline pauses inside
        the cell, so rows are written from an empty lane.
      - serious
      - A cell is requested only when complete.
-     - @R5
+     - test=gaps
    * - R6
      - Cells from one port to a far and then a near bank: the near bank's
        partition takes the far cell off the lane.
      - serious
      - Every write command carries the wait from its arrival to beat 0.
-     - @R6
+     - test=order
    * - R7
      - A dequeue reads a one-cell queue's link entry just before an enqueue
        writes it, and the new cell is lost.
@@ -67,14 +67,14 @@ the test or run that covers it. Bench runs are named by their plusargs
      - An enqueue writes only the old tail's entry, head and tail fields
        stay in registers, and a bypass hands a same-cycle enqueue to the
        dequeue.
-     - @R7, queue pipeline model
+     - test=onecell, queue pipeline model
    * - R8
      - A rule that bars a port's head banks runs out of banks with eight
        queues a port, and its fallback lets two ports read one bank.
      - serious
      - Binding is strict and head avoidance only a preference. The one
        fallback (C3) serializes reads through the bank's busy counter.
-     - @R8, assertion on bank ports
+     - test=workload, test=admission, assertion on bank ports
    * - R9
      - An egress port that accepts only in its own phase adds three cycles
        and misses the latency limit.
@@ -111,20 +111,20 @@ the test or run that covers it. Bench runs are named by their plusargs
        partition's disagree.
      - lesser
      - The delay is latched for each wake.
-     - @R14
+     - test=wakes
    * - R15
      - A core reset during a register handshake leaves the handshake
        undefined.
      - lesser
      - Each domain's reset alone is specified in :doc:`interface`.
-     - @R15
+     - test=reset_core, test=reset_reg
    * - R16
      - Admission per cell cuts packets, and a full buffer would defer cells
        for a bank that cannot wake.
      - lesser
      - Admission once per packet and whole-packet drop. A full buffer
        back-pressures.
-     - @R16
+     - test=admission
    * - R17
      - A bank put to sleep just after it empties meets a write already
        committed to it.
@@ -144,42 +144,42 @@ the test or run that covers it. Bench runs are named by their plusargs
      - serious
      - A queue is reserved for one ingress port from a packet's first cell
        to its end-of-packet cell.
-     - @C1
+     - test=gaps
    * - C2
      - A drain and a direct read of two deferred heads use the deferral
        buffer's read port in the same cycles.
      - serious
      - The read port has its own busy counter, shared by drains and direct
        reads.
-     - @C2
+     - test=deferral
    * - C3
      - One port's leftover cells in every bank leave all banks bound to it,
        and the other ports can place nothing in a half-empty buffer.
      - serious
      - When no bank is asleep or waking and none qualifies, a cell goes to
        any awake bank with a free slot. Binding becomes a mask of ports.
-     - @C3
+     - test=admission
    * - C4
      - Accepted dequeue requests overrun a top queue of unknown depth and are
        lost.
      - serious
      - A request queue of four per port at the top, matched by four request
        tokens in the egress unit.
-     - @C4
+     - test=order
    * - C5
      - The credit cost of an empty response is undefined, so credits leak or
        grow, and the count after reset is not given.
      - serious
      - An empty beat uses one credit, the other three come back. Credits
        start at 0 and the traffic manager gives its own after reset.
-     - @C5
+     - test=order
    * - C6
      - With a spare count of 0 and every bank asleep, no wake condition is
        ever met and the first cell waits for ever.
      - serious
      - A waiting cell that finds no bank and no wake for its port starts a
        wake bound to that port.
-     - @C6
+     - test=wakes, test=deferral
    * - D1
      - With three cells of assembly buffer, a cell on an outer port waits up
        to 14 cycles for its grant at full rate while beats keep coming, and

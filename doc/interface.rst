@@ -29,7 +29,7 @@ pin and every output is driven from a register.
      - in
      - 1
      - async
-     - core reset, active low, at least 8 ``clk`` cycles
+     - core reset, active low, at least 24 ``clk`` cycles
    * - ``reg_clk``
      - in
      - 1
@@ -357,8 +357,8 @@ come in the first cycle after that. A register access that is under way
 waits: its acknowledge does not rise until the core has left reset, and a
 write that had not been acknowledged is then applied to the reset registers.
 An access that the core finished just before the reset may still be
-acknowledged in the first cycles of the reset. It counts as finished before
-the reset, so a write is cleared by it.
+acknowledged in the first four ``reg_clk`` cycles of the reset. It counts as
+finished before the reset, so a write is cleared by it.
 A new access may start in the first ``reg_clk`` cycle after ``rst_n`` rises
 and is served after the core leaves reset.
 

@@ -510,7 +510,8 @@ registers at the top and one in each partition's own entry, with an equal
 count to every partition, so all four partitions and the top leave reset in
 the same cycle. The rest of the design uses synchronous resets, because the
 kit's scan flops have no asynchronous reset. A core reset must last at least
-eight ``clk`` cycles.
+24 ``clk`` cycles, so that an acknowledge already crossing to ``reg_clk``
+lands inside it.
 
 Mode ``func`` times ``clk`` at 1.0 ns and ``reg_clk`` at 5.0 ns. Mode
 ``shift`` times both at 10 ns with ``scan_en`` as a timed input. Uncertainty

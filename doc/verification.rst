@@ -42,8 +42,11 @@ Scoreboard
 Responses on a port are matched to that port's requests in order. For each
 request the scoreboard checks:
 
-* a request for another port's queue or for queue 32 or above gets exactly
-  one beat with ``rd<j>_empty`` high and ``rd<j>_valid`` low;
+* a request for another port's queue or for a queue of another slice (16
+  or above) gets exactly one beat with ``rd<j>_empty`` high and
+  ``rd<j>_valid`` low;
+* a packet for a queue of another slice is never returned and is counted as
+  dropped by its ingress port;
 * a data response carries the next cell of its queue. At a packet boundary
   the next cell may start the oldest waiting packet of any ingress port, and
   from then on the queue must deliver that packet's cells, in order and
@@ -69,15 +72,30 @@ the scoreboard.
 Resets
 ~~~~~~
 
-From the first ``clk`` edge after ``rst_n`` has fallen, ``wr<i>_ready``,
-``dq<i>_ready``, ``rd<i>_valid`` and ``rd<i>_empty`` must be low, and the
-scoreboard forgets every packet, request and credit. The drivers keep a
-fresh first beat on every write port through the reset, and each port must
-take it on one of the first 8 edges after ``rst_n`` rises. The traffic
-manager starts its credit pulses in the cycle after those 8. ``reg_ack``
-must be low from the first ``reg_clk`` edge after ``reg_rst_n`` has fallen.
-Outputs are not judged during the power-on reset until it has lasted 8
-cycles, because a netlist starts from unknown values.
+We count the ``clk`` edges after ``rst_n`` falls from 1. The port logic is
+in reset from edge 3, so a beat or request that moves on edges 1 to 3 is
+lost, and one on edge 4 or later is an error: ``wr<i>_ready`` and
+``dq<i>_ready`` must be low as sampled on edge 4 and on every edge until the
+first one after ``rst_n`` rises. Responses may still come out on edges 1 to
+4 and are ignored. From edge 5 ``rd<i>_valid`` and ``rd<i>_empty`` must be
+low, and after the reset nothing may arrive before a request. The
+scoreboard forgets every packet, request and credit on edge 1. The drivers
+hold a pending beat or request through edges 1 to 3, so transfers are lost
+in most resets, then keep a fresh first beat on every write port. Each port
+must take it on one of the first 8 edges after ``rst_n`` rises. The traffic
+manager starts its credit pulses in the cycle after those 8.
+
+A register access that meets a core reset is sorted by its acknowledge.
+Acknowledged before the reset, or within the first four ``reg_clk`` edges
+of it, the access was finished before the reset, so a write is cleared and
+a read returns the value from before. Acknowledged after the core has left
+reset, a write is applied to the reset registers and a read returns the
+reset value. An acknowledge at any other time is an error.
+
+``reg_ack`` must be low from the first ``reg_clk`` edge after ``reg_rst_n``
+has fallen until it rises again. Outputs are not judged during the
+power-on reset until it has lasted 8 cycles, because a netlist starts from
+unknown values.
 
 Runs
 ----
@@ -93,32 +111,36 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
      - covers
    * - ``+test=workload``
      - From reset, all four write ports at full rate with packets of 4, 8,
-       12 and 16 beats, random data, each ingress port on its own two queues
-       of every egress port (so all 32 queues are active). The traffic
-       manager dequeues all four ports at full rate with 64 credits each.
-       Over a 2,000-cycle window after 600 cycles of warm-up it prints
+       12 and 16 beats and random data. Ingress port i sends to queues 4i
+       to 4i+3, one of every egress port, so all 16 queues are active. The
+       traffic manager dequeues all four ports at full rate with 64 credits
+       each. Over a 2,000-cycle window after 600 cycles of warm-up it prints
        ``FIGURE write_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle``
        (beats per 1,000 cycles over four ports, goal 4000), then drains and
        prints ``FIGURE contention_cycles`` from ``CONTENTION``.
      - R1 cold start at full rate, R2, R8, throughput, activity for power
    * - ``+test=latency``
-     - ``WAKE_DELAY`` 1 and ``SPARE_COUNT`` 16, so all banks are awake.
-       One cell is written into each of a port's 8 queues, then into each
-       of a second port's, so that with empty banks the first port's cells
-       take banks 0 to 7 and the second's banks 8 to 15. The pairs (1, 0),
-       (0, 1), (3, 2), (2, 3) give every port cells in near and far banks.
-       Each cell is then dequeued alone, with empty and foreign polls. It
-       prints ``FIGURE dequeue_latency_cycles``, the worst over all cases,
-       and fails above 12.
+     - ``WAKE_DELAY`` 1 and ``SPARE_COUNT`` 16, so all banks are awake. In
+       each of four rounds every port gets one cell in each of its four
+       queues, written port after port, so that with empty banks port
+       (r + m) mod 4 fills the banks of Pm. Over the rounds every port reads
+       from every partition. Each cell is then dequeued alone, with an empty
+       poll of an own queue, a foreign queue and queues 16 + j and 63 - j.
+       It prints ``FIGURE dequeue_latency_cycles``, the worst over all
+       cases, and fails above 12.
      - R9
    * - ``+test=reset_core``
-     - Random traffic on all ports. A core reset while a register write is
-       under way (the write must be applied after reset), one while a read
-       is under way (it must return the reset value), and one with the
-       register port idle, followed by an access in the first ``reg_clk``
-       cycle after ``rst_n`` rises. Registers must be back at their reset
-       values, every write port must take a beat within 8 cycles, and the
-       traffic after each reset is checked to the end.
+     - Random traffic on all ports, with queues 16, 40 and 63 mixed in. A
+       core reset while a register write is under way (the write must be
+       applied after reset), one while a read is under way (it must return
+       the reset value), then 18 resets of 30 cycles each into a write and
+       a read, from 0 to 36 cycles after the request rises, each judged as
+       in `Resets`_. The sweep must include
+       accesses served after the reset and accesses finished before it.
+       Last, a reset with the register port idle, followed by an access in
+       the first ``reg_clk`` cycle after ``rst_n`` rises. Registers must be
+       back at their reset values, every write port must take a beat within
+       8 cycles, and the traffic after each reset is checked to the end.
      - R15, core reset alone
    * - ``+test=reset_reg``
      - Random traffic on all ports. Register port resets during a write,
@@ -136,60 +158,111 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        each burst ``STATUS`` must show the deferral buffer empty and no
        state disagreement. ``WAKES`` and ``DEFERRED_CELLS`` must have
        counted.
-     - case 6, R1 wake with the awake banks full, R2, R14, R17
+     - C6, R1 wake with the awake banks full, R2, R14, R17
    * - ``+test=deferral``
      - ``SPARE_COUNT`` 0 and ``WAKE_DELAY`` 50. Twelve times, two one-cell
        packets for two queues of one port are written while its bank wakes,
        and the second queue is dequeued 2 to 84 cycles later, then the
-       first, so that direct reads meet drains. Then 16 cells are each
-       dequeued 0 to 15 cycles after their last beat, while their write may
-       still be under way.
-     - case 2, R3
+       first, so that direct reads meet drains. Then, with ``WAKE_DELAY``
+       24 and every bank asleep, write ports 0 and 3 each send a one-cell
+       packet to queue 0 and 3, which is dequeued 0 to 15 cycles after
+       its first beat is driven. ``DEFERRED_CELLS`` must count the cell, the
+       cell must come back once with its data, and the deferral buffer must
+       be empty. Then 16 cells are each dequeued 0 to 15 cycles after
+       their last beat, while their write may still be under way.
+     - C2, C6, R3, model check P3 and M3
    * - ``+test=order``
-     - All banks awake. Banks are bound to ports 0, 1 and 3 by single cells,
-       then write ports 0 and 3 send cells back to back alternating between
-       a far and a near bank. All four ports then issue shuffled requests
-       over their queues with foreign, unused and empty queues mixed in.
-       Then 16 requests back to back on port 0 with 64 credits, 300 empty
-       polls on port 2 with slow credit return, and a check that with
-       credits held back the port takes exactly the held count less three
-       polls, first from the count left by the polls and then from a
-       count saturated at 255 (252 polls).
-     - R4, R6, case 4, case 5
+     - All banks awake. Every port's four queues get one cell each, so
+       every bank holds a head and port j's banks are 4j to 4j+3. Write
+       ports 0 and 3 then send cells back to back alternating between
+       bank 0 and bank 12. All four ports then issue shuffled requests over
+       their queues with foreign, unused, empty and out-of-range (16 + j,
+       40 + j, 63) queues mixed in. Then 16 requests back to back on port 0
+       with 64 credits, 300 empty polls on port 2 with slow credit return,
+       and a check that with credits held back the port takes exactly the
+       held count less three polls, first from the count left by the polls
+       and then from a count saturated at 255 (252 polls).
+     - R4, R6, C4, C5
    * - ``+test=gaps``
      - Eight rounds in which write ports 0 and 2 start packets for queue 5,
        and ports 1 and 3 for queue 6, in the same cycle. Then random lengths
        of 1 to 16 beats, 30% valid gaps inside cells, random queues shared
-       by all ports, and credits returned at 70% of the beat rate.
-     - case 1, R5
+       by all ports with queues 16, 40 and 63 mixed in, and credits
+       returned at 70% of the beat rate.
+     - C1, R5
    * - ``+test=onecell``
-     - Four one-cell queues. For offsets from -12 to +4 cycles between the
-       dequeue of the only cell and the last beat of the next one, every
-       port at once. The first dequeue must return the old cell, the second
-       the new one, and the third an empty response.
-     - R7
+     - Each port alone: a queue holds one cell, and its dequeue request is
+       taken from 3 cycles before to 7 cycles after the last beat of the
+       next cell, which puts the dequeue decision from 6 cycles before to 4
+       cycles after the grant. The dequeue must return the old cell, a
+       second one 25 cycles later the new one (an empty response there is
+       an error), and a third an empty response. Then each port alone
+       requests a queue of three cells four times, 1 to 4 cycles apart:
+       the cells must come in order and the fourth request gets an empty
+       response. Last, the first sweep on all four ports at once, for
+       offsets from -12 to +4 cycles.
+     - R7, model check P1, P2 and P4
    * - ``+test=admission``
      - Thresholds of 3 and 2 cells: six one-cell packets and two three-cell
-       packets with no dequeue, and two packets to queue 40. Exactly three
-       packets must be dropped on each of ports 0 and 1, whole, with
-       ``QUEUE_CELLS`` and ``CELLS_WRITTEN`` to match. Then the buffer is
-       filled from all four write ports with port 0's queues, alternating
-       0 and 4 (8 and 12, and so on); the write ports must stop with
-       ``FREE_CELLS`` at 0 and nothing dropped. Queues 4, 12, 20 and 28 are
-       then dequeued by 128 cells, and 16 cells for port 1's queues must be
-       accepted and read back.
-     - R16, case 3
+       packets with no dequeue, and three packets to queues 16, 40 and 63.
+       Exactly three packets must be dropped on port 0 and four on port 1,
+       whole, with ``QUEUE_CELLS`` and ``CELLS_WRITTEN`` to match. Then the
+       buffer is filled from all four write ports with port 0's queues,
+       each write port alternating between two of them; the write ports
+       must stop with ``FREE_CELLS`` at 0 and nothing dropped. Queues 4 and
+       12 are then dequeued by 128 cells, and 16 cells for port 1's queues
+       must be accepted and read back.
+     - R16, C3
    * - ``+test=registers``
      - Reset values of every register, the writable fields and their
        widths, ``SPARE_COUNT`` above 16, and the error flag for writes to
-       read-only registers and accesses to unmapped addresses, including
-       ``THRESHOLD`` and ``QUEUE_CELLS`` of queue 32.
+       read-only registers and accesses to unmapped addresses. Reads and
+       writes of ``THRESHOLD`` and ``QUEUE_CELLS`` for queues 16, 17, 31,
+       32, 63 and 255 must set the error flag, and every ``THRESHOLD`` of
+       the slice must keep its value.
      - register map
 
 R10 to R13 and R18 concern the floorplan, routing, the b0 revision and scan,
 and are covered by the flow's own checks. R17 relies on the partition's
 assertion on an access to a sleeping bank, which every run with wakes and
 sleeps exercises.
+
+Model-check traces
+~~~~~~~~~~~~~~~~~~
+
+Each fault trace of the pipeline model in *Model checks of the queue
+manager* is driven at the ports. Its cycles are the top's decision cycles,
+so we place the port events with the offsets of the cycle contract in
+*Sobral-PBUF specification*. A request accepted in cycle a is decided from
+D = a + 1 + o(j). A cell whose last beat is taken in cycle e is granted from
+about G = e + 4 + o(i), one cycle later when it has to start a wake. Because
+the grant depends on the ingress loop's internal stages, every case sweeps
+a range of offsets around the target. The deferral case confirms the
+estimate at the ports. A request whose decision falls in the grant's cycle
+gets an empty response, the next one gets the cell after 11 cycles because
+it waits for the deferral write, and from four cycles later the direct read
+takes the uncontended 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trace
+     - case at the ports
+     - run
+   * - P1, P4
+     - a one-cell queue is dequeued with D - G from -6 to +4 while its
+       next cell is granted; the old cell, then the new one, and no empty
+       response
+     - ``+test=onecell``
+   * - P2
+     - three requests for one queue 1 to 4 cycles apart; each cell once,
+       in order
+     - ``+test=onecell``
+   * - P3, M3
+     - a one-cell packet from wr0 or wr3 deferred into the bank that wakes
+       for it and requested with D - G from -7 to +8; one return with the
+       cell's data, ``DEFERRED_CELLS`` counted and the deferral buffer empty
+     - ``+test=deferral``
 
 Reference model
 ---------------
@@ -231,8 +304,10 @@ gate cell:
    obj_dir/Vpbuf_tb +test=order +period_ns=1.0 +trace > order.log
    python3 refmodel/check_trace.py order.log
 
-A full build takes about 100 seconds and the eleven runs together about
-1.5 seconds on RTL.
+A full build takes about 100 seconds on four threads. The eleven runs
+together take about 3 seconds on RTL and simulate about 90,000 ``clk``
+cycles, none more than 16,000. The sign-off command repeats them on
+netlists, so they are kept that short.
 
 Loops in the run sequences that call timed tasks have bounds held in
 variables, because a constant bound lets the simulator unroll them and the
@@ -254,8 +329,18 @@ testbench takes the reading given here.
      - Only the field [4:0] is tested (a write of 31 reads 16). A write
        with higher bits set is not tested, and the model accepts either the
        clamped field or 16.
-   * - "from the cycle after ``rst_n`` falls"
-     - Outputs updated on the first ``clk`` edge after the fall are low.
+   * - "three ``clk`` edges after ``rst_n`` falls", "low in every cycle in
+       which that logic is held in reset"
+     - The port logic is in reset from edge 3, so the ready outputs
+       sampled on edge 4 are low. Transfers on edges 1 to 3 are lost.
+   * - "low from the fourth cycle after ``rst_n`` falls"
+     - The fourth cycle starts at edge 4, so the response outputs sampled
+       on edge 5 are low. The first cycle after the fall is the one that
+       starts at edge 1.
+   * - "``wr<i>_ready`` and ``dq<i>_ready`` are low in every cycle in which
+       that logic is held in reset" (after ``rst_n`` rises)
+     - The release is not given to the cycle, so ready may rise on any edge
+       after the rise. A transfer taken then must not be lost.
    * - "The slice takes beats again within 8 ``clk`` cycles after ``rst_n``
        rises"
      - With valid held through the reset, the first beat is accepted on one
@@ -266,9 +351,14 @@ testbench takes the reading given here.
      - Refund timing is not checked cycle by cycle. The exact count is
        checked at rest, where it must equal the credits given less the
        beats used.
-   * - "its acknowledge does not rise until the core has left reset"
-     - ``reg_ack`` must not rise while ``rst_n`` is low or in the first two
-       cycles after it rises.
+   * - "its acknowledge does not rise until the core has left reset" and
+       "may still be acknowledged in the first cycles of the reset"
+     - ``reg_ack`` may rise in the first four ``reg_clk`` edges after
+       ``rst_n`` falls (a two-flop synchronizer and an output register),
+       and the access then counts as finished before the reset. It must not
+       rise later while ``rst_n`` is low or in the first two ``clk`` cycles
+       after it rises. The sweep uses resets of 30 cycles, so the two
+       cases cannot meet.
    * - When a bank's binding ends
      - An empty bank that is not waking has no binding, so with
        ``SPARE_COUNT`` 0 it goes back to sleep (the deferral run waits for

@@ -8,10 +8,15 @@ rejects the rest.
 
 from collections import deque
 
-NUM_QUEUES = 32
+NUM_QUEUES = 16
 CELLS = 1024
 IDS = (0x504200A0, 0x504200B0)
 PORTS = 4
+
+# The port logic enters reset on the third edge after rst_n falls. Transfers
+# on edges 1 to 3 are lost, responses may still come out up to edge 4.
+LOST_TRANSFER_EDGES = 3
+LOST_RESPONSE_EDGES = 4
 
 # Register map
 ID = 0x000
@@ -68,6 +73,9 @@ class Slice:
         self.wake_delay = {16}
         self.threshold = [{1024} for _ in range(self.num_queues)]
 
+    def saved_registers(self):
+        return (set(self.spare), set(self.wake_delay), [set(values) for values in self.threshold])
+
     def reset_core_state(self):
         self.current = [None] * PORTS
         self.waiting = [[deque() for _ in range(PORTS)] for _ in range(self.num_queues)]
@@ -85,21 +93,23 @@ class Slice:
         self.quiet = None
 
     def core_reset(self, cycle, low):
-        # what was accepted in the cycle of the fall is lost as well
+        # An access acknowledged early in the reset was finished before it,
+        # so a read then returns the value from before the reset.
         if low and not self.in_reset:
             self.in_reset = True
             self.reset_cycle = cycle
+            self.before_reset = self.saved_registers()
             self.reset_registers()
             self.reset_core_state()
         elif not low and self.in_reset:
             self.in_reset = False
             self.reset_core_state()
 
-    def lost_in_reset(self, cycle, what):
-        """A transfer on the edge that meets the fall is lost; a later one is an error."""
+    def lost_in_reset(self, cycle, what, edges=LOST_TRANSFER_EDGES):
+        """A transfer on the first edges after the fall is lost; a later one is an error."""
         if not self.in_reset:
             return False
-        if cycle > self.reset_cycle + 1:
+        if cycle - self.reset_cycle >= edges:
             raise ModelError(f"{what} at cycle {cycle}, in core reset since {self.reset_cycle}")
         return True
 
@@ -145,7 +155,7 @@ class Slice:
         return queue < self.num_queues and queue % PORTS == port
 
     def empty_beat(self, cycle, port):
-        if self.lost_in_reset(cycle, f"rd{port} empty beat"):
+        if self.lost_in_reset(cycle, f"rd{port} empty beat", LOST_RESPONSE_EDGES):
             return
         if self.response[port] is not None:
             raise ModelError(f"rd{port}: empty beat inside a cell at cycle {cycle}")
@@ -196,7 +206,7 @@ class Slice:
         return held >= min(self.threshold[queue])
 
     def read_beat(self, cycle, port, eop, data):
-        if self.lost_in_reset(cycle, f"rd{port} beat"):
+        if self.lost_in_reset(cycle, f"rd{port} beat", LOST_RESPONSE_EDGES):
             return
         response = self.response[port]
         if response is None:
@@ -259,10 +269,30 @@ class Slice:
                              f"error {int(error)}, expected {int(expect_error)}")
         if expect_error:
             return
+        if self.in_reset:
+            self.finished_before_reset(cycle, write, addr, rdata)
+            return
         if write:
             self.apply_write(addr, wdata, exact=True)
             return
         self.check_read(cycle, addr, rdata)
+
+    def finished_before_reset(self, cycle, write, addr, rdata):
+        if write:
+            return
+        spare, wake_delay, threshold = self.before_reset
+        allowed = None
+        if addr == SPARE_COUNT:
+            allowed, mask = spare, 0x1F
+        elif addr == WAKE_DELAY:
+            allowed, mask = wake_delay, 0xFF
+        elif THRESHOLD <= addr < THRESHOLD + self.num_queues:
+            allowed, mask = threshold[addr - THRESHOLD], 0x7FF
+        elif addr == ID:
+            allowed, mask = set(IDS), 0xFFFFFFFF
+        if allowed is not None and rdata & mask not in allowed:
+            raise ModelError(f"register {addr:03x} read in core reset at cycle {cycle} gives {rdata & mask:x}, "
+                             f"expected the value before the reset")
 
     def register_abandoned(self, cycle, write, addr, wdata):
         if write and self.mapped(addr) and self.writable(addr):

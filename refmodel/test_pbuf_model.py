@@ -89,6 +89,52 @@ class ModelTest(unittest.TestCase):
         with self.assertRaisesRegex(ModelError, "reset"):
             replay(lines)
 
+    def test_transfers_lost_to_reset(self):
+        lines = sample_trace()
+        fall = ["TRACE 300 R 0 1", "TRACE 302 W 2 8 0 " + beat(20), "TRACE 302 D 1 5", "TRACE 303 E 0"]
+        model = replay(lines + fall)
+        self.assertTrue(model.in_reset)
+        for late in ("TRACE 303 W 2 8 0 " + beat(20), "TRACE 303 D 1 5", "TRACE 304 B 0 0 " + beat(1)):
+            with self.assertRaisesRegex(ModelError, "reset"):
+                replay(lines + ["TRACE 300 R 0 1", late])
+
+    def test_queue_outside_slice(self):
+        lines = sample_trace()
+        lines[lines.index("TRACE 101 D 0 9")] = "TRACE 101 D 0 16"
+        model = replay(lines)
+        self.assertEqual(model.empties[0], 1)
+        lines = replace(sample_trace(), "TRACE 108 E 0", "TRACE 108 B 0 1 " + beat(6))
+        lines[lines.index("TRACE 101 D 0 9")] = "TRACE 101 D 0 16"
+        with self.assertRaises(ModelError):
+            replay(lines)
+
+    def test_packet_to_queue_outside_slice(self):
+        model = Slice()
+        model.write_beat(1, 3, 16, False, 1)
+        model.write_beat(2, 3, 16, True, 2)
+        self.assertEqual(model.dropped[3], 1)
+
+    def test_registers_outside_slice(self):
+        model = Slice()
+        for addr in (0x10F, 0x20F):
+            model.register(1, False, addr, 0, 1024 if addr < 0x200 else 0, False)
+        for addr in (0x110, 0x13F, 0x210, 0x23F):
+            model.register(2, False, addr, 0, 0, True)
+            model.register(3, True, addr, 5, 0, True)
+            with self.assertRaises(ModelError):
+                model.register(4, False, addr, 0, 0, False)
+
+    def test_access_finished_before_reset(self):
+        model = Slice()
+        model.register(1, True, 0x109, 0x33, 0, False)
+        model.core_reset(10, True)
+        model.register(12, False, 0x109, 0, 0x33, False)
+        with self.assertRaises(ModelError):
+            model.register(13, False, 0x109, 0, 1024, False)
+        model.register(14, True, 0x109, 0x155, 0, False)
+        model.core_reset(40, False)
+        model.register(50, False, 0x109, 0, 1024, False)
+
     def test_counter_mismatch(self):
         lines = replace(sample_trace(), "A 0 011 00000000 00000003", "A 0 011 00000000 00000004")
         with self.assertRaisesRegex(ModelError, "CELLS_READ0"):

@@ -3,7 +3,8 @@
 
 module pbuf_tb;
 
-  localparam int NUM_QUEUES = 32;
+  localparam int NUM_QUEUES = 16;
+  localparam int QUEUES_PER_PORT = NUM_QUEUES / 4;
   localparam int QUEUE_CODES = 64;
   localparam int MAX_CELLS = 32768;
   localparam int MAX_PACKETS = 16384;
@@ -230,6 +231,9 @@ module pbuf_tb;
   bit released_once = 1'b0;
   int reset_low_cycles = 0;
   int cycles_since_release;
+  int reset_edge = 0;
+  bit reset_checked;
+  bit quiet;
 
   function automatic int outstanding(input int port);
     return request_tail[port] - request_head[port];
@@ -500,8 +504,8 @@ module pbuf_tb;
     int queue;
     case (tm_mode[port])
       1: begin
-        for (int k = 1; k <= 8; k++) begin
-          queue = ((tm_rotor[port] + k) % 8) * 4 + port;
+        for (int k = 1; k <= QUEUES_PER_PORT; k++) begin
+          queue = ((tm_rotor[port] + k) % QUEUES_PER_PORT) * 4 + port;
           if (queue_done_cells[queue] - queue_requested[queue] > tm_margin)
             return queue;
         end
@@ -517,8 +521,8 @@ module pbuf_tb;
         return script_queue[port][script_position[port] % SCRIPT_DEPTH];
       end
       3: begin
-        for (int k = 1; k <= 8; k++) begin
-          queue = ((tm_rotor[port] + k) % 8) * 4 + port;
+        for (int k = 1; k <= QUEUES_PER_PORT; k++) begin
+          queue = ((tm_rotor[port] + k) % QUEUES_PER_PORT) * 4 + port;
           if (drain_flag[queue] && queue_outstanding[queue] < 2)
             return queue;
         end
@@ -537,12 +541,20 @@ module pbuf_tb;
     int limit;
 
     // reset monitor, silent until the power-on reset has acted
-    if (!rst_previous && (released_once || reset_low_cycles > 8)) begin
-      if (wr_ready !== 4'b0 || dq_ready !== 4'b0 || rd_valid !== 4'b0 || rd_empty !== 4'b0)
-        fail($sformatf("port active %0d cycles into core reset: wr_ready %b dq_ready %b rd_valid %b rd_empty %b",
-                       reset_low_cycles, wr_ready, dq_ready, rd_valid, rd_empty));
-    end
-    if (rst_previous && released_once && $isunknown({wr_ready, dq_ready, rd_valid, rd_empty}))
+    // The port logic enters reset on the third edge after rst_n falls, so a
+    // transfer on edges 1 to 3 is lost and the ready outputs are low from
+    // edge 4 on. Responses may still come out up to edge 4.
+    if (!rst_n || !rst_previous)
+      reset_edge = reset_low_cycles + 1;
+    else
+      reset_edge = 0;
+    quiet = reset_edge != 0;
+    reset_checked = released_once || reset_low_cycles > 8;
+    if (reset_checked && reset_edge >= 4 && (wr_ready !== 4'b0 || dq_ready !== 4'b0))
+      fail($sformatf("ready on edge %0d after rst_n fell: wr_ready %b dq_ready %b", reset_edge, wr_ready, dq_ready));
+    if (reset_checked && reset_edge >= 5 && (rd_valid !== 4'b0 || rd_empty !== 4'b0))
+      fail($sformatf("response on edge %0d after rst_n fell: rd_valid %b rd_empty %b", reset_edge, rd_valid, rd_empty));
+    if (!quiet && released_once && $isunknown({wr_ready, dq_ready, rd_valid, rd_empty}))
       fail($sformatf("unknown handshake output: wr_ready %b dq_ready %b rd_valid %b rd_empty %b",
                      wr_ready, dq_ready, rd_valid, rd_empty));
     if (rst_n) begin
@@ -554,9 +566,23 @@ module pbuf_tb;
       reset_low_cycles++;
     end
 
+    // transfers lost to the reset
+    if (quiet && reset_checked && trace) begin
+      for (int p = 0; p < 4; p++) begin
+        if (wr_valid[p] && wr_ready[p] === 1'b1)
+          $display("TRACE %0d W %0d %0d %0d %032h", cycle, p, wr_queue[p], wr_eop[p], wr_data[p]);
+        if (dq_valid[p] && dq_ready[p] === 1'b1)
+          $display("TRACE %0d D %0d %0d", cycle, p, dq_queue[p]);
+        if (rd_empty[p] === 1'b1)
+          $display("TRACE %0d E %0d", cycle, p);
+        else if (rd_valid[p] === 1'b1)
+          $display("TRACE %0d B %0d %0d %032h", cycle, p, rd_eop[p], rd_data[p]);
+      end
+    end
+
     // write ports
     for (int p = 0; p < 4; p++) begin
-      if (wr_valid[p] && wr_ready[p] === 1'b1 && rst_previous) begin
+      if (wr_valid[p] && wr_ready[p] === 1'b1 && !quiet) begin
         id = in_packet[p];
         cell_id = packet_first[id] + in_position[p] / 4;
         cell_data[cell_id * 4 + in_position[p] % 4] = wr_data[p];
@@ -585,7 +611,7 @@ module pbuf_tb;
 
     // dequeue handshakes
     for (int j = 0; j < 4; j++) begin
-      if (dq_valid[j] && dq_ready[j] === 1'b1 && rst_previous) begin
+      if (dq_valid[j] && dq_ready[j] === 1'b1 && !quiet) begin
         limit = credits_given[j] - credits_used[j] - outstanding(j);
         if (limit < 4)
           fail($sformatf("dq%0d accepted with at most %0d credits", j, limit));
@@ -611,14 +637,14 @@ module pbuf_tb;
 
     // read ports
     for (int j = 0; j < 4; j++) begin
-      if (rst_previous && (rd_valid[j] === 1'b1 || rd_empty[j] === 1'b1)) begin
+      if (!quiet && (rd_valid[j] === 1'b1 || rd_empty[j] === 1'b1)) begin
         tm_buffer[j]++;
         if (tm_buffer[j] > tm_capacity[j] + tm_bonus_seen[j])
           fail($sformatf("rd%0d: beat beyond the traffic manager's credits", j));
         if (window_open)
           window_read_beats += rd_valid[j];
       end
-      if (rst_previous && rd_empty[j] === 1'b1) begin
+      if (!quiet && rd_empty[j] === 1'b1) begin
         if (trace)
           $display("TRACE %0d E %0d", cycle, j);
         if (rd_valid[j] !== 1'b0)
@@ -626,16 +652,16 @@ module pbuf_tb;
         if (response_active[j])
           fail($sformatf("rd%0d: empty response inside a cell", j));
         response_start(j, 1'b1, '0, 1'b0);
-      end else if (rst_previous && rd_valid[j] === 1'b1) begin
+      end else if (!quiet && rd_valid[j] === 1'b1) begin
         if (trace)
           $display("TRACE %0d B %0d %0d %032h", cycle, j, rd_eop[j], rd_data[j]);
         count_read_beats[j]++;
         if (!response_active[j])
           response_start(j, 1'b0, rd_data[j], rd_eop[j]);
         response_beat_check(j, rd_data[j], rd_eop[j]);
-      end else if (rst_previous && rd_valid[j] === 1'b0 && response_active[j]) begin
+      end else if (!quiet && rd_valid[j] === 1'b0 && response_active[j]) begin
         fail($sformatf("rd%0d: gap inside cell %0d", j, response_cell[j]));
-      end else if (rst_previous && rd_valid[j] !== 1'b0) begin
+      end else if (!quiet && rd_valid[j] !== 1'b0) begin
         fail($sformatf("rd%0d: valid is unknown", j));
       end
     end
@@ -685,8 +711,8 @@ module pbuf_tb;
 
     // dequeue driver
     for (int j = 0; j < 4; j++) begin
-      accepted = dq_valid[j] && dq_ready[j] === 1'b1 && rst_previous;
-      if (dq_valid[j] && !accepted && rst_n) begin
+      accepted = dq_valid[j] && dq_ready[j] === 1'b1;
+      if (dq_valid[j] && !accepted && (rst_n || reset_edge < 3)) begin
         // hold the request
       end else begin
         queue = (rst_n && cycles_since_release >= 8) ? next_request(j) : -1;
@@ -701,10 +727,8 @@ module pbuf_tb;
 
     // ingress drivers
     for (int p = 0; p < 4; p++) begin
-      accepted = wr_valid[p] && wr_ready[p] === 1'b1 && rst_previous;
-      if (!rst_n && in_busy[p])
-        in_busy[p] = 1'b0;
-      if (wr_valid[p] && !accepted && rst_n) begin
+      accepted = wr_valid[p] && wr_ready[p] === 1'b1;
+      if (wr_valid[p] && !accepted && (rst_n || reset_edge < 3)) begin
         // hold the beat
       end else begin
         if (!in_busy[p] && in_sent[p] < in_goal[p])
@@ -748,10 +772,23 @@ module pbuf_tb;
   bit host_abandoned = 1'b0;
   int host_wait;
   bit ack_previous = 1'b0;
-  bit check_ack_in_core_reset = 1'b0;
   int host_served_after_release;
 
+  // How an access met a core reset: 0 none or acknowledged before it, 1
+  // acknowledged early in the reset (finished before it), 2 served after it
+  localparam int ACK_EDGES_IN_RESET = 4;
+  int host_reset_class;
+  bit host_reset_seen;
+  int reg_edges_in_core_reset = 0;
+  int reset_classes [3] = '{0, 0, 0};
+
   always @(posedge reg_clk) begin
+    if (!rst_n)
+      reg_edges_in_core_reset++;
+    else
+      reg_edges_in_core_reset = 0;
+    if (host_busy && !rst_n && !reg_ack)
+      host_reset_seen = 1'b1;
     if (!reg_rst_n) begin
       if (host_busy) begin
         host_abandoned = 1'b1;
@@ -764,14 +801,24 @@ module pbuf_tb;
     end else if (!host_busy && host_requests != host_completions) begin
       host_busy = 1'b1;
       host_wait = 0;
+      host_reset_seen = !rst_n;
+      host_reset_class = 0;
       reg_addr <= host_addr;
       reg_write <= host_write;
       reg_wdata <= host_wdata;
       reg_req <= 1'b1;
     end else if (host_busy && reg_req) begin
       if (reg_ack === 1'b1) begin
-        if (check_ack_in_core_reset && (!rst_n || cycles_since_release < 2))
-          fail("reg_ack rose while the core was in reset");
+        // An access that the core finished just before the reset may be
+        // acknowledged in its first reg_clk cycles, any other only after it.
+        if (!rst_n || cycles_since_release < 2) begin
+          if (!rst_n && reg_edges_in_core_reset <= ACK_EDGES_IN_RESET)
+            host_reset_class = 1;
+          else
+            fail($sformatf("reg_ack rose %0d reg_clk edges into a core reset", reg_edges_in_core_reset));
+        end else if (host_reset_seen) begin
+          host_reset_class = 2;
+        end
         host_rdata = reg_rdata;
         host_error = reg_error;
         host_served_after_release = cycles_since_release;
@@ -909,12 +956,17 @@ module pbuf_tb;
     set_core_reset(1'b1);
   endtask
 
-  task automatic ingress(input int port, input logic [63:0] mask, input int length_min, input int length_max, input int packets);
-    @(negedge clk);
+  task automatic ingress_now(input int port, input logic [63:0] mask, input int length_min, input int length_max,
+                             input int packets);
     in_queue_mask[port] = mask;
     in_length_min[port] = length_min;
     in_length_max[port] = length_max;
     in_goal[port] = in_sent[port] + (in_busy[port] ? 1 : 0) + packets;
+  endtask
+
+  task automatic ingress(input int port, input logic [63:0] mask, input int length_min, input int length_max, input int packets);
+    @(negedge clk);
+    ingress_now(port, mask, length_min, length_max, packets);
   endtask
 
   task automatic ingress_stop();
@@ -952,10 +1004,14 @@ module pbuf_tb;
     end
   endtask
 
-  task automatic dequeue(input int port, input int queue);
-    @(negedge clk);
+  task automatic dequeue_now(input int port, input int queue);
     script_queue[port][script_length[port] % SCRIPT_DEPTH] = queue;
     script_length[port]++;
+  endtask
+
+  task automatic dequeue(input int port, input int queue);
+    @(negedge clk);
+    dequeue_now(port, queue);
   endtask
 
   task automatic wait_responses(input int limit);
@@ -1086,6 +1142,9 @@ module pbuf_tb;
   localparam int THRESHOLD = 12'h100;
   localparam int QUEUE_CELLS = 12'h200;
 
+  // queue numbers of other slices, sent now and then among the own ones
+  localparam logic [63:0] FOREIGN_QUEUES = 64'h8000_0100_0001_0000;
+
   task automatic traffic_manager(input int mode, input int free_percent);
     @(negedge clk);
     for (int j = 0; j < port_count; j++) begin
@@ -1117,9 +1176,9 @@ module pbuf_tb;
       in_multiple4[p] = 1'b1;
       in_gap_percent[p] = 0;
     end
-    // ingress port i owns the queues with q[3:2] = i, two of every egress port
+    // ingress port i owns the queues with q[3:2] = i, one of every egress port
     for (int p = 0; p < port_count; p++)
-      ingress(p, 64'hF << (4 * p) | 64'hF << (4 * p + 16), 4, 16, 1000000);
+      ingress(p, 64'hF << (4 * p), 4, 16, 1000000);
     traffic_manager(1, 100);
     wait_cycles(600);
 
@@ -1145,10 +1204,9 @@ module pbuf_tb;
     $display("FIGURE contention_cycles %0d", value);
   endtask
 
-  // Uncontended dequeue latency, near and far banks on every port
+  // Uncontended dequeue latency, every port against every partition
   task automatic run_latency();
-    int first_port [4] = '{1, 0, 3, 2};
-    int second_port [4] = '{0, 1, 2, 3};
+    int port;
     int worst;
     strict_empty = 1'b1;
     settle_cycles = 30;
@@ -1156,20 +1214,19 @@ module pbuf_tb;
     register_write(WAKE_DELAY, 1);
     register_write(SPARE_COUNT, 16);
     wait_awake(16'hFFFF, 200);
-    for (int pair = 0; pair < port_count; pair++) begin
+    for (int round = 0; round < port_count; round++) begin
 
-      // one cell in each queue, so each takes its own empty bank in order
-      for (int k = 0; k < queues_per_port; k++) begin
-        ingress(first_port[pair], 64'h1 << (first_port[pair] + 4 * k), 4, 4, 1);
-        wait_ingress(200);
-        wait_cycles(10);
+      // Port (round + m) mod 4 gets one cell in each of its queues. Every
+      // queue takes its own empty bank in order, so the cells land in Pm.
+      for (int m = 0; m < port_count; m++) begin
+        port = (round + m) % 4;
+        for (int k = 0; k < queues_per_port; k++) begin
+          ingress(port, 64'h1 << (port + 4 * k), 4, 4, 1);
+          wait_ingress(200);
+          wait_cycles(10);
+        end
       end
-      for (int k = 0; k < queues_per_port; k++) begin
-        ingress(second_port[pair], 64'h1 << (second_port[pair] + 4 * k), 4, 4, 1);
-        wait_ingress(200);
-        wait_cycles(10);
-      end
-      wait_cycles(60);
+      wait_cycles(40);
 
       @(negedge clk);
       measure_latency = 1'b1;
@@ -1178,16 +1235,15 @@ module pbuf_tb;
         script_wait[j] = 1'b1;
         script_spacing[j] = 6;
       end
-      for (int k = 0; k < queues_per_port; k++)
-        dequeue(first_port[pair], first_port[pair] + 4 * k);
-      dequeue(first_port[pair], first_port[pair]);
-      dequeue(first_port[pair], (first_port[pair] + 1) % 4);
-      dequeue(first_port[pair], 40 + first_port[pair]);
-      wait_responses(500);
-      for (int k = 0; k < queues_per_port; k++)
-        dequeue(second_port[pair], second_port[pair] + 4 * k);
-      dequeue(second_port[pair], second_port[pair]);
-      wait_responses(500);
+      for (int j = 0; j < port_count; j++) begin
+        for (int k = 0; k < queues_per_port; k++)
+          dequeue(j, j + 4 * k);
+        dequeue(j, j);
+        dequeue(j, (j + 1) % 4);
+        dequeue(j, NUM_QUEUES + j);
+        dequeue(j, 63 - j);
+        wait_responses(500);
+      end
       @(negedge clk);
       measure_latency = 1'b0;
       check_counters(1'b1);
@@ -1212,7 +1268,7 @@ module pbuf_tb;
     for (int p = 0; p < port_count; p++) begin
       in_multiple4[p] = 1'b0;
       in_gap_percent[p] = 10;
-      ingress(p, 64'hFFFF_FFFF, 1, 12, 1000000);
+      ingress(p, FOREIGN_QUEUES | 64'hFFFF, 1, 12, 1000000);
     end
     traffic_manager(1, 90);
   endtask
@@ -1226,7 +1282,42 @@ module pbuf_tb;
   endtask
 
   // Core reset alone, mid-traffic and mid-access
+  task automatic reset_during_access(input bit write, input int delay);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error;
+    int reset_class;
+    register_write(THRESHOLD + 9, 32'h33);
+    register_start(write, THRESHOLD + 9, 32'h155);
+    while (!reg_req)
+      @(negedge clk);
+    wait_cycles(delay);
+    core_reset(30);
+    register_finish(value, error);
+    reset_class = host_reset_class;
+    reset_classes[reset_class]++;
+    if (error)
+      fail($sformatf("%s under a core reset flagged an error", write ? "write" : "read"));
+    if (!write) begin
+      expected = (reset_class == 2) ? 1024 : 32'h33;
+      if (value[10:0] !== expected[10:0])
+        fail($sformatf("read under a core reset %0d cycles after the request (class %0d) returned %08h, expected %08h",
+                       delay, reset_class, value, expected));
+    end
+    wait_cycles(12);
+    check_first_accepts();
+    expected = (write && reset_class == 2) ? 32'h155 : 1024;
+    register_expect(THRESHOLD + 9, expected, 32'h7FF,
+                    $sformatf("THRESHOLD9 after a %s %0d cycles into the access (class %0d)",
+                              write ? "write" : "read", delay, reset_class));
+    if (trace)
+      note($sformatf("%s %0d cycles into the access: class %0d", write ? "write" : "read", delay, reset_class));
+  endtask
+
   task automatic run_reset_core();
+    int steps = 18;
+    int delays [18] = '{0, 6, 11, 12, 13, 14, 15, 16, 17, 20, 24, 27, 28, 29, 30, 31, 32, 36};
+    int delay;
     logic [31:0] value;
     bit error;
     power_on();
@@ -1237,7 +1328,6 @@ module pbuf_tb;
 
     // write under way: applied after the core leaves reset
     note("core reset during a register write");
-    check_ack_in_core_reset = 1'b1;
     register_start(1'b1, THRESHOLD + 9, 32'h155);
     while (!reg_req)
       @(negedge clk);
@@ -1267,9 +1357,23 @@ module pbuf_tb;
     check_first_accepts();
     wait_cycles(300);
 
+    // The reset falls at every point of an access, with traffic running. An
+    // access acknowledged early in the reset was finished before it.
+    note("core reset at every point of a register access");
+    for (int step = 0; step < steps; step++) begin
+      delay = delays[step];
+      reset_during_access(1'b1, delay);
+      wait_cycles(40);
+      reset_during_access(1'b0, delay);
+      wait_cycles(40);
+    end
+    note($sformatf("accesses served after the reset %0d, acknowledged in it %0d, before it %0d",
+                   reset_classes[2], reset_classes[1], reset_classes[0]));
+    if (reset_classes[2] == 0 || reset_classes[0] == 0)
+      fail("the reset sweep did not reach both ends of an access");
+
     // no access under way: a new one in the first reg_clk cycle after release
     note("core reset, then an access at once");
-    check_ack_in_core_reset = 1'b0;
     wait_cycles(2);
     core_reset(12);
     register_start(1'b1, SPARE_COUNT, 4);
@@ -1374,7 +1478,7 @@ module pbuf_tb;
       for (int p = 0; p < port_count; p++) begin
         in_multiple4[p] = 1'b1;
         in_gap_percent[p] = 0;
-        ingress(p, 64'hFFFF_FFFF, 4, 16, 40);
+        ingress(p, 64'hFFFF, 4, 16, 40);
       end
       for (int k = 0; k < delay_writes; k++) begin
         register_write(WAKE_DELAY, (k % 2) ? 3 : 40);
@@ -1402,6 +1506,10 @@ module pbuf_tb;
     int offsets = 16;
     int port;
     int delays [12] = '{2, 10, 20, 30, 40, 48, 54, 58, 62, 66, 72, 84};
+    int deltas = 16;
+    logic [31:0] value;
+    logic [31:0] deferred_before;
+    int responses_before;
     power_on();
     strict_empty = 1'b1;
     settle_cycles = 30;
@@ -1427,6 +1535,38 @@ module pbuf_tb;
       wait_responses(500);
       drain_all(2000);
       wait_awake(16'h0000, 100);
+    end
+
+    // A one-cell packet from an outer port is deferred into the bank that
+    // wakes for it and requested at once. The request is decided from a few
+    // cycles before the grant to well after the deferral write has ended.
+    note("outer-port cells deferred into a waking bank and dequeued at once");
+    register_write(WAKE_DELAY, 24);
+    for (int side = 0; side < 2; side++) begin
+      port = side * 3;
+      for (int delta = 0; delta < deltas; delta++) begin
+        register_read(DEFERRED_CELLS, deferred_before);
+        @(negedge clk);
+        tm_mode[port] = 2;
+        script_wait[port] = 1'b0;
+        script_spacing[port] = 0;
+        responses_before = count_read_cells[port] + count_empty[port];
+        ingress_now(port, 64'h1 << port, 4, 4, 1);
+        wait_cycles(delta);
+        dequeue_now(port, port);
+        measure_latency = 1'b1;
+        wait_ingress(300);
+        wait_responses(500);
+        measure_latency = 1'b0;
+        if (count_read_cells[port] + count_empty[port] != responses_before + 1)
+          fail($sformatf("the request %0d cycles after the first beat got no response", delta));
+        drain_all(2000);
+        register_read(DEFERRED_CELLS, value);
+        if (value != deferred_before + 1)
+          fail($sformatf("the cell of wr%0d, requested %0d cycles after its first beat, was not deferred", port, delta));
+        register_expect(STATUS, 0, 32'h2, "STATUS deferral bit after a direct read");
+        wait_awake(16'h0000, 100);
+      end
     end
 
     note("cells dequeued while their write is under way");
@@ -1467,13 +1607,10 @@ module pbuf_tb;
     register_write(SPARE_COUNT, 16);
     wait_awake(16'hFFFF, 200);
 
-    // bind banks: port 0 to 0-7, port 1 to 8-11, port 3 to 12-15
-    for (int k = 0; k < queues_per_port; k++)
-      queues[0].push_back(4 * k);
-    for (int k = 0; k < port_count; k++)
-      queues[1].push_back(4 * k + 1);
-    for (int k = 0; k < port_count; k++)
-      queues[3].push_back(4 * k + 3);
+    // one head in every bank: port j's queues bind banks 4j to 4j+3
+    for (int j = 0; j < port_count; j++)
+      for (int k = 0; k < queues_per_port; k++)
+        queues[j].push_back(4 * k + j);
     foreach (queues[j])
       foreach (queues[j][k]) begin
         ingress(0, 64'h1 << queues[j][k], 4, 4, 1);
@@ -1481,13 +1618,15 @@ module pbuf_tb;
         wait_cycles(8);
       end
 
-    // back-to-back cells from one port to a far and then a near bank
+    // Back-to-back cells from one port to a far and then a near bank. With
+    // every bank holding a head, cells for port 0's queues go to bank 0 and
+    // cells for port 3's to bank 12.
     note("back-to-back cells to far and near banks");
     @(negedge clk);
     in_rotate[0] = 1'b1;
     in_rotate[3] = 1'b1;
-    ingress(0, 64'h1 << 19 | 64'h1 << 16, 4, 4, 16);
-    ingress(3, 64'h1 << 20 | 64'h1 << 23, 4, 4, 16);
+    ingress(0, 64'h1 << 3 | 64'h1 << 0, 4, 4, 16);
+    ingress(3, 64'h1 << 4 | 64'h1 << 7, 4, 4, 16);
     wait_ingress(500);
     wait_cycles(80);
 
@@ -1498,6 +1637,7 @@ module pbuf_tb;
         for (int n = 0; n <= queue_done_cells[q]; n++)
           requests[j].push_back(q);
       requests[j].push_back((j + 1) % 4);
+      requests[j].push_back(NUM_QUEUES + j);
       requests[j].push_back(40 + j);
       requests[j].push_back(63);
       for (int k = requests[j].size() - 1; k > 0; k--) begin
@@ -1550,7 +1690,7 @@ module pbuf_tb;
     @(negedge clk);
     tm_free_percent[2] = 40;
     for (int k = 0; k < 300; k++) begin
-      script_queue[2][script_length[2] % SCRIPT_DEPTH] = (k % 3 == 0) ? 2 + 4 * (k % 8) : ((k % 3 == 1) ? 63 : 1);
+      script_queue[2][script_length[2] % SCRIPT_DEPTH] = (k % 3 == 0) ? 2 + 4 * (k % 4) : ((k % 3 == 1) ? 63 - 45 * (k % 2) : 1);
       script_length[2]++;
     end
     wait_responses(3000);
@@ -1636,23 +1776,78 @@ module pbuf_tb;
     for (int p = 0; p < port_count; p++) begin
       in_multiple4[p] = 1'b0;
       in_gap_percent[p] = 30;
-      ingress(p, 64'hFFFF_FFFF, 1, 16, 1000000);
+      ingress(p, FOREIGN_QUEUES | 64'hFFFF, 1, 16, 1000000);
     end
     traffic_manager(1, 70);
     wait_cycles(1500);
     finish_traffic();
   endtask
 
-  // Enqueue and dequeue meeting on a one-cell queue
+  // Enqueue and dequeue meeting on a one-cell queue, back-to-back dequeues
   task automatic run_one_cell();
     int last_offset = 4;
+    int deltas = 11;
+    int spacings = 4;
+    int queue;
     power_on();
     register_write(SPARE_COUNT, 4);
     wait_awake(16'h000F, 40);
     strict_empty = 1'b1;
-    settle_cycles = 40;
-    for (int j = 0; j < port_count; j++)
+    for (int j = 0; j < port_count; j++) begin
       tm_mode[j] = 2;
+      script_wait[j] = 1'b0;
+      script_spacing[j] = 0;
+    end
+
+    // One port at a time, so the two decisions see no contention. The
+    // request for the old cell is taken from 3 cycles before to 7 cycles
+    // after the last beat of the new one, which puts the dequeue decision
+    // from 6 cycles before to 4 cycles after the grant.
+    note("dequeue of the only cell against the grant of the next");
+    settle_cycles = 24;
+    for (int j = 0; j < port_count; j++) begin
+      queue = j + 12;
+      for (int delta = 0; delta < deltas; delta++) begin
+        ingress(j, 64'h1 << queue, 4, 4, 1);
+        wait_ingress(300);
+        wait_cycles(25);
+        @(negedge clk);
+        ingress_now(j, 64'h1 << queue, 4, 4, 1);
+        wait_cycles(delta);
+        dequeue_now(j, queue);
+        wait_ingress(300);
+        wait_responses(300);
+        wait_cycles(25);
+        dequeue(j, queue);
+        wait_responses(300);
+        dequeue(j, queue);
+        wait_responses(300);
+        check_all_read();
+      end
+    end
+
+    // Requests for a queue of three cells, 1 to 4 cycles apart, each port alone
+    note("back-to-back requests for one queue");
+    for (int j = 0; j < port_count; j++) begin
+      queue = j + 8;
+      for (int spacing = 0; spacing < spacings; spacing++) begin
+        ingress(j, 64'h1 << queue, 1, 4, 3);
+        wait_ingress(300);
+        wait_cycles(30);
+        @(negedge clk);
+        script_spacing[j] = spacing;
+        for (int k = 0; k < 4; k++)
+          dequeue_now(j, queue);
+        wait_responses(300);
+        check_all_read();
+      end
+      @(negedge clk);
+      script_spacing[j] = 0;
+    end
+
+    // every port at once, over a wider range
+    note("one-cell queues on every port at once");
+    settle_cycles = 40;
     for (int offset = -12; offset <= last_offset; offset++) begin
       // the head, placed long ago
       for (int j = 0; j < port_count; j++)
@@ -1714,18 +1909,22 @@ module pbuf_tb;
       wait_ingress(200);
       wait_cycles(30);
     end
-    ingress(1, 64'h1 << 40, 8, 8, 2);
+    // queue numbers of other slices, dropped whole at ingress
+    @(negedge clk);
+    in_rotate[1] = 1'b1;
+    ingress(1, FOREIGN_QUEUES, 8, 8, 3);
     wait_ingress(200);
+    in_rotate[1] = 1'b0;
     wait_cycles(40);
     register_expect(QUEUE_CELLS + 5, 3, 32'h7FF, "QUEUE_CELLS5 at its threshold");
     register_expect(QUEUE_CELLS + 6, 3, 32'h7FF, "QUEUE_CELLS6 over its threshold");
     register_expect(PACKETS_DROPPED, 3, '1, "PACKETS_DROPPED0");
-    register_expect(PACKETS_DROPPED + 4, 3, '1, "PACKETS_DROPPED1");
+    register_expect(PACKETS_DROPPED + 4, 4, '1, "PACKETS_DROPPED1");
     register_expect(CELLS_WRITTEN, 3, '1, "CELLS_WRITTEN0");
     register_expect(CELLS_WRITTEN + 4, 3, '1, "CELLS_WRITTEN1");
     drain_all(2000);
-    if (count_dropped[0] != 3 || count_dropped[1] != 3)
-      fail($sformatf("scoreboard saw %0d and %0d drops, expected 3 and 3", count_dropped[0], count_dropped[1]));
+    if (count_dropped[0] != 3 || count_dropped[1] != 4)
+      fail($sformatf("scoreboard saw %0d and %0d drops, expected 3 and 4", count_dropped[0], count_dropped[1]));
     check_counters(1'b1);
     register_write(THRESHOLD + 5, 1024);
     register_write(THRESHOLD + 6, 1024);
@@ -1739,7 +1938,7 @@ module pbuf_tb;
       in_rotate[p] = 1'b1;
       in_multiple4[p] = 1'b1;
       in_gap_percent[p] = 0;
-      ingress(p, 64'h1 << (8 * p) | 64'h1 << (8 * p + 4), 16, 16, 68);
+      ingress(p, 64'h1 << (4 * p) | 64'h1 << ((4 * p + 8) % 16), 16, 16, 68);
     end
     wait_cycles(1800);
     blocked = 0;
@@ -1754,13 +1953,13 @@ module pbuf_tb;
     for (int p = 0; p < port_count; p++)
       register_expect(PACKETS_DROPPED + 4 * p, count_dropped[p], '1, "PACKETS_DROPPED with the buffer full");
 
-    note("drain queues 4, 12, 20 and 28 partly, then send to port 1");
+    note("drain queues 4 and 12 partly, then send to port 1");
     @(negedge clk);
     tm_mode[0] = 2;
     script_wait[0] = 1'b0;
     script_spacing[0] = 0;
     for (int k = 0; k < 128; k++) begin
-      script_queue[0][script_length[0] % SCRIPT_DEPTH] = 4 + 8 * (k % 4);
+      script_queue[0][script_length[0] % SCRIPT_DEPTH] = 4 + 8 * (k % 2);
       script_length[0]++;
     end
     wait_responses(2000);
@@ -1796,6 +1995,7 @@ module pbuf_tb;
 
   // Register map: reset values, masks, read-only and unmapped addresses
   task automatic run_registers();
+    int foreign_queues [6] = '{NUM_QUEUES, NUM_QUEUES + 1, 31, 32, 63, 255};
     logic [31:0] value;
     logic [31:0] pattern;
     power_on();
@@ -1847,9 +2047,13 @@ module pbuf_tb;
     register_expect_error(1'b0, 12'h00F);
     register_expect_error(1'b0, 12'h023);
     register_expect_error(1'b0, 12'h030);
-    register_expect_error(1'b0, THRESHOLD + NUM_QUEUES);
-    register_expect_error(1'b1, THRESHOLD + NUM_QUEUES);
-    register_expect_error(1'b0, QUEUE_CELLS + NUM_QUEUES);
+    note("THRESHOLD and QUEUE_CELLS of queues outside the slice");
+    foreach (foreign_queues[k]) begin
+      register_expect_error(1'b0, THRESHOLD + foreign_queues[k]);
+      register_expect_error(1'b1, THRESHOLD + foreign_queues[k]);
+      register_expect_error(1'b0, QUEUE_CELLS + foreign_queues[k]);
+      register_expect_error(1'b1, QUEUE_CELLS + foreign_queues[k]);
+    end
     register_expect_error(1'b0, 12'h300);
     register_expect_error(1'b0, 12'hFFF);
     register_expect_error(1'b1, 12'h7FF);
