@@ -173,8 +173,9 @@ Credits
 The egress unit counts beat credits for the traffic manager's receive
 buffer. The count is 0 after a core reset. The traffic manager gives its
 credits by pulsing ``rd<j>_credit``, one credit a cycle, after reset and
-whenever it frees a beat's space. ``dq<j>_ready`` is high only when the
-count holds four credits or more and a request token is free. An accepted
+whenever it frees a beat's space. Outside reset, ``dq<j>_ready`` is high in
+every cycle in which the count holds four credits or more and a request
+token is free, and low in every other cycle. An accepted
 request takes four credits at once, so a response never waits for credit.
 When the response ends, the credits it did not use come back to the count:
 4 minus the number of data beats, or 3 for an empty response. An empty beat

@@ -380,7 +380,10 @@ cycle, which is twice what full rate needs. The rules are:
   ports out of a half-empty buffer.
 * Otherwise the cell waits, and the port counts contention.
 
-A granted cell is linked into its queue in the cycle of its grant. The
+A cell placed in an empty, unbound bank binds that bank to the cell's
+egress port, and an awake bank loses its binding when its last cell leaves
+(a waking bank keeps the binding it was woken with). A granted cell is
+linked into its queue in the cycle of its grant. The
 grant sends the write command (or, for a deferred cell, books the deferral
 write) in the same cycle.
 
@@ -414,7 +417,9 @@ delay ago, and either
 * the awake, empty, unbound banks (the spares) are fewer than the spare count,
   or
 * a cell waits at the head of a port's request queue and finds no bank and
-  no wake for its port. That wake is bound to the cell's port at once.
+  no wake for its port. That wake is bound to the cell's port at once. A
+  bank bound to the port that has a free slot but is busy for the moment
+  counts as found, so it starts no wake.
 
 A wake latches the wake delay register's value at its start, and a delay of
 0 is taken as 1. The top sets the bank's busy counter so that nothing is

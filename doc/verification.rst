@@ -152,13 +152,17 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
      - R15, register port reset alone
    * - ``+test=wakes``
      - ``SPARE_COUNT`` 0 until every bank sleeps, then one cell written and
-       read back. Then two bursts of 40 packets per write port at full rate
+       read back. Then eight one-cell packets for queues 3 and 7 from write
+       port 2, spaced apart: the first wakes one bank for egress port 3, and
+       the others must join it, so ``BANK_AWAKE`` shows one bank and
+       ``WAKES`` counts one wake. Once they are read the bank must sleep.
+       Then two bursts of 40 packets per write port at full rate
        with no dequeue, so banks fill and wake one after another, while
        ``WAKE_DELAY`` is rewritten between 40 and 3 every 37 cycles. After
        each burst ``STATUS`` must show the deferral buffer empty and no
        state disagreement. ``WAKES`` and ``DEFERRED_CELLS`` must have
-       counted.
-     - C6, R1 wake with the awake banks full, R2, R14, R17
+       counted. Last, four rounds of the binding check described below.
+     - C6, R1 wake with the awake banks full, R2, R14, R17, bank binding
    * - ``+test=deferral``
      - ``SPARE_COUNT`` 0 and ``WAKE_DELAY`` 50. Twelve times, two one-cell
        packets for two queues of one port are written while its bank wakes,
@@ -177,7 +181,9 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        ports 0 and 3 then send cells back to back alternating between
        bank 0 and bank 12. All four ports then issue shuffled requests over
        their queues with foreign, unused, empty and out-of-range (16 + j,
-       40 + j, 63) queues mixed in. Then 16 requests back to back on port 0
+       40 + j, 63) queues mixed in. At rest, with four tokens and at least
+       16 credits, every port must take four requests in four consecutive
+       cycles. Then 16 requests back to back on port 0
        with 64 credits, 300 empty polls on port 2 with slow credit return,
        and a check that with credits held back the port takes exactly the
        held count less three polls, first from the count left by the polls
@@ -221,6 +227,19 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        32, 63 and 255 must set the error flag, and every ``THRESHOLD`` of
        the slice must keep its value.
      - register map
+
+The binding check in the wakes run starts with ``WAKE_DELAY`` 1 and
+``SPARE_COUNT`` 16. Write port p sends one cell to each of its queues p,
+p + 4, p + 8 and p + 12 in turn, ports in order, so by the placement
+preferences in *Sobral-PBUF specification* (an empty bank before a bound
+bank with heads, banks in the fixed order 0 to 15) queue p + 4k lands in
+bank 4p + k. In round k, ``SPARE_COUNT`` is set to 0 and every queue but
+p + 4k is dequeued, so ``BANK_AWAKE`` must settle to the four banks 4p + k.
+A second cell for each queue p + 4k then has exactly one qualifying bank,
+its own bound one, so ``WAKES`` must not count and ``BANK_AWAKE`` must not
+change. When both cells are read, every bank must sleep. Over the four
+rounds every bank is the kept one once, so a bank that loses its binding
+while it holds cells, or keeps it while it is empty, is seen.
 
 R10 to R13 and R18 concern the floorplan, routing, the b0 revision and scan,
 and are covered by the flow's own checks. R17 relies on the partition's
@@ -305,13 +324,51 @@ gate cell:
    python3 refmodel/check_trace.py order.log
 
 A full build takes about 100 seconds on four threads. The eleven runs
-together take about 3 seconds on RTL and simulate about 90,000 ``clk``
+together take about 3.5 seconds on RTL and simulate about 97,000 ``clk``
 cycles, none more than 16,000. The sign-off command repeats them on
 netlists, so they are kept that short.
 
 Loops in the run sequences that call timed tasks have bounds held in
 variables, because a constant bound lets the simulator unroll them and the
 generated code then takes many minutes to compile.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check leaves the survivors below, which no test can
+catch because they change nothing that the interface defines at the ports.
+Each was traced through the RTL to its last use. Any other survivor is
+answered with a sharper test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place and change
+     - why the ports cannot show it
+   * - Request queue of egress port 2 at the top, the decoded line of queue 0
+       for a waiting oldest entry compares against 1
+     - Queues 0 and 1 belong to other ports. Every use of the decoded line
+       is masked with port 2's own queues, so the request still gets its
+       empty response at the same time.
+   * - Register port reset synchronizer, first flop stuck at 1
+     - Assertion stays asynchronous, and the port leaves reset one
+       ``reg_clk`` edge earlier. The interface only requires an access in
+       the first ``reg_clk`` cycle after the release to be taken.
+   * - Deferral buffer, read enable of one macro stuck at 1
+     - The macro reads in idle cycles too. Its output reaches the read and
+       drain lanes only with their valid bit, and lane data registers load
+       only with valid, so only power changes.
+   * - Write allocator, reset value of the write lane counter of port 3 set
+       to 4
+     - Port 3 is outer, so its lane fits an ingress write at offset
+       ``3 + o(3)`` = 4 whenever the counter is 4 or less. The reset value
+       already fits, and no grant changes.
+   * - Pending write counter of bank 13 (P3), bit 1 of the decrement
+       inverted
+     - Only a write wait of 3 starts late. By the cycle contract
+       ``wr_wait`` = ``1 + o(i) + hops(i, k) - o(k)``, which for a bank of
+       P3 is 4, 2, 1 and 1 from ports 0 to 3, and a drain waits 1. Wait 3
+       occurs only in P1 and P2.
 
 Assumptions
 -----------
@@ -359,6 +416,10 @@ testbench takes the reading given here.
        rise later while ``rst_n`` is low or in the first two ``clk`` cycles
        after it rises. The sweep uses resets of 30 cycles, so the two
        cases cannot meet.
+   * - When a bank is bound by a write
+     - A cell placed in an empty, unbound bank binds the bank to the cell's
+       egress port, as the placement preferences imply. The binding check
+       of the wakes run relies on this.
    * - When a bank's binding ends
      - An empty bank that is not waking has no binding, so with
        ``SPARE_COUNT`` 0 it goes back to sleep (the deferral run waits for
@@ -366,6 +427,13 @@ testbench takes the reading given here.
    * - Which banks the spares are after reset
      - The first sleeping banks in order, so with a spare count of 4 the
        awake banks are 0 to 3.
+   * - "``dq<j>_ready`` is high only when the count holds four credits or
+       more and a request token is free"
+     - Read both ways, so ready is also high whenever the count holds four
+       or more and a token is free, after the four credits and the token
+       that an accepted request takes at once. At rest with four tokens and
+       16 credits or more, four requests are taken in four consecutive
+       cycles.
    * - 16 requests in 16 cycles
      - Request tokens come back only when the top takes a request, so
        acceptance of one request a cycle is not required. The run checks

@@ -1446,6 +1446,8 @@ module pbuf_tb;
   task automatic run_wakes();
     int bursts = 2;
     int delay_writes = 8;
+    int packed_cells = 8;
+    logic [15:0] kept_banks;
     logic [31:0] value;
     logic [31:0] wakes_before;
     power_on();
@@ -1470,6 +1472,34 @@ module pbuf_tb;
       fail("WAKES did not count");
     register_read(DEFERRED_CELLS, value);
     note($sformatf("DEFERRED_CELLS %0d after the first cell", value));
+
+    // no spares: later cells join the bank woken for the first one
+    note("cells of one egress port with no spare bank");
+    wait_awake(16'h0000, 100);
+    register_read(WAKES, wakes_before);
+    @(negedge clk);
+    in_rotate[2] = 1'b1;
+    for (int k = 0; k < packed_cells; k++) begin
+      ingress(2, 64'h1 << 3 | 64'h1 << 7, 4, 4, 1);
+      wait_ingress(500);
+      wait_cycles(k == 0 ? 80 : 30);
+    end
+    in_rotate[2] = 1'b0;
+    register_read(BANK_AWAKE, value);
+    if ($countones(value[15:0]) != 1)
+      fail($sformatf("BANK_AWAKE %04h with %0d cells of egress port 3, expected one bank", value[15:0], packed_cells));
+    register_read(WAKES, value);
+    if (value - wakes_before != 1)
+      fail($sformatf("%0d wakes for %0d cells of egress port 3, expected one", value - wakes_before, packed_cells));
+    @(negedge clk);
+    tm_mode[3] = 2;
+    for (int k = 0; k < packed_cells; k++)
+      dequeue_now(3, 3 + 4 * (k % 2));
+    wait_responses(1000);
+    check_all_read();
+    if (count_read_cells[3] != packed_cells)
+      fail($sformatf("%0d of %0d cells of egress port 3 came back", count_read_cells[3], packed_cells));
+    wait_awake(16'h0000, 100);
 
     // two bursts across several wakes, with the delay rewritten meanwhile
     register_read(WAKES, wakes_before);
@@ -1497,6 +1527,61 @@ module pbuf_tb;
       fail("no cell went through the deferral buffer");
     register_write(WAKE_DELAY, 16);
     drain_all(8000);
+    check_counters(1'b1);
+
+    // Binding of every bank. Filled in turn with all banks awake and empty,
+    // queue p + 4k lands in bank 4p + k. Round k keeps that bank of each
+    // port with no spares, so a second cell there may wake nothing.
+    note("bank binding, one kept bank per port");
+    register_write(WAKE_DELAY, 1);
+    for (int j = 0; j < port_count; j++) begin
+      tm_mode[j] = 2;
+      script_wait[j] = 1'b0;
+      script_spacing[j] = 0;
+    end
+    for (int round = 0; round < port_count; round++) begin
+      register_write(SPARE_COUNT, 16);
+      wait_awake(16'hFFFF, 200);
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < queues_per_port; k++) begin
+          ingress(p, 64'h1 << (p + 4 * k), 4, 4, 1);
+          wait_ingress(200);
+          wait_cycles(12);
+        end
+      wait_cycles(20);
+      register_write(SPARE_COUNT, 0);
+      kept_banks = '0;
+      @(negedge clk);
+      for (int p = 0; p < port_count; p++) begin
+        kept_banks[4 * p + round] = 1'b1;
+        for (int k = 0; k < queues_per_port; k++)
+          if (k != round)
+            dequeue_now(p, p + 4 * k);
+      end
+      wait_responses(500);
+      wait_awake(kept_banks, 100);
+
+      register_read(WAKES, wakes_before);
+      for (int p = 0; p < port_count; p++) begin
+        ingress(p, 64'h1 << (p + 4 * round), 4, 4, 1);
+        wait_ingress(200);
+        wait_cycles(20);
+      end
+      wait_cycles(20);
+      register_read(WAKES, value);
+      if (value != wakes_before)
+        fail($sformatf("%0d wakes for second cells of the queues in banks %04h", value - wakes_before, kept_banks));
+      register_expect(BANK_AWAKE, kept_banks, 32'hFFFF, "BANK_AWAKE after second cells in the kept banks");
+
+      @(negedge clk);
+      for (int p = 0; p < port_count; p++) begin
+        dequeue_now(p, p + 4 * round);
+        dequeue_now(p, p + 4 * round);
+      end
+      wait_responses(500);
+      check_all_read();
+      wait_awake(16'h0000, 100);
+    end
     check_counters(1'b1);
   endtask
 
@@ -1600,6 +1685,10 @@ module pbuf_tb;
     int first_cycle;
     int last_cycle;
     int base_requests;
+    int burst_base [4];
+    int burst_first [4];
+    int burst_last [4];
+    bit burst_open;
     power_on();
     strict_empty = 1'b1;
     settle_cycles = 60;
@@ -1660,6 +1749,42 @@ module pbuf_tb;
     wait_responses(3000);
     check_all_read();
     check_counters(1'b1);
+
+    // at rest, four tokens and 16 credits take four requests in four cycles
+    note("four requests in four cycles on every port");
+    wait_cycles(20);
+    while (tm_pending[0] != 0 || tm_pending[1] != 0 || tm_pending[2] != 0 || tm_pending[3] != 0
+           || tm_buffer[0] != 0 || tm_buffer[1] != 0 || tm_buffer[2] != 0 || tm_buffer[3] != 0)
+      @(negedge clk);
+    @(negedge clk);
+    for (int j = 0; j < port_count; j++) begin
+      if (credits_given[j] - credits_used[j] < 16)
+        fail($sformatf("dq%0d holds only %0d credits before the four requests", j, credits_given[j] - credits_used[j]));
+      burst_base[j] = accepted_requests[j];
+      burst_first[j] = -1;
+      burst_last[j] = -1;
+      for (int k = 0; k < 4; k++)
+        dequeue_now(j, (k % 2) ? NUM_QUEUES + j : 63 - j);
+    end
+    start = cycle;
+    do begin
+      @(negedge clk);
+      burst_open = 1'b0;
+      for (int j = 0; j < port_count; j++) begin
+        if (burst_first[j] < 0 && accepted_requests[j] != burst_base[j])
+          burst_first[j] = cycle;
+        if (burst_last[j] < 0 && accepted_requests[j] - burst_base[j] >= 4)
+          burst_last[j] = cycle;
+        if (burst_last[j] < 0)
+          burst_open = 1'b1;
+      end
+      if (cycle - start > 100)
+        fail("four requests per port were not all accepted");
+    end while (burst_open);
+    for (int j = 0; j < port_count; j++)
+      if (burst_last[j] - burst_first[j] != 3)
+        fail($sformatf("dq%0d took four requests in %0d cycles at rest", j, burst_last[j] - burst_first[j] + 1));
+    wait_responses(500);
 
     // sixteen requests in sixteen cycles with 64 credits
     note("sixteen requests back to back");
