@@ -189,3 +189,18 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Six cells (24 beats) of assembly buffer, and a top request queue of
        the same depth.
      - test=workload
+   * - D2
+     - The top makes one write grant and one dequeue decision a cycle, and a
+       write lane or egress output is busy exactly four cycles a cell, so at
+       full rate there is no slack. A decision that slips by one cycle
+       (a round-robin collision, a rejected candidate, a bank busy one cycle
+       longer) loses that lane's slot for good, and a near-bank read after a
+       far-bank read leaves a gap of up to three cycles at the egress output.
+       The workload reached 3,669 written and 3,351 read beats per 1,000
+       cycles against 4,000.
+     - serious
+     - Open. Decisions are to be taken ahead, with a wait of up to seven
+       cycles carried in the grant and the read command, so that a slipped
+       decision no longer costs a slot and reads of one port leave the egress
+       output back to back.
+     - test=workload (figures)
