@@ -1,0 +1,318 @@
+Floorplan
+=========
+
+The slice is a row of five regions between the ingress pipeline on the north
+side and the egress traffic manager on the south side. From west to east it
+holds P0 (``u_group0``), P1, the top region, P2 and P3. P2 and P3 are the
+same hardened partition mirrored about the vertical axis, so every partition
+has its outer edge toward the die edge and its inner edge toward the top
+region. Every size below is worked out by ``flow/floorplan.py`` from the
+netlist of the level and the settings in ``flow/settings/``, so the figures
+move with the netlist until the outline is frozen. The figures here are those
+of the first netlists (revision a0, early RTL). At RTL freeze the partition's
+die width, the banks' y and the top region's width are written into the
+settings (``fp_frozen_width``, ``fp_frozen_bank_y``,
+``fp_frozen_region_width``), and the floorplan then only reports the figures
+it would have derived. Pins and macro places follow from those figures and
+the port names, so b0 lands on a0's outline, pins and macros as long as its
+ports are the same. A preview of the next partition RTL (14,183 cells)
+already gives the same plan, line for line, because the bank row sets the
+width.
+
+.. image:: ../runs/slice.png
+   :width: 100%
+
+Partition
+---------
+
+The four banks stand upright in a row across the middle, in two pairs. Bank
+0 is mirrored so that its pins face east toward bank 1, bank 2 is mirrored
+toward bank 3, and each pair shares the logic channel between its pin edges.
+The banks' write pins are on the upper half of their pin edge and the read
+pins on the lower half, so the ingress unit and the write lanes take the band
+north of the banks, and the egress unit and the read lanes the band south of
+them.
+
+.. image:: ../runs/bank_group.png
+   :width: 50%
+
+Outline
+~~~~~~~
+
+The height is what the top outline leaves: 125 um less the 5 um strip and
+the 2 um south margin, so 118 um, or 429 rows of 0.27 um inside a core
+margin of 1.08 um. At this height the lanes that cross the partition do not
+yet fit the routing layers (see the run record *Partition lane congestion*),
+and about 140 um would be needed, so the height is the open figure of the
+outline. The width is the larger of two figures: the width that
+puts the b0 netlist (about 1,000 cells more) at 48% utilization, and the
+least width of the bank row with its channels and margins. Utilization is
+the standard-cell area over the core area that the macros leave free, with
+flops counted at the area of their scan twins.
+
+.. list-table:: Partition size from the a0 netlist
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - cells, area
+     - 12,483, 1,830.9 um2
+     - synthesized netlist
+   * - area with scan flops
+     - 2,128.2 um2
+     - 4,078 DFFHQNx1 at the SDFHx1 area
+   * - b0 area
+     - 2,298.7 um2
+     - scaled by (12,483 + 1,000) / 12,483
+   * - core width for 48%
+     - 89.9 um
+     - (2,298.7 / 0.48 + 4 x 1,404.5) / 115.83
+   * - least channel
+     - 8.03 um
+     - two keep-outs of 2.0 and 202.9 um2 of hold buffers at 60% over the bank's 84 um
+   * - least core width
+     - 102.94 um
+     - 4 banks of 16.72, two edges of 6.0, middle gap of 8.0, two channels of 8.03
+   * - core, die
+     - 102.978 x 115.830, 105.144 x 117.990 um
+     - the least width binds with this netlist
+   * - utilization
+     - 33.7% (a0), 36.4% (b0), 38.1% placed
+     - placed includes the repair buffers
+
+The die width is an odd number of half M5 pitches (0.024 um past a multiple
+of 0.048 um), so that a mirrored copy keeps its north and south pins on the
+top's M5 tracks. The area binds once the scan-counted b0 area passes about
+3,030 um2, above the plan's estimate for b0 (22,000 cells at 0.125 um2 a
+cell, 2,750 um2), so with that netlist the partition would sit near 44%.
+
+Banks and margins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - reason
+   * - keep-out around each bank
+     - 2.0 um
+     - no rows there, so no cell lands against the bank's pins
+   * - west and east edge margins
+     - 6.0 um
+     - the keep-out and 4 um of rows, where the 1,276 west and 1,637 east pins change layer and get their buffers
+   * - middle gap (bank 1 to bank 2)
+     - 8.0 um
+     - the banks' backs face each other here, and the logic between the two pairs is placed in it
+   * - channels (bank 0 to 1, bank 2 to 3)
+     - 8.05 um
+     - room for the hold buffers of the 139 inputs of each bank that faces the channel, 5 a pin
+   * - banks' y
+     - 10.80 to 94.80 um
+     - see below
+   * - north band, south band
+     - 22.11 um, 9.72 um
+     - 31.83 um of spare height split by the units' register area
+
+The spare height is split between the bands in proportion to the register
+area of the units that go there. The north band holds the ingress unit and
+the write lanes (884 um2 of registers), the south band the egress unit and
+the read lanes (201 um2). That share (0.81) is held within 0.35 to 0.65, so
+the north band gets 0.65, and the banks' y is rounded down to a 2.16 um grid,
+on which the banks' M4 pins fall on M4 tracks and rows stay whole. An even
+split was tried and gave more global-route overflow, as did narrower edge
+margins (see the run record *Partition lane congestion*).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - north
+     - ``wr_*``, ``clk`` (at the middle), ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+   * - south
+     - ``rd_*``, ``dq_*``
+     - M5
+   * - west (outer), upper half
+     - ``wo_in``, ``wo_out``, ``do_out``, ``up_outer_in``, ``dn_outer_out``
+     - M4, M6
+   * - east (inner), upper half
+     - ``wi_out``, ``wi_in``, ``di_in``, ``up_inner_out``, ``dn_inner_in``
+     - M4, M6
+   * - west (outer), lower half
+     - ``ro_in``, ``ro_out``
+     - M4, M6
+   * - east (inner), lower half
+     - ``ri_out``, ``ri_in``
+     - M4, M6
+
+The halves are split at the middle of the banks. An input on one edge sits at
+the height of the output that feeds it in the neighbour: bit k of ``wi_out``
+on the east edge is level with bit k of ``wo_in`` on the west edge, because
+P0's ``wi_out`` meets P1's ``wo_in`` across the channel. The pairs are
+``wi_out`` and ``wo_in``, ``wi_in`` and ``wo_out``, ``di_in`` and
+``do_out``, ``up_inner_out`` and ``up_outer_in``, ``dn_inner_in`` and
+``dn_outer_out``, ``ri_out`` and ``ro_in``, ``ri_in`` and ``ro_out``. A bit
+without a partner (``wi_out[257:129]``, for example) gets a height of its
+own. With the pairs level and P2 and P3 mirrored, every wire between
+neighbours and across the top region is straight.
+
+East and west pins take every second track of M4 and M6, spread evenly over
+their half, and stay 0.1 um clear of the M6 straps. North and south pins take
+every second M5 track clear of the M5 straps, with the clock and the strip's
+signals nearest the middle and the data ports spread over the width between
+the edge margins. A port that no rule places stops the floorplan.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - pitch
+   * - M1, M2
+     - rails, 0.018 um
+     - every row
+   * - M5
+     - straps, 0.12 um, VDD and VSS 0.072 um apart
+     - 5.4 um
+   * - M6
+     - straps, 0.288 um, VDD and VSS 0.096 um apart, supply pins
+     - 21.6 um
+
+The M6 straps are sparse because the lanes run over the banks on M6: six
+pairs take about 70 of the 1,840 M6 tracks of the height. The banks' M4
+supply pins are fed by the M5 straps that cross them, three pairs a bank.
+
+Top
+---
+
+.. list-table:: Top size from the a0 netlist
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - top cells, area with scan flops
+     - 31,885, 4,095.3 um2
+     - synthesized netlist, partitions as timing views
+   * - b0 area
+     - 4,544.8 um2
+     - scaled by 3,500 cells more
+   * - hold buffers
+     - 627.8 um2
+     - 4,300 buffers of 0.146 um2 for the register files' inputs
+   * - register files
+     - 6 x 280.9 um2
+     - fakeregfile_128x64, 8.36 x 33.6 um
+   * - top region width
+     - 94.2 um
+     - ((4,544.8 + 627.8) / 0.55 + 1,685.4) / 117.99, rounded up
+   * - channels P0 to P1, P2 to P3
+     - 4.0 um
+     - the lanes cross straight between level pins
+   * - west and east margins
+     - 2.0 um
+     - tie cells for the outer partitions' unused inputs
+   * - keep-out at the partitions
+     - 0.5 um
+     - narrow, so that rows stay in the margins and channels for the tie cells
+   * - south margin
+     - 2.112 um
+     - 2 um rounded up to 0.192 um, so that the partitions' pins lie on the top's tracks
+   * - north strip
+     - 5.0 um
+     - clock trunk, resets, register port and scan nets
+   * - die
+     - 527.040 x 125.280 um
+     - 4.2 to 1
+
+The top region is sized for 55% utilization with the b0 netlist and the hold
+buffers, and holds 42.1% as placed. The rows of the strip and the margins are
+not counted, because they carry the trunk, the resets, the register port and
+the ties.
+
+The six register files stand back to back in two columns of three in the
+middle of the top region, pins facing out: the west column unmirrored with
+its pins toward P1, the east column mirrored with its pins toward P2. Their
+rows are cut 2 um around them before the partitions are placed, and the
+partitions' rows only 0.5 um, because 1,832 partition inputs are tied low at
+the top, 1,124 of them on the outer partitions' die-side edges, and their tie
+cells belong right at the pins. With a 2 um cut there, the margins and
+channels had no rows and global routing failed (see the run record *Top tie
+cells*).
+
+Each port that meets a partition pin is placed straight above or below it,
+on M5: ``wr<i>_*`` on the north edge over partition i, ``rd<i>_*`` and
+``dq<i>_*`` on the south edge under it. The register port is on the west
+edge, in the strip's height, on M4 and M6. ``clk`` is on the north edge above
+the middle of the top region, with the resets and the scan ports beside it.
+
+The top's grid has M1 and M2 rails in its own rows, M5 and M6 straps at the
+partition's pitches where no partition or register file stands, and M7 straps
+of 0.544 um at 10.8 um over everything. The M7 straps join the partitions' M6
+supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. The
+register files' M4 supply pins are fed from M5.
+
+Scan
+----
+
+Every flop is swapped for its scan twin (DFFHQNx\ *n* to SDFHx\ *n*) once the
+floorplan is made, and the chains are stitched after the first global
+placement, in location order: each clock domain's flops are cut into
+vertical slices of equal count, one a chain, and each slice is walked in rows
+of 2.16 um, alternating direction. Each chain ends in a buffer on its
+``scan_out`` bit. The chains run through QN, so every second flop holds the
+shifted value inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - ports
+   * - partition
+     - 0 to 3
+     - ``clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top, partition k
+     - 4k to 4k+3
+     - ``clk``
+     - through the strip to ``u_group<k>``
+   * - top
+     - 16 to 18
+     - ``clk``
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+   * - top
+     - 19
+     - ``reg_clk``
+     - ``scan_in[19]``, ``scan_out[19]``
+
+The two reset synchronizers' flops reset asynchronously and have no scan
+twin in the kit, so they stay off the chains.
+
+Checks
+------
+
+``make floorplan-check`` holds the placed partition and its settings to
+these targets: utilization at most 48% (placed and as set), no cell inside a
+keep-out, macros fixed and mirrored as above, every pin on its edge and level
+with its partner, the clock at the middle of the north edge, the top routing
+layer as locked in the sign-off limits (M6) with no pin above it, no flop
+without scan, four chains, and each chain whole, reaching its ``scan_out``
+and clocked by its one domain. ``make floorplan-check-slice`` does the same
+for the top (55% in the top region, the partitions' orientation, channels of
+at most 10 um, ports over their partition, M7, three ``clk`` chains and one
+``reg_clk`` chain, and the sixteen partition chains reaching their
+partitions). ``make floorplan-check-case`` runs the check on a hand-written
+layout in ``tests/cases/floorplan_bad`` that breaks seven of the targets, and
+passes only when the check fails with those seven findings.

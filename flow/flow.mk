@@ -1,0 +1,129 @@
+# Layout stages of the partition and the top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+LAYOUT_BUILD ?= $(FLOW_ROOT)/build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# the router runs a script as $(call pnr_command,SCRIPT,LOG), which the tools' make include gives
+pnr_command ?= $(error pnr_command, the router's command line, is not set)
+PYTHON ?= python3
+IMAGE_TOOL ?= openroad
+LAYOUT_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
+
+# inputs from synthesis and constraints
+NETLIST_bank_group ?= $(LAYOUT_BUILD)/bank_group/synth/pbuf_bank_group.v
+NETLIST_slice ?= $(LAYOUT_BUILD)/slice/synth/pbuf_slice.v
+SDC_bank_group ?= $(FLOW_ROOT)/constraints/bank_group_func.sdc
+SDC_slice ?= $(FLOW_ROOT)/constraints/slice_func.sdc
+
+# macros of each level
+BANK_GROUP_ABSTRACT := $(LAYOUT_BUILD)/bank_group/abstract
+MACRO_LEFS_bank_group := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS_bank_group := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_LEFS_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_GROUP_ABSTRACT)/pbuf_bank_group.lef
+MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_GROUP_ABSTRACT)/pbuf_bank_group_ss.lib
+
+# content stamps of a level's inputs: a stage reruns only when the content of an input changes
+stamp = $(LAYOUT_BUILD)/$(1)/stamps/$(subst /,+,$(2)).md5
+stamps = $(foreach file,$(2),$(call stamp,$(1),$(file)))
+
+define content_stamp
+$(call stamp,$(1),$(2)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum < $$< | cmp -s - $$@ || md5sum < $$< > $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# stage script of a level: its own folder first
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
+stage_extra_floorplan := $(FLOW_DIR)/floorplan.py
+stage_extra_scan_stitch := $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/floorplan.py
+
+# level, stage, previous stage
+define layout_stage
+$(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(FLOW_DIR)/load.tcl \
+  $(FLOW_DIR)/settings/$(1).tcl $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) \
+  $(if $(3),$(LAYOUT_BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1)))
+$(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
+	@mkdir -p $$(@D)
+	@echo "layout: $(1) $(2)"
+	@cd $$(@D) && start=$$$$(date +%s%N) && \
+	  { env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \
+	    FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON="$(PYTHON)" \
+	    FLOW_MACRO_LEFS="$$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
+	    $(if $(3),FLOW_INPUT=$(LAYOUT_BUILD)/$(1)/$(3).odb) \
+	    $$(call pnr_command,$(call stage_script,$(1),$(2)),$(2).log) > /dev/null 2>&1 || { tail -25 $(2).log; false; }; } && \
+	  echo "runtime $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" > $(2).time
+	@grep -h '^stage \|^floorplan:\|^scan_\|^place_' $$(@D)/$(2).log || true; cat $$(@D)/$(2).time
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(LAYOUT_BUILD)/$(1)/$(2).odb
+endef
+
+LAYOUT_LEVELS := bank_group slice
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),floorplan,)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),pdn,floorplan)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),scan_swap,pdn)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),place_global,scan_swap)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),scan_stitch,place_global)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),place_detail,scan_stitch)))
+
+# partition abstract for the top: LEF and one timing view a session, from the placed database
+ABSTRACT_CORNERS := ss tt ff
+ABSTRACT_INPUTS := $(FLOW_DIR)/bank_group/abstract.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/bank_group.tcl \
+  $(SDC_bank_group) $(LAYOUT_BUILD)/bank_group/place_detail.odb
+
+# the views take no driving cell, which would be counted into every arc
+$(BANK_GROUP_ABSTRACT)/views.sdc: $(call stamp,bank_group,$(SDC_bank_group))
+	@mkdir -p $(@D)
+	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $(SDC_bank_group) > $@
+
+$(BANK_GROUP_ABSTRACT)/pbuf_bank_group_%.lib: $(call stamps,bank_group,$(ABSTRACT_INPUTS)) $(BANK_GROUP_ABSTRACT)/views.sdc
+	@mkdir -p $(@D)
+	@echo "layout: bank_group abstract $*"
+	@cd $(@D) && env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/bank_group.tcl \
+	  FLOW_SDC=$(BANK_GROUP_ABSTRACT)/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$* \
+	  FLOW_MACRO_LEFS="$(MACRO_LEFS_bank_group)" FLOW_MACRO_LIBS="$(MACRO_LIBS_bank_group)" \
+	  FLOW_INPUT=$(LAYOUT_BUILD)/bank_group/place_detail.odb \
+	  $(call pnr_command,$(FLOW_DIR)/bank_group/abstract.tcl,abstract_$*.log) > /dev/null 2>&1 \
+	  || (tail -25 abstract_$*.log; exit 1)
+$(BANK_GROUP_ABSTRACT)/pbuf_bank_group.lef: $(BANK_GROUP_ABSTRACT)/pbuf_bank_group_ss.lib
+
+.PHONY: bank_group-abstract
+bank_group-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(BANK_GROUP_ABSTRACT)/pbuf_bank_group_$(corner).lib)
+
+# pictures of the placed levels
+runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl
+	cd $(LAYOUT_BUILD)/$* && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(LAYOUT_BUILD)/$*/place_detail.def \
+	  FLOW_MACRO_LEFS="$(MACRO_LEFS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IMAGE=$(FLOW_ROOT)/$@ \
+	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || (tail -25 picture.log; exit 1)
+
+# floorplan and scan targets of the placed levels
+.PHONY: layout-bank_group layout-slice floorplan-check floorplan-check-slice
+layout-bank_group: bank_group-place_detail
+layout-slice: slice-place_detail
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+floorplan-check: $(LAYOUT_BUILD)/bank_group/place_detail.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/bank_group/place_detail.def \
+	  --settings $(FLOW_DIR)/settings/bank_group.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
+	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml
+floorplan-check-slice: $(LAYOUT_BUILD)/slice/place_detail.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/slice/place_detail.def \
+	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_slice) \
+	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
+
+# the check must fail on a layout that breaks seven of its targets
+FLOORPLAN_CASE := $(FLOW_ROOT)/tests/cases/floorplan_bad
+.PHONY: floorplan-check-case
+floorplan-check-case:
+	@status=0; $(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(FLOORPLAN_CASE)/layout.def \
+	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
+	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml > $(LAYOUT_BUILD)/bank_group/floorplan_case.out || status=$$?; test $$status -eq 1
+	@cat $(LAYOUT_BUILD)/bank_group/floorplan_case.out
+	@grep -q '^check_floorplan: 7 failed' $(LAYOUT_BUILD)/bank_group/floorplan_case.out
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach file,$(sort $(foreach stage,$(LAYOUT_STAGES),$($(level)_$(stage)_inputs))),\
+  $(eval $(call content_stamp,$(level),$(file)))))
+$(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(bank_group_$(stage)_inputs))),$(ABSTRACT_INPUTS)),\
+  $(eval $(call content_stamp,bank_group,$(file))))

@@ -1,0 +1,35 @@
+# Top power grid
+
+source $::env(FLOW_ROOT)/flow/load.tcl
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top rows, straps over the top region and M7 over everything
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing -pitch $pdn_m6_pitch -offset $pdn_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -pitch $pdn_m7_pitch -offset $pdn_m7_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 arrays break the via spacing rule, so the cuts get a wider pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
+
+# partitions joined at their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $fp_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
+
+# register files fed from M5 over their M4 supply pins
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn
