@@ -111,10 +111,12 @@ ci:
 	step() { echo "== ci: $$1"; $(MAKE) --no-print-directory $$1 || { failed="$$failed $$1"; return 1; }; }; \
 	if step bench; then step mutants || true; fi; \
 	step synth-bank_group || true; \
+	step sdc-check-case || true; \
 	if step bank_group-scan_stitch; then \
 	  step equiv-bank_group || true; \
 	  step early-bank_group || true; \
 	  step floorplan-check || true; \
+	  step floorplan-check-case || true; \
 	  step bank_group-abstract || true; \
 	fi; \
 	if step synth-slice; then step early-slice || true; fi; \

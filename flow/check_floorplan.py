@@ -183,6 +183,22 @@ def check_keepouts(layout, masters, macros, halo, report):
     report.check(not unplaced, "macros fixed", f"{len(macros) - len(unplaced)} of {len(macros)} fixed")
 
 
+def check_macros_legal(layout, masters, macros, report):
+    die = layout["die"]
+    illegal = []
+    for name, macro in macros.items():
+        left, bottom, right, top = box(macro, masters)
+        if left < die[0] or bottom < die[1] or right > die[2] or top > die[3]:
+            illegal.append(f"{name} outside the die")
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(box(macros[first], masters), box(macros[second], masters)):
+                illegal.append(f"{first} overlaps {second}")
+    report.check(not illegal, "macros legal", f"{len(macros)} macros inside the die and apart"
+                 if not illegal else "; ".join(illegal))
+
+
 
 def check_layers(layout, settings, top_layer, report):
     report.check(settings["route_layer_max"] == top_layer, "routing layer setting",
@@ -297,6 +313,7 @@ def check_partition(layout, masters, settings, report):
     die = layout["die"]
     macros = check_utilization(layout, masters, settings, PARTITION_UTILIZATION, report)
     check_keepouts(layout, masters, macros, settings["fp_macro_halo"], report)
+    check_macros_legal(layout, masters, macros, report)
 
     # banks west to east: mirrored, plain, mirrored, plain
     banks = sorted(macros.values(), key=lambda macro: macro["x"])
@@ -351,6 +368,7 @@ def check_top(layout, masters, settings, report):
     macros = check_utilization(layout, masters, settings, settings["fp_util_target"], report, region)
     check_keepouts(layout, masters, {n: m for n, m in macros.items() if n not in names}, settings["fp_macro_halo"], report)
     check_keepouts(layout, masters, {n: m for n, m in macros.items() if n in names}, settings["fp_partition_halo"], report)
+    check_macros_legal(layout, masters, macros, report)
 
     wanted = ["FN" if name in settings["fp_partition_mirrored"] else "N" for name in names]
     found = [part["orient"] for part in partitions]

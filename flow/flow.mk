@@ -56,6 +56,8 @@ $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
 	    $(if $(3),FLOW_INPUT=$(LAYOUT_BUILD)/$(1)/$(3).odb) \
 	    $$(call pnr_command,$(call stage_script,$(1),$(2)),$(2).log) > /dev/null 2>&1 || { tail -25 $(2).log; false; }; } && \
 	  echo "runtime $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" > $(2).time
+	@! grep -E '\[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0473\]' $$(@D)/$(2).log \
+	  || { echo "layout: $(1) $(2): a constraint matches nothing"; rm -f $$@; false; }
 	@grep -h '^stage \|^floorplan:\|^scan_\|^place_' $$(@D)/$(2).log || true; cat $$(@D)/$(2).time
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(LAYOUT_BUILD)/$(1)/$(2).odb
@@ -113,7 +115,7 @@ floorplan-check-slice: $(LAYOUT_BUILD)/slice/place_detail.odb
 	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_slice) \
 	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
 
-# the check must fail on a layout that breaks seven of its targets
+# the check must fail on a layout that breaks eight of its targets
 FLOORPLAN_CASE := $(FLOW_ROOT)/tests/cases/floorplan_bad
 .PHONY: floorplan-check-case
 floorplan-check-case:
@@ -121,9 +123,20 @@ floorplan-check-case:
 	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
 	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml > $(LAYOUT_BUILD)/bank_group/floorplan_case.out || status=$$?; test $$status -eq 1
 	@cat $(LAYOUT_BUILD)/bank_group/floorplan_case.out
-	@grep -q '^check_floorplan: 7 failed' $(LAYOUT_BUILD)/bank_group/floorplan_case.out
+	@grep -q '^check_floorplan: 8 failed' $(LAYOUT_BUILD)/bank_group/floorplan_case.out
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach file,$(sort $(foreach stage,$(LAYOUT_STAGES),$($(level)_$(stage)_inputs))),\
   $(eval $(call content_stamp,$(level),$(file)))))
 $(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(bank_group_$(stage)_inputs))),$(ABSTRACT_INPUTS)),\
   $(eval $(call content_stamp,bank_group,$(file))))
+
+# the stages must stop on a constraint that matches nothing
+SDC_CASE := $(FLOW_ROOT)/tests/cases/sdc_matches_nothing.sdc
+SDC_CASE_BUILD := $(LAYOUT_BUILD)/sdc_case
+.PHONY: sdc-check-case
+sdc-check-case: $(NETLIST_bank_group)
+	@mkdir -p $(SDC_CASE_BUILD)
+	@cat $(SDC_bank_group) $(SDC_CASE) > $(SDC_CASE_BUILD)/bank_group_func.sdc
+	@! $(MAKE) --no-print-directory LAYOUT_BUILD=$(SDC_CASE_BUILD) SDC_bank_group=$(SDC_CASE_BUILD)/bank_group_func.sdc \
+	  NETLIST_bank_group=$(NETLIST_bank_group) $(SDC_CASE_BUILD)/bank_group/floorplan.odb > $(SDC_CASE_BUILD)/out.txt 2>&1
+	@grep 'a constraint matches nothing' $(SDC_CASE_BUILD)/out.txt

@@ -10,7 +10,7 @@ COMPONENTS 8 ;
     - bank0 fakeram_256x128 + FIXED ( 5076 10800 ) N ;
     - bank1 fakeram_256x128 + FIXED ( 27810 10800 ) N ;
     - bank2 fakeram_256x128 + FIXED ( 52542 10800 ) FN ;
-    - bank3 fakeram_256x128 + FIXED ( 75276 10800 ) N ;
+    - bank3 fakeram_256x128 + FIXED ( 85000 10800 ) N ;
     - inverter_in_halo INVx1_ASAP7_75t_R + PLACED ( 22032 50220 ) N ;
     - flop_scan SDFHx1_ASAP7_75t_R + PLACED ( 40014 100170 ) N ;
     - flop_plain DFFHQNx1_ASAP7_75t_R + PLACED ( 42012 100170 ) N ;
