@@ -140,3 +140,7 @@ sdc-check-case: $(NETLIST_bank_group)
 	@! $(MAKE) --no-print-directory LAYOUT_BUILD=$(SDC_CASE_BUILD) SDC_bank_group=$(SDC_CASE_BUILD)/bank_group_func.sdc \
 	  NETLIST_bank_group=$(NETLIST_bank_group) $(SDC_CASE_BUILD)/bank_group/floorplan.odb > $(SDC_CASE_BUILD)/out.txt 2>&1
 	@grep 'a constraint matches nothing' $(SDC_CASE_BUILD)/out.txt
+
+# small copy of a picture for the README
+runs/%_small.png: runs/%.png
+	convert $< -resize 1000x $@

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner
+with 5% derate and 30 ps setup uncertainty, with ideal clocks and placement
+parasitics until the clock tree exists. Area is the placed design area,
+macros included. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`first-placement`
+     - early RTL
+     - bank_group
+     - detailed placement, global route
+     - +44 ps (-104 ps at global route)
+     - 0
+     - -
+     - 7,291 tracks
+     - -
+     - 105.1 x 118.0 um
+   * - :doc:`first-placement`
+     - early RTL
+     - slice
+     - detailed placement, global route
+     - +53 ps (-182 ps at global route)
+     - 0
+     - -
+     - 1,761 tracks
+     - -
+     - 527.0 x 125.3 um
+   * - :doc:`partition-lane-congestion`
+     - early RTL
+     - bank_group
+     - global route, seven floorplans
+     - -5 to +52 ps placed
+     - -
+     - -
+     - 5,476 to 12,349 tracks
+     - -
+     - 97.1 to 105.1 x 118.0 um
+   * - :doc:`placement-a0`
+     - c013cdb
+     - bank_group
+     - detailed placement
+     - +43.3 ps
+     - 0
+     - -
+     - -
+     - -
+     - 8,581 um2
+   * - :doc:`placement-a0`
+     - c013cdb
+     - slice
+     - detailed placement
+     - +15.7 ps
+     - 0
+     - -
+     - -
+     - -
+     - 56,451 um2
+
+Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
+the top's margins in :doc:`top-tie-cells`.
