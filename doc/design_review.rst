@@ -92,7 +92,7 @@ the test or run that covers it. Bench runs are named by their plusargs
      - The bands above and below the banks cannot hold the lane wires.
      - serious
      - Lanes run over the banks on M6 with sparse M6 straps there.
-     - partition global route (open until routed)
+     - partition global route, open (see D3)
    * - R12
      - Unused inputs of P0's outer edge have nowhere to be tied.
      - serious
@@ -204,3 +204,17 @@ the test or run that covers it. Bench runs are named by their plusargs
        decision no longer costs a slot and reads of one port leave the egress
        output back to back.
      - test=workload (figures)
+   * - D3
+     - The plan's fix for R11 is not enough. About 1,150 lane and bus bits
+       pass through every partition from edge to edge, nine tenths of the
+       roughly 1,270 M6 tracks over the 84 um bank height, before the banks'
+       own read and write data. At the 118 um partition height that the
+       4:1 outline allows, the placed partition's global route overflows by
+       5,476 tracks. Overflow falls to 1,778 tracks at 130 um and 640 at
+       140 um, where utilization drops to about 28% against the target of
+       46%.
+     - serious
+     - Open, to be settled with the outline before RTL freeze: a taller
+       partition (near 3.6:1 overall) against the utilization target, or a
+       bank arrangement that leaves more height free of the banks.
+     - partition global route (:doc:`../runs/partition-lane-congestion`)
