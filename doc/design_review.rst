@@ -199,10 +199,15 @@ the test or run that covers it. Bench runs are named by their plusargs
        The workload reached 3,669 written and 3,351 read beats per 1,000
        cycles against 4,000.
      - serious
-     - Open. Decisions are to be taken ahead, with a wait of up to seven
-       cycles carried in the grant and the read command, so that a slipped
-       decision no longer costs a slot and reads of one port leave the egress
-       output back to back.
+     - Partly fixed, still open. Decisions are now taken up to three cycles
+       ahead, with a wait carried in the grant and the read command, so a
+       slipped decision no longer costs a slot and reads of one port leave
+       the egress output back to back. This raised the figures to 3,738 and
+       3,668. In the remaining lost cycles the ports were already booked
+       ahead, taken the cycle before, or blocked on a bank. Full rate needs
+       more decisions than cells (two grants or two reads a cycle), or busy
+       counters that let a later decision use the idle time before a
+       delayed start, which is a change of the plan.
      - test=workload (figures)
    * - D3
      - The plan's fix for R11 is not enough. About 1,150 lane and bus bits

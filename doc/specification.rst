@@ -190,25 +190,32 @@ bus from a register.
      - send (or discard) the oldest waiting cell of the ingress unit
    * - ``dq_token``
      - give one dequeue request token back to the egress unit
+   * - ``grant_wait``
+     - the send starts this many cycles after the grant arrives, 0 to 7
    * - ``wr_valid``, ``wr_bank``, ``wr_slot``, ``wr_src``, ``wr_wait``
-     - ingress write of a cell into a bank of this partition
+     - ingress write of a cell into a bank of this partition, ``wr_wait``
+       from 1 to 11
    * - ``dr_valid``, ``dr_bank``, ``dr_slot``
      - drain write from the drain lane, wait 1
-   * - ``rd_op``, ``rd_bank``, ``rd_slot``, ``rd_dst``, ``rd_beats_m1``, ``rd_eop``
+   * - ``rd_op``, ``rd_bank``, ``rd_slot``, ``rd_dst``, ``rd_beats_m1``, ``rd_eop``, ``rd_wait``
      - read (``READ``), empty response (``EMPTY``, own egress) or move
-       (``MOVE``, reserved)
+       (``MOVE``, reserved); a read presents row 0 ``rd_wait`` cycles
+       after it arrives
    * - ``wake_valid``, ``wake_bank``, ``wake_delay``
      - start waking a bank, with the delay latched
    * - ``sleep_valid``, ``sleep_bank``
      - put a bank to sleep
    * - ``spare``
-     - 8 bits reserved for compaction, driven low
+     - 1 bit reserved for compaction, driven low
 
 Cycle contract
 ~~~~~~~~~~~~~~
 
 All bank and lane use is decided at the top, in a decision cycle D, and
-every delay from there is fixed. A down bus word decided in cycle D is in
+every delay from there is fixed, plus a wait w (0 to 7) that the decision
+chooses and that travels in the command. A decision can so be taken a few
+cycles before its lane or egress output is free, and a port whose decision
+slips by a cycle still starts on time. Without contention every wait is 0. A down bus word decided in cycle D is in
 the top's output register in cycle D+1 and in the command register of
 partition k in cycle ``C = D + 2 + o(k)``. An SRAM input presented in cycle
 X is taken at the end of X, and read data is in the bank's output in cycle
@@ -220,15 +227,15 @@ X+1.
    * - event
      - cycle
    * - ingress beat 0 in the own write-lane register of Pi
-     - ``S = D + 3 + o(i)``, beats follow back to back
+     - ``S = D + 3 + o(i) + w``, ``w = grant_wait``, beats follow back to back
    * - beat r in the write-lane register of Pk
      - ``S + hops(i, k) + r``
    * - beat r of port i at the top's deferral write port
      - ``S + o(i) + r``
    * - ingress write row r into a bank of Pk
-     - ``A + r``, ``A = S + hops(i, k)``, so ``wr_wait = A - C``, from 1 to 4
-   * - read row r of a bank of Pk (command with wait 0)
-     - ``R + r``, ``R = C = D + 2 + o(k)``
+     - ``A + r``, ``A = S + hops(i, k)``, so ``wr_wait = A - C``, from 1 to 11
+   * - read row r of a bank of Pk
+     - ``R + r``, ``R = C + rd_wait = D + 2 + o(k) + w``
    * - read beat r at ``rd<j>``
      - ``R + 2 + hops(k, j) + r``
    * - deferral buffer read row r (drain or direct read)
@@ -251,11 +258,17 @@ is P0 and a bank of P3: 11 cycles against the limit of 12. The best is 6
 (an inner port and its own bank). A direct read from the deferral buffer
 takes ``5 + 2 o(j)`` edges.
 
-A partition's bank holds one pending command (a write or drain with its wait
-counter) and one active operation (rows 0 to 3). A pending command becomes
-active in the cycle its counter ends. A read enters as active at once. The
-top never lets two operations of one bank overlap, and the partition flags
-an overlap as an assertion failure in simulation.
+A partition's bank holds one pending command (a write or a read with its
+wait counter) and one active operation (rows 0 to 3). A command whose wait at
+the partition is 2 or more waits in the pending register and becomes active
+in the cycle its counter ends. A write or read with wait 1 and a drain become
+active at the end of the command cycle C, and a read with wait 0 presents
+row 0 in C. The top sends a bank a new command only when the bank's last
+operation has started by C, which is a bank counter of at most ``6 + o(k)``
+at the decision (the pending register rule). The top never lets two
+operations of one bank overlap, and the partition flags an overlap or a
+command that finds its pending register taken as an assertion failure in
+simulation.
 
 Scheduling
 ----------
@@ -263,8 +276,9 @@ Scheduling
 The top schedules against busy counters instead of full calendars. Every
 resource keeps the number of cycles, counted from the current cycle in the
 frame of the decision cycle, until it is free again. A decision with fixed
-offset L into a resource is taken only when the resource's counter is at
-most L, and it sets the counter to L plus the use. So each resource is
+offset L and wait w into a resource is taken only when the resource's
+counter is at most ``L + w``, and it sets the counter to ``L + w`` plus the
+use. Bank and egress counters are 5 bits. So each resource is
 used in decision order, and a decision that does not fit waits a cycle
 (this is counted as contention).
 
@@ -276,16 +290,16 @@ used in decision order, and a decision that does not fit waits a cycle
      - offset L of a use decided in D
    * - bank b in Pk
      - 16
-     - ingress write ``A - D``, read ``2 + o(k)``, drain ``3 + o(k)``
+     - ingress write ``A - D``, read ``2 + o(k) + w``, drain ``3 + o(k)``
    * - egress output of port j
      - 4
-     - bank read ``4 + o(k) + hops(k, j)``, direct read and empty ``3 + o(j)``
+     - bank read ``4 + o(k) + hops(k, j) + w``, direct read and empty ``3 + o(j)``
    * - write lane of port i
      - 4
-     - ``3 + o(i)``
+     - ``3 + o(i) + w``
    * - deferral write port
      - 1
-     - ``3 + 2 o(i)``
+     - ``3 + 2 o(i) + w``
    * - deferral read port
      - 1
      - ``1``, shared by drains and direct reads
@@ -307,10 +321,16 @@ never uses a bank that an earlier one took.
 Dequeue scheduling
 ~~~~~~~~~~~~~~~~~~
 
-Each egress port has a request queue of four entries at the top. In each
-cycle the top looks at the oldest request of each port, and takes the first
-one, in round robin from the port after the last one taken, whose outcome
-fits now:
+Each egress port has a request queue of four entries at the top. In the
+cycle before each decision, the oldest request of each port gets a read
+candidate from registered state: the head's bank and the least wait that fits
+both the port's egress output (so that the cell follows the last response
+back to back) and the bank's counter. A decision is taken at most three
+cycles ahead of the egress output, because a bank booked further ahead
+stands idle until the delayed start and the counters cannot lend that gap to
+another decision. In each cycle the top takes the first port whose outcome
+fits now, ports whose egress output falls idle without a decision (wait 0)
+first, and otherwise in round robin from the port after the last one taken:
 
 * A request for another port's queue, for a queue number of
   ``NUM_QUEUES`` or more, or for an empty queue gets an empty response if
@@ -318,8 +338,10 @@ fits now:
 * A request whose head cell is in the deferral buffer and not being drained
   is read from there (a direct read) if the deferral read port and the
   egress output fit. The cell's drain is cancelled.
-* Any other request reads the head cell's bank if the bank and the egress
-  output fit.
+* Any other request reads the head cell's bank with the candidate's wait,
+  when the candidate is still good (the port was not taken and the bank not
+  touched in the cycle before), or with wait 0 when the bank and the egress
+  output fit now. Empty responses and direct reads always have wait 0.
 * A queue dequeued in one of the three cycles before has its next head not
   yet known. Its request waits.
 
@@ -347,7 +369,9 @@ drain or a sleep, and the queue and lane checks below hold now. A port whose
 candidate fails waits a cycle, so a port is granted at most every other
 cycle, which is twice what full rate needs. The rules are:
 
-* The write lane of the port must be free at ``3 + o(i)``.
+* The write lane of the port must be free at ``3 + o(i) + w``, with the
+  wait w at most 3, so a port can be granted before its lane frees. Ports
+  whose lane falls idle without a decision go first.
 * The queue must not be reserved by another port. From a packet's first
   cell to its end-of-packet cell, its queue is reserved for its ingress port,
   so the cells of two packets never interleave in a queue.
@@ -357,11 +381,14 @@ cycle, which is twice what full rate needs. The rules are:
   of packet are granted with the drop bit, and their beats are discarded.
   A dropped packet reserves no queue.
 * A bank qualifies when it is awake, has a free slot, fits the write at
-  ``A - D`` (its busy counter one cycle earlier is at most ``A - D + 1``),
+  ``A - D`` with the wait included (its busy counter one cycle earlier is at
+  most ``A - D + 1``), meets the pending register rule,
   was not granted in the two cycles before (its first-free-slot register is
   then stale), is not held by another port's candidate, and is not the bank
   that any port's oldest dequeue request could read. It must be bound to the
-  cell's egress port or be empty and unbound.
+  cell's egress port or be empty and unbound. When no bank of the three
+  classes below fits, a bank that meets only the pending register rule may
+  be taken, and the wait grows by up to four cycles until the bank is free.
 * Among qualifying banks the top prefers a bank bound to the port that holds
   no head of that port's queues, then an empty bank, then a bound bank with
   heads, each in the fixed order 0 to 15, so cells pack into the fewest banks.
@@ -401,8 +428,9 @@ are free, and no port's oldest dequeue request could read its bank or take
 the read port for a direct read. A drain frees its entry when its last row has been
 read. A direct read does the same, and the cell's bank slot is freed at
 once because the drain never happens. A direct read decided in D reads row r
-in D+1+r, and row r of a cell granted in G is written in G+3+2o(i)+r, so a
-direct read is taken only from ``D >= G + 3 + 2 o(i)`` on. A drain waits until
+in D+1+r, and row r of a cell granted in G with wait w is written in
+G+3+2o(i)+w+r, so a direct read is taken only from ``D >= G + 3 + 2 o(i) + w``
+on. A drain waits until
 the entry's last row is written. Until then the dequeue waits and counts as
 contention.
 

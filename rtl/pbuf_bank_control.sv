@@ -1,9 +1,10 @@
-// Command sequencer of one bank. An ingress write with a wait of two or more
-// cycles waits in the pending register, a write with wait 1 and a drain go
-// straight to the active operation, and a read presents row 0 from the
-// command register in its own cycle and rows 1 to 3 from the active
-// operation. Read rows are followed one cycle later by the drive register,
-// which selects the read lane that takes the macro's output.
+// Command sequencer of one bank. A write or read whose wait is two or more
+// cycles is held in the pending register until its start, a write or read
+// with wait 1 and a drain go straight to the active operation, and a read
+// with wait 0 presents row 0 from the command register in its own cycle and
+// rows 1 to 3 from the active operation. Read rows are followed one cycle
+// later by the drive register, which selects the read lane that takes the
+// macro's output.
 module pbuf_bank_control
   import pbuf_pkg::*;
 (
@@ -13,10 +14,11 @@ module pbuf_bank_control
   input  logic write_start,
   input  logic [5:0] write_slot,
   input  logic [2:0] write_source,
-  input  logic [2:0] write_wait,
+  input  logic [3:0] write_wait,
   input  logic drain_start,
   input  logic [5:0] drain_slot,
   input  logic read_start,
+  input  logic [2:0] read_wait,
   input  logic [5:0] read_slot,
   input  logic [2:0] read_destination,
   input  logic [1:0] read_beats_m1,
@@ -37,6 +39,10 @@ module pbuf_bank_control
   logic [4:0] read_onehot;
   logic write_direct;
   logic write_later;
+  logic read_now;
+  logic read_direct;
+  logic read_later;
+  logic take_later;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -50,42 +56,70 @@ module pbuf_bank_control
     end
   end
 
-  assign write_direct = write_start & (write_wait <= 3'd1);
-  assign write_later = write_start & (write_wait > 3'd1);
+  assign write_direct = write_start & (write_wait <= 4'd1);
+  assign write_later = write_start & (write_wait > 4'd1);
+  assign read_now = read_start & (read_wait == 3'd0);
+  assign read_direct = read_start & (read_wait == 3'd1);
+  assign read_later = read_start & (read_wait > 3'd1);
+  assign take_later = write_later | read_later;
 
-  // pending command
+  // pending command, a write or a read that starts later
   logic pending_valid;
-  logic [1:0] pending_count;
+  logic [3:0] pending_count;
+  logic pending_write;
   logic [5:0] pending_slot;
   logic [5:0] pending_source;
+  logic [4:0] pending_destination;
+  logic [1:0] pending_beats_m1;
+  logic pending_eop;
   logic pending_fire;
 
-  assign pending_fire = pending_valid & (pending_count == 2'd1);
+  assign pending_fire = pending_valid & (pending_count == 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-    end else if (write_later) begin
+    end else if (take_later) begin
       pending_valid <= 1'b1;
     end else if (pending_fire) begin
       pending_valid <= 1'b0;
     end
   end
 
+  // A command holds a write or a read for one bank, never both, so each
+  // group of fields is loaded by its own kind alone.
+  always_ff @(posedge clk) begin
+    if (take_later) begin
+      pending_count <= (write_later ? write_wait : 4'(read_wait)) - 4'd1;
+      pending_write <= write_later;
+      pending_slot <= write_later ? write_slot : read_slot;
+    end else begin
+      pending_count <= pending_count - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_later) begin
-      pending_count <= 2'(write_wait - 3'd1);
-      pending_slot <= write_slot;
       pending_source <= write_onehot;
-    end else begin
-      pending_count <= pending_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_later) begin
+      pending_destination <= read_onehot;
+      pending_beats_m1 <= read_beats_m1;
+      pending_eop <= read_eop;
     end
   end
 
   // active operation
   logic write_begin;
+  logic read_begin;
   logic [5:0] begin_slot;
   logic [5:0] begin_source;
+  logic [4:0] begin_destination;
+  logic [1:0] begin_beats_m1;
+  logic begin_eop;
   logic active_valid;
   logic active_write;
   logic [1:0] active_row;
@@ -95,14 +129,15 @@ module pbuf_bank_control
   logic active_eop;
   logic active_last;
 
-  assign write_begin = write_direct | drain_start | pending_fire;
+  assign write_begin = write_direct | drain_start | (pending_fire & pending_write);
+  assign read_begin = read_direct | (pending_fire & ~pending_write);
 
   always_comb begin
     if (drain_start) begin
       begin_slot = drain_slot;
       begin_source = DRAIN_SELECT;
-    end else if (write_direct) begin
-      begin_slot = write_slot;
+    end else if (write_direct | read_direct) begin
+      begin_slot = read_direct ? read_slot : write_slot;
       begin_source = write_onehot;
     end else begin
       begin_slot = pending_slot;
@@ -110,24 +145,45 @@ module pbuf_bank_control
     end
   end
 
+  always_comb begin
+    if (read_direct) begin
+      begin_destination = read_onehot;
+      begin_beats_m1 = read_beats_m1;
+      begin_eop = read_eop;
+    end else begin
+      begin_destination = pending_destination;
+      begin_beats_m1 = pending_beats_m1;
+      begin_eop = pending_eop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
-    end else if (read_start | write_begin) begin
+    end else if (read_now | read_begin | write_begin) begin
       active_valid <= 1'b1;
     end else if (active_row == 2'd3) begin
       active_valid <= 1'b0;
     end
   end
 
+  // A read that starts now has sent row 0 from the command register, while
+  // one that begins from the pending register or with wait 1 starts at row 0.
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (read_now) begin
       active_write <= 1'b0;
       active_row <= 2'd1;
       active_slot <= read_slot;
       active_destination <= read_onehot;
       active_beats_m1 <= read_beats_m1;
       active_eop <= read_eop;
+    end else if (read_begin) begin
+      active_write <= 1'b0;
+      active_row <= 2'd0;
+      active_slot <= begin_slot;
+      active_destination <= begin_destination;
+      active_beats_m1 <= begin_beats_m1;
+      active_eop <= begin_eop;
     end else if (write_begin) begin
       active_write <= 1'b1;
       active_row <= 2'd0;
@@ -139,9 +195,9 @@ module pbuf_bank_control
   end
 
   // macro inputs, row 0 of a read straight from the command register
-  assign sram_enable = awake & (read_start | active_valid);
-  assign sram_write = active_valid & active_write & ~read_start;
-  assign sram_address = read_start ? {read_slot, 2'b00} : {active_slot, active_row};
+  assign sram_enable = awake & (read_now | active_valid);
+  assign sram_write = active_valid & active_write & ~read_now;
+  assign sram_address = read_now ? {read_slot, 2'b00} : {active_slot, active_row};
 
   // read lane drive, one cycle after the row
   assign active_last = (active_row == active_beats_m1);
@@ -149,7 +205,7 @@ module pbuf_bank_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drive_select <= '0;
-    end else if (read_start) begin
+    end else if (read_now) begin
       drive_select <= read_onehot;
     end else if (active_valid & ~active_write & (active_row <= active_beats_m1)) begin
       drive_select <= active_destination;
@@ -159,7 +215,7 @@ module pbuf_bank_control
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (read_now) begin
       drive_last <= (read_beats_m1 == 2'd0);
       drive_eop <= read_eop & (read_beats_m1 == 2'd0);
     end else begin
@@ -171,21 +227,21 @@ module pbuf_bank_control
   // overlap checks, the top schedules one operation a bank at a time
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read_start & active_valid))
+      assert (!(read_now & active_valid))
         else $error("bank read starts during another operation");
-      assert (!(write_begin & read_start))
+      assert (!((read_begin | read_now) & write_begin))
         else $error("bank write and read start together");
-      assert (!(write_begin & active_valid & (active_row != 2'd3)))
-        else $error("bank write starts during another operation");
-      assert (!(pending_fire & (write_direct | drain_start)))
-        else $error("bank pending write meets a new write");
-      assert (!(write_start & drain_start))
-        else $error("bank write and drain in one command");
-      assert (!(write_later & pending_valid & ~pending_fire))
-        else $error("bank pending write overwritten");
-      assert (!(write_start & ((write_wait == 3'd0) | (write_wait > 3'd4))))
+      assert (!((write_begin | read_begin) & active_valid & (active_row != 2'd3)))
+        else $error("bank operation starts during another operation");
+      assert (!(pending_fire & (write_direct | drain_start | read_direct | read_now)))
+        else $error("bank pending operation meets a new one");
+      assert (!(write_start & drain_start) && !(read_start & (write_start | drain_start)))
+        else $error("bank takes two operations in one command");
+      assert (!((write_start | drain_start | read_start) & pending_valid))
+        else $error("bank command arrives before the pending operation has started");
+      assert (!(write_start & ((write_wait == 4'd0) | (write_wait > 4'd11))))
         else $error("bank write wait out of range");
-      assert (!((read_start | active_valid) & ~awake))
+      assert (!((read_now | active_valid) & ~awake))
         else $error("access to a bank that is not awake");
     end
   end

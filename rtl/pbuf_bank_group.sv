@@ -117,6 +117,7 @@ module pbuf_bank_group
     .wr_eop(wr_eop),
     .grant_valid(command.grant_valid),
     .grant_drop(command.grant_drop),
+    .grant_wait(command.grant_wait),
     .lane_next(own_lane_next),
     .cell_valid(status.cell_valid),
     .cell_queue(status.cell_queue),

@@ -45,6 +45,7 @@ module pbuf_bank_slice
       .drain_start(drain_start),
       .drain_slot(command.dr_slot),
       .read_start(read_start),
+      .read_wait(command.rd_wait),
       .read_slot(command.rd_slot),
       .read_destination(command.rd_dst),
       .read_beats_m1(command.rd_beats_m1),
@@ -97,6 +98,7 @@ module pbuf_bank_slice
   assign unused_command = ^{
     command.grant_valid,
     command.grant_drop,
+    command.grant_wait,
     command.dq_token,
     command.wake_valid,
     command.wake_bank,

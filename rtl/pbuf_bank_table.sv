@@ -13,15 +13,16 @@ module pbuf_bank_table (
   input  logic [5:0] alloc_slot,
   input  logic [1:0] alloc_port,
   input  logic alloc_direct,
-  input  logic [3:0] alloc_busy,
+  input  logic [4:0] alloc_busy,
 
   input  logic read_valid,
   input  logic [15:0] read_line,
-  input  logic [3:0] read_busy,
+  input  logic read_late,
+  input  logic [4:0] read_busy,
 
   input  logic drain_valid,
   input  logic [3:0] drain_bank,
-  input  logic [3:0] drain_busy,
+  input  logic [4:0] drain_busy,
 
   input  logic release_valid,
   input  logic [9:0] release_cell,
@@ -32,7 +33,7 @@ module pbuf_bank_table (
 
   input  logic [15:0] awake,
 
-  output logic [15:0][3:0] busy,
+  output logic [15:0][4:0] busy,
   output logic [15:0] read_fits,
   output logic [15:0][5:0] first_free,
   output logic [15:0] has_free,
@@ -81,18 +82,18 @@ module pbuf_bank_table (
         if (alloc_direct && alloc_line[b]) begin
           busy[b] <= alloc_busy;
         end else if (read_valid && read_line[b]) begin
-          busy[b] <= read_busy;
+          busy[b] <= read_late ? read_busy : ((((b / 4) == 0) || ((b / 4) == 3)) ? 5'd6 : 5'd5);
         end else if (drain_valid && (drain_bank == 4'(b))) begin
           busy[b] <= drain_busy;
-        end else if (busy[b] != 4'd0) begin
-          busy[b] <= busy[b] - 4'd1;
+        end else if (busy[b] != 5'd0) begin
+          busy[b] <= busy[b] - 5'd1;
         end
       end
     end
   end
 
-  // Read fit for the next cycle, at offset 2 + o(k). Every use sets the
-  // counter above that offset, so a bank used now does not fit.
+  // Read fit without wait for the next cycle, at offset 2 + o(k). Every use
+  // sets the counter above that offset, so a bank used now does not fit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_fits <= '1;
@@ -100,7 +101,7 @@ module pbuf_bank_table (
       for (int b = 0; b < 16; b++) begin
         logic used;
         used = (alloc_direct && alloc_line[b]) || (read_valid && read_line[b]) || (drain_valid && (drain_bank == 4'(b)));
-        read_fits[b] <= !used && (busy[b] <= (((b / 4) == 0) || ((b / 4) == 3) ? 4'd4 : 4'd3));
+        read_fits[b] <= !used && (busy[b] <= (((b / 4) == 0) || ((b / 4) == 3) ? 5'd4 : 5'd3));
       end
     end
   end

@@ -12,13 +12,15 @@ module pbuf_deferral_buffer (
   input  logic [9:0] defer_cell,
   input  logic [5:0] defer_queue,
   input  logic [1:0] defer_port,
+  input  logic [2:0] defer_wait,
+  input  logic [3:0] defer_busy,
   output logic alloc_ready,
   output logic [4:0] alloc_entry,
   output logic [3:0] write_busy,
 
   input  pbuf_pkg::wlane_t [3:0] lane,
 
-  input  logic [15:0][3:0] busy,
+  input  logic [15:0][4:0] busy,
   input  logic [15:0] awake,
 
   input  logic direct_valid,
@@ -53,6 +55,10 @@ module pbuf_deferral_buffer (
   localparam logic [1:0] ENTRY_WAITING = 2'd1;
   localparam logic [1:0] ENTRY_READING = 2'd2;
 
+  // rows of the write schedule, up to the last row of an outer port's cell
+  // sent with the longest wait
+  localparam int SCHEDULE_ROWS = 14;
+
   logic [31:0][1:0] state;
   logic [31:0][9:0] entry_cell;
   logic [31:0][5:0] entry_queue;
@@ -61,10 +67,10 @@ module pbuf_deferral_buffer (
   logic [3:0] read_busy;
   logic [3:0] lane_busy;
 
-  logic [7:0] sched_valid;
-  logic [7:0][4:0] sched_entry;
-  logic [7:0][1:0] sched_row;
-  logic [7:0][1:0] sched_port;
+  logic [SCHEDULE_ROWS-1:0] sched_valid;
+  logic [SCHEDULE_ROWS-1:0][4:0] sched_entry;
+  logic [SCHEDULE_ROWS-1:0][1:0] sched_row;
+  logic [SCHEDULE_ROWS-1:0][1:0] sched_port;
 
   logic job_valid;
   logic job_drain;
@@ -137,13 +143,34 @@ module pbuf_deferral_buffer (
       end
     end
   end
-  logic defer_outer;
-
   function automatic logic outer_partition(input logic [1:0] k);
     return (k == 2'd0) || (k == 2'd3);
   endfunction
 
-  assign defer_outer = outer_partition(defer_port);
+  // The grant comes late in the cycle, so its rows enter the write schedule
+  // and its ready counter one cycle later, from this register. Row 0 is at
+  // the write port no sooner than three cycles after the grant.
+  logic placed_valid;
+  logic [4:0] placed_entry;
+  logic [1:0] placed_port;
+  logic [3:0] placed_offset;
+  logic [SCHEDULE_ROWS-1:0] placed_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      placed_valid <= 1'b0;
+    end else begin
+      placed_valid <= defer_valid;
+    end
+  end
+
+  // cycles from the register to row 0 at the write port, less one
+  always_ff @(posedge clk) begin
+    placed_entry <= alloc_entry;
+    placed_port <= defer_port;
+    placed_offset <= (outer_partition(defer_port) ? 4'd3 : 4'd1) + 4'(defer_wait);
+    placed_rows <= SCHEDULE_ROWS'(4'b1111) << ((outer_partition(defer_port) ? 4'd3 : 4'd1) + 4'(defer_wait));
+  end
 
   // entries
   always_ff @(posedge clk) begin
@@ -158,7 +185,10 @@ module pbuf_deferral_buffer (
       end
       if (defer_valid) begin
         state[alloc_entry] <= ENTRY_WAITING;
-        ready_count[alloc_entry] <= defer_outer ? 4'd8 : 4'd6;
+        ready_count[alloc_entry] <= 4'd15;
+      end
+      if (placed_valid) begin
+        ready_count[placed_entry] <= placed_offset + 4'd4;
       end
       if (drain_fire) begin
         state[drain_candidate] <= ENTRY_READING;
@@ -201,7 +231,7 @@ module pbuf_deferral_buffer (
       lane_busy <= 4'd0;
     end else begin
       if (defer_valid) begin
-        write_busy <= defer_outer ? 4'd8 : 4'd6;
+        write_busy <= defer_busy;
       end else if (write_busy != 4'd0) begin
         write_busy <= write_busy - 4'd1;
       end
@@ -244,7 +274,7 @@ module pbuf_deferral_buffer (
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      bank_drain_ok[b] = awake[b] && (busy[b] <= (outer_partition(2'(b / 4)) ? 4'd6 : 4'd5));
+      bank_drain_ok[b] = awake[b] && (busy[b] <= (outer_partition(2'(b / 4)) ? 5'd6 : 5'd5));
     end
     for (int e = 0; e < 32; e++) begin
       drain_eligible[e] = (state[e] == ENTRY_WAITING)
@@ -298,7 +328,7 @@ module pbuf_deferral_buffer (
   // the read port for a direct read.
   assign drain_fire = drain_candidate_valid
                    && awake[drain_candidate_bank]
-                   && (busy[drain_candidate_bank] <= (outer_partition(drain_candidate_bank[3:2]) ? 4'd4 : 4'd3))
+                   && (busy[drain_candidate_bank] <= (outer_partition(drain_candidate_bank[3:2]) ? 5'd4 : 5'd3))
                    && read_port_free
                    && (lane_busy <= 4'd1)
                    && !direct_possible
@@ -323,26 +353,24 @@ module pbuf_deferral_buffer (
     if (!rst_n) begin
       sched_valid <= '0;
     end else begin
-      sched_valid <= {1'b0, sched_valid[7:1]};
-      if (defer_valid) begin
-        for (int r = 0; r < 4; r++) begin
-          sched_valid[(defer_outer ? 4 : 2) + r] <= 1'b1;
-        end
+      sched_valid <= {1'b0, sched_valid[SCHEDULE_ROWS-1:1]};
+      if (placed_valid) begin
+        sched_valid <= {1'b0, sched_valid[SCHEDULE_ROWS-1:1]} | placed_rows;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 7; n++) begin
+    for (int n = 0; n < SCHEDULE_ROWS - 1; n++) begin
       sched_entry[n] <= sched_entry[n + 1];
       sched_row[n] <= sched_row[n + 1];
       sched_port[n] <= sched_port[n + 1];
     end
-    if (defer_valid) begin
-      for (int r = 0; r < 4; r++) begin
-        sched_entry[(defer_outer ? 4 : 2) + r] <= alloc_entry;
-        sched_row[(defer_outer ? 4 : 2) + r] <= 2'(r);
-        sched_port[(defer_outer ? 4 : 2) + r] <= defer_port;
+    for (int n = 0; n < SCHEDULE_ROWS; n++) begin
+      if (placed_valid && placed_rows[n]) begin
+        sched_entry[n] <= placed_entry;
+        sched_row[n] <= 2'(n) - placed_offset[1:0];
+        sched_port[n] <= placed_port;
       end
     end
   end
@@ -437,11 +465,11 @@ module pbuf_deferral_buffer (
       if (defer_valid) begin
         assert (alloc_ready && (state[alloc_entry] == ENTRY_FREE))
           else $error("deferral write into entry %0d that is not free", alloc_entry);
-        for (int n = 3; n < 8; n++) begin
-          if ((n >= (defer_outer ? 5 : 3)) && (n <= (defer_outer ? 7 : 6))) begin
-            assert (!sched_valid[n])
-              else $error("deferral write overrun at row %0d", n - (defer_outer ? 5 : 3));
-          end
+      end
+      if (placed_valid) begin
+        for (int r = 0; r < 4; r++) begin
+          assert (((placed_offset + 4'(r)) == 4'(SCHEDULE_ROWS - 1)) || !sched_valid[placed_offset + 4'(r) + 4'd1])
+            else $error("deferral write overrun at row %0d", r);
         end
       end
       if (sched_valid[0] && (sched_row[0] == 2'd0)) begin

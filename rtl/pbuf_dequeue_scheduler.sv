@@ -1,7 +1,9 @@
 // Dequeue scheduling over the oldest request of each egress port
 // Each port's oldest request is classified as an empty response, a direct
-// read from the deferral buffer or a bank read, and the first port in round
-// robin whose outcome fits its busy counters is taken. Every port's
+// read from the deferral buffer or a bank read. A bank read either starts at
+// its fixed offset, or it takes the wait that a candidate stage found a cycle
+// earlier, so that its beats follow the port's last response back to back.
+// A port whose outcome fits is taken, urgent ones first. Every port's
 // candidate bank is also reported, so the write in the same cycle can avoid
 // it without waiting for our choice.
 module pbuf_dequeue_scheduler #(
@@ -25,6 +27,8 @@ module pbuf_dequeue_scheduler #(
   input  logic [31:0] entry_ready,
   input  logic read_port_free,
   input  logic [15:0] bank_read_fits,
+  input  logic [15:0][4:0] bank_busy,
+  input  logic [15:0] bank_touched,
 
   output logic take_valid,
   output logic [3:0] take,
@@ -40,6 +44,9 @@ module pbuf_dequeue_scheduler #(
   output logic [4:0] take_entry,
   output logic [2:0] take_destination,
   output logic [15:0] take_line,
+  output logic [2:0] take_wait,
+  output logic take_late,
+  output logic [4:0] take_bank_busy,
 
   output logic [15:0] candidate_banks,
   output logic [3:0][3:0] read_bank,
@@ -49,6 +56,10 @@ module pbuf_dequeue_scheduler #(
 );
 
   import pbuf_pkg::*;
+
+  // A read taken further ahead of its egress output keeps its bank idle
+  // until the delayed start, which costs the writes more than it saves.
+  localparam int EGRESS_AHEAD = 3;
 
   function automatic logic outer_partition(input int k);
     return (k == 0) || (k == 3);
@@ -71,7 +82,7 @@ module pbuf_dequeue_scheduler #(
     return 3'(int'(RDST_INNER1) + inward - 1);
   endfunction
 
-  logic [3:0][3:0] egress_busy;
+  logic [3:0][4:0] egress_busy;
   logic [2:0][NUM_QUEUES-1:0] history;
   logic [NUM_QUEUES-1:0] recent;
   logic [3:0][NUM_QUEUES-1:0] own_queue;
@@ -92,17 +103,32 @@ module pbuf_dequeue_scheduler #(
   logic [3:0] port_eop;
   logic [3:0][4:0] port_entry;
   logic [3:0][3:0] port_read_busy;
+  logic [3:0] recent_request;
 
+  // read candidates for the next cycle
+  logic [3:0] next_read;
+  logic [3:0][2:0] next_wait;
+  logic [3:0][15:0] next_line;
+  logic [3:0][4:0] next_egress_busy;
+  logic [3:0][4:0] next_bank_busy;
 
+  // read candidates in use
+  logic [3:0] candidate_read;
+  logic [3:0][2:0] candidate_wait;
+  logic [3:0][15:0] candidate_line;
+  logic [3:0][4:0] candidate_egress_busy;
+  logic [3:0][4:0] candidate_bank_busy;
+  logic [3:0] late_read;
+  logic [3:0] urgent;
 
   // outcome of a request for each queue, ready before the lookup
   always_comb begin
     recent = history[0] | history[1] | history[2];
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 4; k++) begin
-        egress_read_fits[j][k] = (egress_busy[j] <= 4'(4 + (outer_partition(k) ? 1 : 0) + hop_count(k, j)));
+        egress_read_fits[j][k] = (egress_busy[j] <= 5'(4 + (outer_partition(k) ? 1 : 0) + hop_count(k, j)));
       end
-      egress_beat_fits[j] = (egress_busy[j] <= (outer_partition(j) ? 4'd4 : 4'd3));
+      egress_beat_fits[j] = (egress_busy[j] <= (outer_partition(j) ? 5'd4 : 5'd3));
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [3:0] bank;
@@ -147,9 +173,77 @@ module pbuf_dequeue_scheduler #(
       outcome_empty[j] = !holds;
       outcome_direct[j] = holds && port_deferred[j];
       outcome_read[j] = holds && !port_deferred[j];
+      recent_request[j] = |(request_select[j] & recent);
+      late_read[j] = candidate_read[j] && !(|(candidate_line[j] & bank_touched)) && !recent_request[j];
       fits[j] = (!holds && egress_beat_fits[j])
-             || (|(request_select[j] & own_queue[j] & holding & (queue_read_ok | queue_direct_ok)));
+             || (|(request_select[j] & own_queue[j] & holding & (queue_read_ok | queue_direct_ok)))
+             || (outcome_read[j] && late_read[j]);
+      urgent[j] = !(outcome_read[j] && late_read[j] && (candidate_wait[j] != 3'd0));
     end
+  end
+
+  // Read candidate stage. For each port's oldest request we find the least
+  // wait that fits its egress output and its bank in the next cycle, with the
+  // busy counters falling by one. A port taken now or a bank touched now
+  // makes the candidate void, and the port then waits for the next one or
+  // for a read without wait. The bank's last operation must have started
+  // when the new command reaches the partition (busy <= C - D + 4). The
+  // bank's part is worked out for every bank before the head's is selected.
+  logic [15:0][2:0] bank_wait_of;
+  logic [15:0] bank_started;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic [4:0] limit;
+      limit = outer_partition(b / 4) ? 5'd4 : 5'd3;
+      bank_wait_of[b] = (bank_busy[b] > limit) ? 3'(bank_busy[b] - limit) : 3'd0;
+      bank_started[b] = (bank_busy[b] <= limit + 5'd4);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [3:0] bank;
+      logic [1:0] partition;
+      logic [4:0] egress_next;
+      logic [4:0] read_offset;
+      logic [4:0] bank_offset;
+      logic [4:0] egress_wait;
+      logic [4:0] bank_wait;
+      logic [4:0] wait_cycles;
+      bank = port_cell[j][9:6];
+      partition = port_cell[j][9:8];
+      egress_next = (egress_busy[j] == 5'd0) ? 5'd0 : egress_busy[j] - 5'd1;
+      read_offset = 5'(port_read_busy[j]);
+      bank_offset = outer_partition(int'(partition)) ? 5'd3 : 5'd2;
+      egress_wait = (egress_next > read_offset) ? egress_next - read_offset : 5'd0;
+      bank_wait = 5'(bank_wait_of[bank]);
+      wait_cycles = (egress_wait > bank_wait) ? egress_wait : bank_wait;
+      next_read[j] = request_valid[j]
+                  && !take[j]
+                  && outcome_read[j]
+                  && (egress_wait <= 5'(EGRESS_AHEAD))
+                  && bank_started[bank];
+      next_wait[j] = 3'(wait_cycles);
+      next_line[j] = 16'd1 << bank;
+      next_egress_busy[j] = read_offset + wait_cycles + 5'd3;
+      next_bank_busy[j] = bank_offset + wait_cycles + 5'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_read <= '0;
+    end else begin
+      candidate_read <= next_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_wait <= next_wait;
+    candidate_line <= next_line;
+    candidate_egress_busy <= next_egress_busy;
+    candidate_bank_busy <= next_bank_busy;
   end
 
   // Banks that a request may read and whether one may read the deferral
@@ -177,19 +271,33 @@ module pbuf_dequeue_scheduler #(
     end
   end
 
-  // round robin from the port after the last one taken
+  // A port whose egress output falls idle when its request waits a cycle is
+  // urgent. Urgent ports go first, and each group in round robin from the
+  // port after the last one taken.
   always_comb begin
-    take = 4'd0;
-    take_port = 2'd0;
-    take_valid = 1'b0;
+    logic [1:0] urgent_port;
+    logic urgent_valid;
+    logic [1:0] any_port;
+    logic any_valid;
+    urgent_port = 2'd0;
+    urgent_valid = 1'b0;
+    any_port = 2'd0;
+    any_valid = 1'b0;
     for (int n = 4; n >= 1; n--) begin
       logic [1:0] j;
       j = last_port + 2'(n);
+      if (request_valid[j] && fits[j] && urgent[j]) begin
+        urgent_port = j;
+        urgent_valid = 1'b1;
+      end
       if (request_valid[j] && fits[j]) begin
-        take_port = j;
-        take_valid = 1'b1;
+        any_port = j;
+        any_valid = 1'b1;
       end
     end
+    take = 4'd0;
+    take_valid = any_valid;
+    take_port = urgent_valid ? urgent_port : any_port;
     if (take_valid) begin
       take[take_port] = 1'b1;
     end
@@ -201,9 +309,17 @@ module pbuf_dequeue_scheduler #(
 
   always_comb begin
     take_line = '0;
+    take_wait = '0;
+    take_late = 1'b0;
+    take_bank_busy = '0;
     for (int j = 0; j < 4; j++) begin
       if (take[j] && outcome_read[j]) begin
         take_line = take_line | (16'd1 << port_cell[j][9:6]);
+      end
+      if (take[j] && late_read[j]) begin
+        take_wait = take_wait | candidate_wait[j];
+        take_late = 1'b1;
+        take_bank_busy = take_bank_busy | candidate_bank_busy[j];
       end
     end
   end
@@ -249,14 +365,16 @@ module pbuf_dequeue_scheduler #(
       for (int j = 0; j < 4; j++) begin
         if (take[j]) begin
           if (outcome_empty[j]) begin
-            egress_busy[j] <= outer_partition(j) ? 4'd4 : 4'd3;
+            egress_busy[j] <= outer_partition(j) ? 5'd4 : 5'd3;
           end else if (outcome_direct[j]) begin
-            egress_busy[j] <= outer_partition(j) ? 4'd7 : 4'd6;
+            egress_busy[j] <= outer_partition(j) ? 5'd7 : 5'd6;
+          end else if (late_read[j]) begin
+            egress_busy[j] <= candidate_egress_busy[j];
           end else begin
-            egress_busy[j] <= port_read_busy[j] + 4'd3;
+            egress_busy[j] <= 5'(port_read_busy[j]) + 5'd3;
           end
-        end else if (egress_busy[j] != 4'd0) begin
-          egress_busy[j] <= egress_busy[j] - 4'd1;
+        end else if (egress_busy[j] != 5'd0) begin
+          egress_busy[j] <= egress_busy[j] - 5'd1;
         end
       end
       history <= {history[1:0], take_select};

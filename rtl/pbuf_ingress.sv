@@ -2,7 +2,8 @@
 // buffer, and each completed cell (fourth beat or end of packet) is
 // announced to the top by one cell request pulse. Grants come back in cell
 // order: a grant sends the oldest ungranted cell on the own write lane with
-// its beats back to back, and a grant with the drop bit discards it.
+// its beats back to back, after the wait that the grant carries, and a grant
+// with the drop bit discards it.
 module pbuf_ingress
   import pbuf_pkg::*;
 (
@@ -17,6 +18,7 @@ module pbuf_ingress
   input  logic wr_eop,
   input  logic grant_valid,
   input  logic grant_drop,
+  input  logic [2:0] grant_wait,
   output wlane_t lane_next,
   output logic cell_valid,
   output logic [QUEUE_BITS-1:0] cell_queue,
@@ -143,24 +145,17 @@ module pbuf_ingress
     cell_sop <= (fill_beat == 2'd0) ? packet_first : fill_sop;
   end
 
-  // grants and lane send
+  // grants
   logic grant_send;
   logic grant_skip;
+  logic grant_later;
   logic [CELL_INDEX_BITS-1:0] grant_cell;
   logic [CELL_INDEX_BITS-1:0] grant_cell_next;
-  logic grant_single;
-  logic send_active;
-  logic [CELL_INDEX_BITS-1:0] send_cell;
-  logic [1:0] send_beat;
-  logic [1:0] send_last;
-  logic send_end;
-  logic [SLOT_BITS-1:0] read_slot;
 
   assign grant_send = grant_valid & ~grant_drop;
   assign grant_skip = grant_valid & grant_drop;
+  assign grant_later = grant_send & (grant_wait != 3'd0);
   assign grant_cell_next = grant_valid ? following(grant_cell) : grant_cell;
-  assign grant_single = (cell_last[grant_cell] == 2'd0);
-  assign send_end = send_active & (send_beat == send_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,41 +165,128 @@ module pbuf_ingress
     end
   end
 
+  // Sends waiting for their start, oldest in slot 0. A grant with wait w
+  // starts w cycles after it arrives. Two slots are enough because the top
+  // books the lane four cycles a cell and gives a wait of at most 7.
+  logic [1:0] waiting_valid;
+  logic [1:0][CELL_INDEX_BITS-1:0] waiting_cell;
+  logic [1:0][2:0] waiting_count;
+  logic [1:0] waiting_valid_next;
+  logic [1:0][CELL_INDEX_BITS-1:0] waiting_cell_next;
+  logic [1:0][2:0] waiting_count_next;
+  logic waiting_start;
+  logic waiting_full;
+
+  assign waiting_start = waiting_valid[0] & (waiting_count[0] == 3'd0);
+
+  always_comb begin
+    logic [1:0] kept_valid;
+    logic [1:0][CELL_INDEX_BITS-1:0] kept_cell;
+    logic [1:0][2:0] kept_count;
+    kept_valid = waiting_start ? {1'b0, waiting_valid[1]} : waiting_valid;
+    kept_cell = waiting_start ? {waiting_cell[0], waiting_cell[1]} : waiting_cell;
+    kept_count = waiting_start ? {waiting_count[0], waiting_count[1]} : waiting_count;
+    for (int n = 0; n < 2; n++) begin
+      kept_count[n] = kept_count[n] - 3'd1;
+    end
+    waiting_full = kept_valid[1];
+    waiting_valid_next = kept_valid;
+    waiting_cell_next = kept_cell;
+    waiting_count_next = kept_count;
+    if (grant_later) begin
+      if (kept_valid[0]) begin
+        waiting_valid_next[1] = 1'b1;
+        waiting_cell_next[1] = grant_cell;
+        waiting_count_next[1] = grant_wait - 3'd1;
+      end else begin
+        waiting_valid_next[0] = 1'b1;
+        waiting_cell_next[0] = grant_cell;
+        waiting_count_next[0] = grant_wait - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= '0;
+    end else begin
+      waiting_valid <= waiting_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_cell <= waiting_cell_next;
+    waiting_count <= waiting_count_next;
+  end
+
+  // lane send
+  logic send_start;
+  logic [CELL_INDEX_BITS-1:0] start_cell;
+  logic [CELL_INDEX_BITS-1:0] coming_cell;
+  logic start_single;
+  logic send_active;
+  logic [CELL_INDEX_BITS-1:0] send_cell;
+  logic [1:0] send_beat;
+  logic [1:0] send_last;
+  logic send_end;
+  logic [SLOT_BITS-1:0] read_slot;
+
+  assign send_start = waiting_start | (grant_send & (grant_wait == 3'd0));
+  assign start_cell = waiting_start ? waiting_cell[0] : grant_cell;
+  assign start_single = (cell_last[start_cell] == 2'd0);
+  assign send_end = send_active & (send_beat == send_last);
+
+  // next cell to start, arranged so that the grant only selects
+  always_comb begin
+    logic [CELL_INDEX_BITS-1:0] kept_cell;
+    logic kept_valid;
+    kept_valid = waiting_start ? waiting_valid[1] : waiting_valid[0];
+    kept_cell = waiting_start ? waiting_cell[1] : waiting_cell[0];
+    if (kept_valid) begin
+      coming_cell = kept_cell;
+    end else if (grant_valid & ~grant_later) begin
+      coming_cell = following(grant_cell);
+    end else begin
+      coming_cell = grant_cell;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_active <= 1'b0;
-    end else if (grant_send) begin
-      send_active <= ~grant_single;
+    end else if (send_start) begin
+      send_active <= ~start_single;
     end else if (send_end) begin
       send_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_send) begin
-      send_cell <= grant_cell;
+    if (send_start) begin
+      send_cell <= start_cell;
       send_beat <= 2'd1;
-      send_last <= cell_last[grant_cell];
+      send_last <= cell_last[start_cell];
     end else begin
       send_beat <= send_beat + 2'd1;
     end
   end
 
   // The row read in the next cycle is registered here, so that the lane
-  // register sees only the row multiplexer.
+  // register sees only the row multiplexer. Between cells it points at row 0
+  // of the next cell to start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= '0;
     end else if (send_active & ~send_end) begin
       read_slot <= {send_cell, send_beat + 2'd1};
-    end else if (grant_send & ~grant_single) begin
-      read_slot <= {grant_cell, 2'd1};
+    end else if (send_start & ~start_single) begin
+      read_slot <= {start_cell, 2'd1};
     end else begin
-      read_slot <= {grant_cell_next, 2'd0};
+      read_slot <= {coming_cell, 2'd0};
     end
   end
 
-  assign lane_next.valid = grant_send | send_active;
+  assign lane_next.valid = send_start | send_active;
   assign lane_next.data = rows[read_slot];
 
   // cells leave the buffer in order, when sent or dropped
@@ -217,8 +299,8 @@ module pbuf_ingress
   logic [HELD_BITS-1:0] held_next;
 
   assign free_now = cell_done[free_cell];
-  assign sent_now = (grant_send & grant_single) | send_end;
-  assign sent_cell = send_active ? send_cell : grant_cell;
+  assign sent_now = (send_start & start_single) | send_end;
+  assign sent_cell = send_active ? send_cell : start_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,8 +351,12 @@ module pbuf_ingress
     if (rst_n) begin
       assert (!(beat_valid & (held_cells == HELD_BITS'(ASSEMBLY_CELLS))))
         else $error("ingress assembly buffer overflow");
-      assert (!(grant_send & send_active))
-        else $error("ingress grant while a cell is being sent");
+      assert (!(send_start & send_active))
+        else $error("ingress send starts while a cell is being sent");
+      assert (!(grant_later & waiting_full))
+        else $error("ingress send queue overflow");
+      assert (!(grant_send & (grant_wait == 3'd0) & waiting_valid[0]))
+        else $error("ingress grant overtakes a waiting send");
     end
   end
 

@@ -74,16 +74,18 @@ package pbuf_pkg;
   typedef struct packed {
     logic grant_valid;
     logic grant_drop;
+    logic [2:0] grant_wait;
     logic dq_token;
     logic wr_valid;
     logic [1:0] wr_bank;
     logic [5:0] wr_slot;
     logic [2:0] wr_src;
-    logic [2:0] wr_wait;
+    logic [3:0] wr_wait;
     logic dr_valid;
     logic [1:0] dr_bank;
     logic [5:0] dr_slot;
     logic [1:0] rd_op;
+    logic [2:0] rd_wait;
     logic [1:0] rd_bank;
     logic [5:0] rd_slot;
     logic [2:0] rd_dst;
@@ -94,7 +96,7 @@ package pbuf_pkg;
     logic [WAKE_DELAY_BITS-1:0] wake_delay;
     logic sleep_valid;
     logic [1:0] sleep_bank;
-    logic [7:0] spare;
+    logic spare;
   } dn_bus_t;
 
   localparam int WLANE_BITS = $bits(wlane_t);

@@ -1,7 +1,8 @@
 // Allocator and queue manager of the slice
 // Every cycle we take at most one dequeue, one ingress write grant and one
 // drain, in that order, against busy counters for banks, egress outputs,
-// write lanes and the deferral buffer ports. The write avoids every port's
+// write lanes and the deferral buffer ports. Reads and grants may start a
+// few cycles after their fixed offsets, and the wait goes out in the command. The write avoids every port's
 // candidate read bank and the drain candidate's bank, so the three decisions
 // are made side by side. Commands leave on the down buses from registers.
 module pbuf_scheduler #(
@@ -81,7 +82,7 @@ module pbuf_scheduler #(
   logic [4:0] link_entry;
 
   // bank state
-  logic [15:0][3:0] busy;
+  logic [15:0][4:0] busy;
   logic [15:0] read_fits;
   logic [15:0][5:0] first_free;
   logic [15:0] has_free;
@@ -106,6 +107,9 @@ module pbuf_scheduler #(
   logic take_eop;
   logic [4:0] take_entry;
   logic [2:0] take_destination;
+  logic [2:0] take_wait;
+  logic take_late;
+  logic [4:0] take_bank_busy;
   logic [15:0] candidate_banks;
   logic direct_possible;
   logic [3:0] dq_waiting;
@@ -126,8 +130,10 @@ module pbuf_scheduler #(
   logic [1:0] grant_beats_m1;
   logic grant_eop;
   logic [2:0] grant_source;
-  logic [2:0] grant_wait;
-  logic [3:0] grant_busy;
+  logic [3:0] grant_bank_wait;
+  logic [2:0] grant_send_wait;
+  logic [3:0] grant_defer_busy;
+  logic [4:0] grant_busy;
   logic packet_dropped;
   logic reserve_valid;
   logic release_valid;
@@ -254,6 +260,8 @@ module pbuf_scheduler #(
     .entry_ready(entry_ready),
     .read_port_free(read_port_free),
     .bank_read_fits(read_fits),
+    .bank_busy(busy),
+    .bank_touched(touched_last),
     .take_valid(take_valid),
     .take(dq_take),
     .take_port(take_port),
@@ -268,6 +276,9 @@ module pbuf_scheduler #(
     .take_entry(take_entry),
     .take_destination(take_destination),
     .take_line(take_line),
+    .take_wait(take_wait),
+    .take_late(take_late),
+    .take_bank_busy(take_bank_busy),
     .candidate_banks(candidate_banks),
     .read_bank(read_bank),
     .read_bank_valid(read_bank_valid),
@@ -352,7 +363,9 @@ module pbuf_scheduler #(
     .grant_beats_m1(grant_beats_m1),
     .grant_eop(grant_eop),
     .grant_source(grant_source),
-    .grant_wait(grant_wait),
+    .grant_bank_wait(grant_bank_wait),
+    .grant_send_wait(grant_send_wait),
+    .grant_defer_busy(grant_defer_busy),
     .grant_busy(grant_busy),
     .packet_dropped(packet_dropped),
     .reserve_valid(reserve_valid),
@@ -417,10 +430,11 @@ module pbuf_scheduler #(
     .alloc_busy(grant_busy),
     .read_valid(take_read),
     .read_line(take_line),
-    .read_busy(outer_partition(take_cell[9:8]) ? 4'd6 : 4'd5),
+    .read_late(take_late),
+    .read_busy(take_bank_busy),
     .drain_valid(drain_fire),
     .drain_bank(drain_cell[9:6]),
-    .drain_busy(outer_partition(drain_cell[9:8]) ? 4'd7 : 4'd6),
+    .drain_busy(outer_partition(drain_cell[9:8]) ? 5'd7 : 5'd6),
     .release_valid(take_read || take_direct),
     .release_cell(take_cell),
     .bind_valid(bind_valid),
@@ -445,6 +459,8 @@ module pbuf_scheduler #(
     .defer_cell({grant_bank, grant_slot}),
     .defer_queue(grant_queue),
     .defer_port(grant_port),
+    .defer_wait(grant_send_wait),
+    .defer_busy(grant_defer_busy),
     .alloc_ready(alloc_ready),
     .alloc_entry(alloc_entry),
     .write_busy(defer_write_busy),
@@ -508,6 +524,7 @@ module pbuf_scheduler #(
     if (grant_valid) begin
       dn_next[grant_port].grant_valid = 1'b1;
       dn_next[grant_port].grant_drop = grant_drop;
+      dn_next[grant_port].grant_wait = grant_send_wait;
     end
 
     if (take_valid) begin
@@ -520,7 +537,7 @@ module pbuf_scheduler #(
         dn_next[k].wr_bank = grant_bank[1:0];
         dn_next[k].wr_slot = grant_slot;
         dn_next[k].wr_src = grant_source;
-        dn_next[k].wr_wait = grant_wait;
+        dn_next[k].wr_wait = grant_bank_wait;
       end
     end
 
@@ -532,6 +549,7 @@ module pbuf_scheduler #(
 
     if (take_read) begin
       dn_next[take_cell[9:8]].rd_op = ROP_READ;
+      dn_next[take_cell[9:8]].rd_wait = take_wait;
       dn_next[take_cell[9:8]].rd_bank = take_cell[7:6];
       dn_next[take_cell[9:8]].rd_slot = take_cell[5:0];
       dn_next[take_cell[9:8]].rd_dst = take_destination;
@@ -593,6 +611,14 @@ module pbuf_scheduler #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      if (grant_write) begin
+        assert (busy[grant_bank] <= (outer_partition(grant_bank[3:2]) ? 5'd7 : 5'd6))
+          else $error("write into bank %0d before its last operation has started", grant_bank);
+      end
+      if (take_read) begin
+        assert (busy[take_cell[9:6]] <= (outer_partition(take_cell[9:8]) ? 5'd7 : 5'd6))
+          else $error("read of bank %0d before its last operation has started", take_cell[9:6]);
+      end
       if (grant_write || grant_deferred) begin
         assert (empty[grant_bank] || binding[grant_bank][grant_queue[1:0]] || grant_fallback)
           else $error("bank %0d takes a cell of port %0d outside the fallback rule", grant_bank, grant_queue[1:0]);

@@ -14,7 +14,7 @@ module pbuf_wake_control (
 
   input  logic [15:0] empty,
   input  logic [15:0][3:0] binding,
-  input  logic [15:0][3:0] busy,
+  input  logic [15:0][4:0] busy,
 
   input  logic demand_valid,
   input  logic [1:0] demand_port,
@@ -142,7 +142,7 @@ module pbuf_wake_control (
   always_comb begin
     sleep_choice = 4'd0;
     for (int b = 0; b < 16; b++) begin
-      sleep_eligible[b] = spare[b] && (busy[b] == 4'd0);
+      sleep_eligible[b] = spare[b] && (busy[b] == 5'd0);
       if (sleep_eligible[b]) begin
         sleep_choice = 4'(b);
       end

@@ -4,8 +4,10 @@
 // a head of that port, then empty, then bound with heads, else the waking bank
 // through the deferral buffer or, when no bank is asleep or waking and no awake
 // bank with room is bound to the port or empty, any awake bank.
-// In the decision cycle a port whose candidate is still good and whose queue
-// checks pass is taken in round robin, and its registered fields drive the grant.
+// Each candidate carries the wait from its decision to its send, which lets a
+// port be granted before its lane is free. In the decision cycle a port whose
+// candidate is still good and whose queue checks pass is taken, urgent ones
+// first, and its registered fields drive the grant.
 module pbuf_write_allocator #(
   parameter int NUM_QUEUES = 16
 ) (
@@ -24,7 +26,7 @@ module pbuf_write_allocator #(
   input  logic [NUM_QUEUES-1:0][1:0] owner,
   input  logic [3:0][15:0] head_banks,
 
-  input  logic [15:0][3:0] busy,
+  input  logic [15:0][4:0] busy,
   input  logic [15:0][5:0] first_free,
   input  logic [15:0] has_free,
   input  logic [15:0] granted_last,
@@ -57,8 +59,10 @@ module pbuf_write_allocator #(
   output logic [1:0] grant_beats_m1,
   output logic grant_eop,
   output logic [2:0] grant_source,
-  output logic [2:0] grant_wait,
-  output logic [3:0] grant_busy,
+  output logic [3:0] grant_bank_wait,
+  output logic [2:0] grant_send_wait,
+  output logic [3:0] grant_defer_busy,
+  output logic [4:0] grant_busy,
   output logic packet_dropped,
   output logic reserve_valid,
   output logic release_valid,
@@ -70,6 +74,10 @@ module pbuf_write_allocator #(
 );
 
   import pbuf_pkg::*;
+
+  // A grant made further ahead of its lane keeps its bank idle until the
+  // delayed write, which costs the reads more than it saves.
+  localparam int LANE_AHEAD = 3;
 
   function automatic logic outer_partition(input int k);
     return (k == 0) || (k == 3);
@@ -99,8 +107,13 @@ module pbuf_write_allocator #(
   logic [3:0][3:0] next_bank;
   logic [3:0][5:0] next_slot;
   logic [3:0][2:0] next_source;
-  logic [3:0][2:0] next_wait;
-  logic [3:0][3:0] next_busy;
+  logic [3:0][3:0] next_bank_wait;
+  logic [3:0][2:0] next_send_wait;
+  logic [3:0][3:0] next_defer_limit;
+  logic [3:0][3:0] next_defer_busy;
+  logic [3:0][3:0] next_lane_busy;
+  logic [3:0][4:0] next_busy;
+  logic [3:0] lane_ahead;
   logic [3:0] next_place;
   logic [3:0] next_defer;
   logic [3:0] next_fallback;
@@ -114,12 +127,17 @@ module pbuf_write_allocator #(
   logic [3:0][3:0] candidate_bank;
   logic [3:0][5:0] candidate_slot;
   logic [3:0][2:0] candidate_source;
-  logic [3:0][2:0] candidate_wait;
-  logic [3:0][3:0] candidate_busy;
+  logic [3:0][3:0] candidate_bank_wait;
+  logic [3:0][2:0] candidate_send_wait;
+  logic [3:0][3:0] candidate_defer_limit;
+  logic [3:0][3:0] candidate_defer_busy;
+  logic [3:0][3:0] candidate_lane_busy;
+  logic [3:0][4:0] candidate_busy;
 
   logic [3:0] case_drop;
   logic [3:0] case_place;
   logic [3:0] port_ok;
+  logic [3:0] urgent;
   logic [3:0][15:0] others;
 
   // candidate banks that a grant in this cycle may write
@@ -136,17 +154,31 @@ module pbuf_write_allocator #(
 
   // Candidate stage. Busy counters of banks that no decision touches in this
   // cycle fall by one, so a use at offset L next cycle fits when busy <= L + 1.
-  // Banks that the dequeue, the drain, a sleep or another port's candidate
-  // is likely to take are left out, and the decision stage checks again.
+  // The send waits for the own lane, so a port can be granted up to
+  // LANE_AHEAD cycles before its lane is free. A bank fits when it is free by
+  // the delayed write and its last operation has started when the new
+  // command reaches the partition (busy <= C - D + 4). When no bank is free
+  // by then, a bound or empty bank that is free a few cycles later is taken
+  // and delays the send. Banks that the dequeue, the drain, a sleep or
+  // another port's candidate is likely to take are left out, and the
+  // decision stage checks again.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [1:0] p;
+      logic [3:0] lane_next;
+      logic [3:0] lane_offset;
+      logic [3:0] send_wait;
       logic [15:0] base;
       logic [15:0] static_candidate;
       logic [15:0] prefer_first;
       logic [15:0] prefer_second;
       logic [15:0] prefer_third;
+      logic [15:0] later;
       logic [15:0] pick;
+      logic [4:0] pick_busy;
+      logic [4:0] pick_offset;
+      logic [3:0] bank_wait;
+      logic pick_later;
       logic [3:0] pick_partition;
       logic defer_target;
       logic found;
@@ -154,14 +186,21 @@ module pbuf_write_allocator #(
       logic [15:0] waking_line;
 
       p = request_queue[i][1:0];
+      lane_next = (lane_busy[i] == 4'd0) ? 4'd0 : lane_busy[i] - 4'd1;
+      lane_offset = outer_partition(i) ? 4'd4 : 4'd3;
+      send_wait = (lane_next > lane_offset) ? lane_next - lane_offset : 4'd0;
+      lane_ahead[i] = (send_wait <= 4'(LANE_AHEAD));
       for (int b = 0; b < 16; b++) begin
-        logic [3:0] offset;
-        offset = 4'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
-        base[b] = awake[b] && has_free[b] && (busy[b] <= offset) && !granted_last[b] && !exclude[b] && !others[i][b];
+        logic [4:0] offset;
+        logic [4:0] started;
+        offset = 5'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4)) + 5'(send_wait);
+        started = outer_partition(b / 4) ? 5'd8 : 5'd7;
+        base[b] = awake[b] && has_free[b] && (busy[b] <= offset) && (busy[b] <= started) && !granted_last[b] && !exclude[b] && !others[i][b];
         static_candidate[b] = awake[b] && has_free[b] && (binding[b][p] || ((binding[b] == 4'd0) && empty[b]));
         prefer_first[b] = base[b] && binding[b][p] && !head_banks[p][b];
         prefer_second[b] = base[b] && (binding[b] == 4'd0) && empty[b];
         prefer_third[b] = base[b] && binding[b][p] && head_banks[p][b];
+        later[b] = static_candidate[b] && (busy[b] <= started) && !granted_last[b] && !exclude[b] && !others[i][b];
       end
 
       waking_line = 16'd1 << waking_bank;
@@ -171,7 +210,7 @@ module pbuf_write_allocator #(
                   && !granted_last[waking_bank]
                   && !(|(waking_line & others[i]));
 
-      found = (|prefer_first) || (|prefer_second) || (|prefer_third);
+      found = (|prefer_first) || (|prefer_second) || (|prefer_third) || (|later);
       fallback_allowed = !any_asleep && !waking_valid && !(|static_candidate);
 
       // the first bank of each class, found side by side
@@ -181,6 +220,8 @@ module pbuf_write_allocator #(
         pick = prefer_second & ~(prefer_second - 16'd1);
       end else if (|prefer_third) begin
         pick = prefer_third & ~(prefer_third - 16'd1);
+      end else if (|later) begin
+        pick = later & ~(later - 16'd1);
       end else if (defer_target) begin
         pick = waking_line;
       end else if (fallback_allowed) begin
@@ -189,27 +230,42 @@ module pbuf_write_allocator #(
         pick = '0;
       end
 
+      pick_later = !((|prefer_first) || (|prefer_second) || (|prefer_third)) && (|later);
       next_line[i] = pick;
       next_bank[i] = '0;
       next_slot[i] = '0;
+      pick_busy = '0;
+      pick_offset = '0;
       for (int b = 0; b < 16; b++) begin
         if (pick[b]) begin
           next_bank[i] = next_bank[i] | 4'(b);
           next_slot[i] = next_slot[i] | first_free[b];
+          pick_busy = pick_busy | busy[b];
+          pick_offset = pick_offset | 5'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
         end
       end
 
+      // A bank that is not free by the lane's own wait delays the send.
+      bank_wait = (pick_later && (pick_busy > pick_offset)) ? 4'(pick_busy - pick_offset) : 4'd0;
+      if (bank_wait > send_wait) begin
+        send_wait = bank_wait;
+      end
+
       next_source[i] = '0;
-      next_wait[i] = '0;
+      next_bank_wait[i] = '0;
       next_busy[i] = '0;
       for (int k = 0; k < 4; k++) begin
         pick_partition[k] = |pick[k*4 +: 4];
         if (pick_partition[k]) begin
           next_source[i] = next_source[i] | lane_code(k, i);
-          next_wait[i] = next_wait[i] | 3'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0));
-          next_busy[i] = next_busy[i] | 4'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k));
+          next_bank_wait[i] = next_bank_wait[i] | (4'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0)) + send_wait);
+          next_busy[i] = next_busy[i] | (5'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k)) + 5'(send_wait));
         end
       end
+      next_send_wait[i] = 3'(send_wait);
+      next_defer_limit[i] = (outer_partition(i) ? 4'd5 : 4'd3) + send_wait;
+      next_defer_busy[i] = (outer_partition(i) ? 4'd8 : 4'd6) + send_wait;
+      next_lane_busy[i] = (outer_partition(i) ? 4'd7 : 4'd6) + send_wait;
 
       next_place[i] = found;
       next_defer[i] = !found && defer_target;
@@ -233,7 +289,7 @@ module pbuf_write_allocator #(
       candidate_held <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        candidate_held[i] <= request_valid[i] && !take[i] && case_place[i] && (next_place[i] || next_defer[i] || next_fallback[i]);
+        candidate_held[i] <= request_valid[i] && !take[i] && case_place[i] && lane_ahead[i] && (next_place[i] || next_defer[i] || next_fallback[i]);
       end
     end
   end
@@ -245,7 +301,11 @@ module pbuf_write_allocator #(
     candidate_bank <= next_bank;
     candidate_slot <= next_slot;
     candidate_source <= next_source;
-    candidate_wait <= next_wait;
+    candidate_bank_wait <= next_bank_wait;
+    candidate_send_wait <= next_send_wait;
+    candidate_defer_limit <= next_defer_limit;
+    candidate_defer_busy <= next_defer_busy;
+    candidate_lane_busy <= next_lane_busy;
     candidate_busy <= next_busy;
   end
 
@@ -273,37 +333,52 @@ module pbuf_write_allocator #(
 
   // Decision stage. The candidate's bank must be free of this cycle's
   // dequeue, drain and sleep and untouched by the last cycle's decisions.
+  // The lane fits by construction, since a held candidate's port was not
+  // granted in the cycle before.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic lane_fits;
       logic defer_fits;
       logic bank_free;
-      lane_fits = (lane_busy[i] <= (outer_partition(i) ? 4'd4 : 4'd3));
-      defer_fits = defer_ready && (defer_write_busy <= (outer_partition(i) ? 4'd5 : 4'd3));
+      defer_fits = defer_ready && (defer_write_busy <= candidate_defer_limit[i]);
       bank_free = candidate_held[i] && !(|(candidate_line[i] & blocked));
       for (int j = 0; j < 4; j++) begin
         if (read_bank_valid[j] && (read_bank[j] == candidate_bank[i])) begin
           bank_free = 1'b0;
         end
       end
+      urgent[i] = (candidate_send_wait[i] == 3'd0);
       port_ok[i] = request_valid[i]
-                && (case_drop[i] || (case_place[i] && lane_fits && bank_free && (!candidate_defer[i] || defer_fits)));
+                && (case_drop[i] || (case_place[i] && bank_free && (!candidate_defer[i] || defer_fits)));
     end
   end
 
-  // round robin from the port after the last one granted
+  // A port whose lane is free now is urgent, because the lane idles for
+  // every cycle that its grant waits. Urgent ports go first, and each group
+  // in round robin from the port after the last one granted.
   always_comb begin
-    take = 4'd0;
-    grant_port = 2'd0;
-    grant_valid = 1'b0;
+    logic [1:0] urgent_port;
+    logic urgent_valid;
+    logic [1:0] any_port;
+    logic any_valid;
+    urgent_port = 2'd0;
+    urgent_valid = 1'b0;
+    any_port = 2'd0;
+    any_valid = 1'b0;
     for (int n = 4; n >= 1; n--) begin
       logic [1:0] i;
       i = last_port + 2'(n);
+      if (port_ok[i] && urgent[i]) begin
+        urgent_port = i;
+        urgent_valid = 1'b1;
+      end
       if (port_ok[i]) begin
-        grant_port = i;
-        grant_valid = 1'b1;
+        any_port = i;
+        any_valid = 1'b1;
       end
     end
+    take = 4'd0;
+    grant_valid = any_valid;
+    grant_port = urgent_valid ? urgent_port : any_port;
     if (grant_valid) begin
       take[grant_port] = 1'b1;
     end
@@ -322,7 +397,9 @@ module pbuf_write_allocator #(
     grant_partition = '0;
     grant_slot = '0;
     grant_source = '0;
-    grant_wait = '0;
+    grant_bank_wait = '0;
+    grant_send_wait = '0;
+    grant_defer_busy = '0;
     grant_busy = '0;
     grant_queue = '0;
     grant_select = '0;
@@ -350,7 +427,9 @@ module pbuf_write_allocator #(
         grant_line = grant_line | candidate_line[i];
         grant_slot = grant_slot | candidate_slot[i];
         grant_source = grant_source | candidate_source[i];
-        grant_wait = grant_wait | candidate_wait[i];
+        grant_bank_wait = grant_bank_wait | candidate_bank_wait[i];
+        grant_send_wait = grant_send_wait | candidate_send_wait[i];
+        grant_defer_busy = grant_defer_busy | candidate_defer_busy[i];
         grant_busy = grant_busy | candidate_busy[i];
         for (int k = 0; k < 4; k++) begin
           grant_partition[k] = grant_partition[k] | (|candidate_line[i][k*4 +: 4]);
@@ -368,7 +447,7 @@ module pbuf_write_allocator #(
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (take[i] && !case_drop[i]) begin
-          lane_busy[i] <= outer_partition(i) ? 4'd7 : 4'd6;
+          lane_busy[i] <= candidate_lane_busy[i];
         end else if (lane_busy[i] != 4'd0) begin
           lane_busy[i] <= lane_busy[i] - 4'd1;
         end

@@ -867,7 +867,7 @@ module pbuf_tb;
   int queue_count = NUM_QUEUES;
   int queues_per_port = NUM_QUEUES / 4;
 
-  // Sequencer helpers
+  // Sequencer tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
