@@ -35,6 +35,7 @@ module pbuf_bank_table (
 
   output logic [15:0][4:0] busy,
   output logic [15:0] read_fits,
+  output logic [15:0] drain_fits,
   output logic [15:0][5:0] first_free,
   output logic [15:0] has_free,
   output logic [15:0] granted_last,
@@ -52,8 +53,10 @@ module pbuf_bank_table (
   logic [5:0] alloc_late_slot;
   logic [1:0] alloc_late_port;
   logic release_late;
-  logic [9:0] release_late_cell;
-  logic [15:0] granted_before;
+  logic [15:0] alloc_late_line;
+  logic [63:0] alloc_late_slot_line;
+  logic [15:0] release_late_line;
+  logic [63:0] release_late_slot_line;
 
   // decisions, registered before the bitmap update
   always_ff @(posedge clk) begin
@@ -66,11 +69,16 @@ module pbuf_bank_table (
     end
   end
 
+  // Bank and slot are also registered decoded, because each line enables
+  // a bitmap bit in every bank.
   always_ff @(posedge clk) begin
     alloc_late_bank <= alloc_bank;
     alloc_late_slot <= alloc_slot;
     alloc_late_port <= alloc_port;
-    release_late_cell <= release_cell;
+    alloc_late_line <= alloc_line;
+    alloc_late_slot_line <= 64'd1 << alloc_slot;
+    release_late_line <= 16'd1 << release_cell[9:6];
+    release_late_slot_line <= 64'd1 << release_cell[5:0];
   end
 
   // busy counters
@@ -92,16 +100,21 @@ module pbuf_bank_table (
     end
   end
 
-  // Read fit without wait for the next cycle, at offset 2 + o(k). Every use
-  // sets the counter above that offset, so a bank used now does not fit.
+  // Read fit without wait (offset 2 + o(k)) and drain fit (offset 3 + o(k))
+  // for the next cycle. Every use sets the counter above both offsets, so a
+  // bank used now fits neither.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_fits <= '1;
+      drain_fits <= '1;
     end else begin
       for (int b = 0; b < 16; b++) begin
         logic used;
+        logic outer;
         used = (alloc_direct && alloc_line[b]) || (read_valid && read_line[b]) || (drain_valid && (drain_bank == 4'(b)));
-        read_fits[b] <= !used && (busy[b] <= (((b / 4) == 0) || ((b / 4) == 3) ? 5'd4 : 5'd3));
+        outer = ((b / 4) == 0) || ((b / 4) == 3);
+        read_fits[b] <= !used && (busy[b] <= (outer ? 5'd4 : 5'd3));
+        drain_fits[b] <= !used && (busy[b] <= (outer ? 5'd5 : 5'd4));
       end
     end
   end
@@ -111,33 +124,49 @@ module pbuf_bank_table (
     if (!rst_n) begin
       free_map <= '1;
       occupancy <= '0;
-      granted_before <= '0;
     end else begin
       for (int b = 0; b < 16; b++) begin
         logic take;
         logic give;
-        take = alloc_late && (alloc_late_bank == 4'(b));
-        give = release_late && (release_late_cell[9:6] == 4'(b));
-        if (take) begin
-          free_map[b][alloc_late_slot] <= 1'b0;
-        end
-        if (give) begin
-          free_map[b][release_late_cell[5:0]] <= 1'b1;
+        take = alloc_late && alloc_late_line[b];
+        give = release_late && release_late_line[b];
+        for (int s = 0; s < 64; s++) begin
+          if (take && alloc_late_slot_line[s]) begin
+            free_map[b][s] <= 1'b0;
+          end
+          if (give && release_late_slot_line[s]) begin
+            free_map[b][s] <= 1'b1;
+          end
         end
         occupancy[b] <= occupancy[b] + {6'd0, take} - {6'd0, give};
-        granted_before[b] <= take;
       end
     end
   end
 
-  // lowest free slot
+  // Lowest free slot, as a tree over groups of eight so that the search is
+  // not a chain of 64.
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      lowest_free[b] = 6'd0;
-      any_free[b] = |free_map[b];
-      for (int s = 63; s >= 0; s--) begin
-        if (free_map[b][s]) begin
-          lowest_free[b] = 6'(s);
+      logic [7:0] group_free;
+      logic [7:0][2:0] group_low;
+      logic [7:0] group_first;
+      for (int g = 0; g < 8; g++) begin
+        group_free[g] = |free_map[b][g*8 +: 8];
+        group_low[g] = 3'd0;
+        for (int s = 7; s >= 0; s--) begin
+          if (free_map[b][g*8 + s]) begin
+            group_low[g] = 3'(s);
+          end
+        end
+      end
+      for (int g = 0; g < 8; g++) begin
+        group_first[g] = group_free[g] && ((group_free & ((8'd1 << g) - 8'd1)) == 8'd0);
+      end
+      any_free[b] = |group_free;
+      lowest_free[b] = '0;
+      for (int g = 0; g < 8; g++) begin
+        if (group_first[g]) begin
+          lowest_free[b] = lowest_free[b] | {3'(g), group_low[g]};
         end
       end
     end
@@ -164,7 +193,7 @@ module pbuf_bank_table (
         if (awake[b] && (occupancy[b] == 7'd0)) begin
           mask = 4'd0;
         end
-        if (alloc_late && (alloc_late_bank == 4'(b))) begin
+        if (alloc_late && alloc_late_line[b]) begin
           mask = binding[b] | (4'd1 << alloc_late_port);
         end
         if (bind_valid && (bind_bank == 4'(b))) begin
@@ -177,7 +206,15 @@ module pbuf_bank_table (
 
   for (genvar b = 0; b < 16; b++) begin : g_empty
     assign empty[b] = (occupancy[b] == 7'd0);
-    assign granted_last[b] = granted_before[b] || (alloc_late && (alloc_late_bank == 4'(b)));
+  end
+
+  // banks granted in either of the last two cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_last <= '0;
+    end else begin
+      granted_last <= (alloc_valid ? alloc_line : 16'd0) | (alloc_late ? alloc_late_line : 16'd0);
+    end
   end
 
   // free cell total

@@ -21,6 +21,7 @@ module pbuf_deferral_buffer (
   input  pbuf_pkg::wlane_t [3:0] lane,
 
   input  logic [15:0][4:0] busy,
+  input  logic [15:0] drain_fits,
   input  logic [15:0] awake,
 
   input  logic direct_valid,
@@ -34,7 +35,7 @@ module pbuf_deferral_buffer (
   output logic [31:0] entry_ready,
 
   output logic drain_candidate_valid,
-  output logic [3:0] drain_candidate_bank,
+  output logic [15:0] drain_candidate_line,
   output logic drain_fire,
   output logic [9:0] drain_cell,
   output logic [5:0] drain_queue,
@@ -97,6 +98,7 @@ module pbuf_deferral_buffer (
   logic [31:0] drain_pick;
   logic [4:0] drain_choice;
   logic [9:0] drain_choice_cell;
+  logic [15:0] drain_choice_line;
   logic [5:0] drain_choice_queue;
   logic [15:0] bank_drain_ok;
   logic [31:0] entry_bank_ok;
@@ -109,6 +111,7 @@ module pbuf_deferral_buffer (
   logic [31:0] lookup_match;
   logic [31:0] from_pointer;
   logic [31:0] entry_free;
+  logic [31:0] entry_placing;
 
   function automatic logic [4:0] lowest(input logic [31:0] lines);
     logic [4:0] index;
@@ -152,6 +155,8 @@ module pbuf_deferral_buffer (
   // the write port no sooner than three cycles after the grant.
   logic placed_valid;
   logic [4:0] placed_entry;
+  logic [9:0] placed_cell;
+  logic [5:0] placed_queue;
   logic [1:0] placed_port;
   logic [3:0] placed_offset;
   logic [SCHEDULE_ROWS-1:0] placed_rows;
@@ -167,6 +172,8 @@ module pbuf_deferral_buffer (
   // cycles from the register to row 0 at the write port, less one
   always_ff @(posedge clk) begin
     placed_entry <= alloc_entry;
+    placed_cell <= defer_cell;
+    placed_queue <= defer_queue;
     placed_port <= defer_port;
     placed_offset <= (outer_partition(defer_port) ? 4'd3 : 4'd1) + 4'(defer_wait);
     placed_rows <= SCHEDULE_ROWS'(4'b1111) << ((outer_partition(defer_port) ? 4'd3 : 4'd1) + 4'(defer_wait));
@@ -185,7 +192,6 @@ module pbuf_deferral_buffer (
       end
       if (defer_valid) begin
         state[alloc_entry] <= ENTRY_WAITING;
-        ready_count[alloc_entry] <= 4'd15;
       end
       if (placed_valid) begin
         ready_count[placed_entry] <= placed_offset + 4'd4;
@@ -202,10 +208,13 @@ module pbuf_deferral_buffer (
     end
   end
 
+  // The cell and queue fields are written a cycle after the grant, from the
+  // placed register, to keep the late grant off their 512 enables. Nothing
+  // reads them in that cycle except the lookup, which skips the entry.
   always_ff @(posedge clk) begin
-    if (defer_valid) begin
-      entry_cell[alloc_entry] <= defer_cell;
-      entry_queue[alloc_entry] <= defer_queue;
+    if (placed_valid) begin
+      entry_cell[placed_entry] <= placed_cell;
+      entry_queue[placed_entry] <= placed_queue;
     end
   end
 
@@ -251,10 +260,12 @@ module pbuf_deferral_buffer (
   assign read_port_free = (read_busy <= 4'd1);
 
   // Entries that a direct read may take in the next cycle. The dequeue
-  // registers this per queue head.
+  // registers this per queue head. A new entry gets its ready counter a
+  // cycle after the grant, so it is held back in that cycle.
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      entry_ready[e] = (state[e] == ENTRY_WAITING) && (ready_count[e] <= 4'd5);
+      entry_placing[e] = placed_valid && (placed_entry == 5'(e));
+      entry_ready[e] = (state[e] == ENTRY_WAITING) && (ready_count[e] <= 4'd5) && !entry_placing[e];
     end
   end
 
@@ -279,6 +290,7 @@ module pbuf_deferral_buffer (
     for (int e = 0; e < 32; e++) begin
       drain_eligible[e] = (state[e] == ENTRY_WAITING)
                        && (ready_count[e] <= 4'd1)
+                       && !entry_placing[e]
                        && entry_bank_ok[e];
     end
   end
@@ -289,11 +301,13 @@ module pbuf_deferral_buffer (
   always_comb begin
     drain_choice = 5'd0;
     drain_choice_cell = 10'd0;
+    drain_choice_line = 16'd0;
     drain_choice_queue = 6'd0;
     for (int e = 0; e < 32; e++) begin
       if (drain_pick[e]) begin
         drain_choice = drain_choice | 5'(e);
         drain_choice_cell = drain_choice_cell | entry_cell[e];
+        drain_choice_line = drain_choice_line | (16'd1 << entry_cell[e][9:6]);
         drain_choice_queue = drain_choice_queue | entry_queue[e];
       end
     end
@@ -315,24 +329,23 @@ module pbuf_deferral_buffer (
     drain_candidate <= drain_choice;
     drain_candidate_cell <= drain_choice_cell;
     drain_candidate_queue <= drain_choice_queue;
+    drain_candidate_line <= drain_choice_line;
   end
 
   assign drain_cell = drain_candidate_cell;
   assign drain_queue = drain_candidate_queue;
   assign drain_entry = drain_candidate;
-  assign drain_candidate_bank = drain_candidate_cell[9:6];
   assign drain_candidate_valid = drain_candidate_ready;
 
   // The dequeue goes first in a cycle. To keep its decision off this path,
   // the drain waits while any oldest request may read the bank or may take
-  // the read port for a direct read.
+  // the read port for a direct read. The bank checks use the candidate's
+  // one-hot line and the registered drain fit.
   assign drain_fire = drain_candidate_valid
-                   && awake[drain_candidate_bank]
-                   && (busy[drain_candidate_bank] <= (outer_partition(drain_candidate_bank[3:2]) ? 5'd4 : 5'd3))
+                   && (|(drain_candidate_line & awake & drain_fits & ~read_banks))
                    && read_port_free
                    && (lane_busy <= 4'd1)
-                   && !direct_possible
-                   && !read_banks[drain_candidate_bank];
+                   && !direct_possible;
 
   // cell lookup for a new queue head
   always_comb begin
@@ -340,6 +353,7 @@ module pbuf_deferral_buffer (
     for (int e = 0; e < 32; e++) begin
       lookup_match[e] = (state[e] == ENTRY_WAITING)
                      && (entry_cell[e] == lookup_cell)
+                     && !entry_placing[e]
                      && !(drain_fire && (drain_candidate == 5'(e)));
       if (lookup_match[e]) begin
         lookup_entry = 5'(e);

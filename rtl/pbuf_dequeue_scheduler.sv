@@ -30,7 +30,6 @@ module pbuf_dequeue_scheduler #(
   input  logic [15:0][4:0] bank_busy,
   input  logic [15:0] bank_touched,
 
-  output logic take_valid,
   output logic [3:0] take,
   output logic [1:0] take_port,
   output logic [5:0] take_queue,
@@ -42,11 +41,17 @@ module pbuf_dequeue_scheduler #(
   output logic [1:0] take_beats_m1,
   output logic take_eop,
   output logic [4:0] take_entry,
-  output logic [2:0] take_destination,
   output logic [15:0] take_line,
-  output logic [2:0] take_wait,
   output logic take_late,
   output logic [4:0] take_bank_busy,
+
+  output logic [3:0] port_read,
+  output logic [3:0] port_empty,
+  output logic [3:0][9:0] port_cell,
+  output logic [3:0][1:0] port_beats_m1,
+  output logic [3:0] port_eop,
+  output logic [3:0][2:0] port_wait,
+  output logic [3:0][2:0] port_destination,
 
   output logic [15:0] candidate_banks,
   output logic [3:0][3:0] read_bank,
@@ -83,7 +88,8 @@ module pbuf_dequeue_scheduler #(
   endfunction
 
   logic [3:0][4:0] egress_busy;
-  logic [2:0][NUM_QUEUES-1:0] history;
+  // queues dequeued in the three cycles before
+  logic [1:0][NUM_QUEUES-1:0] history;
   logic [NUM_QUEUES-1:0] recent;
   logic [3:0][NUM_QUEUES-1:0] own_queue;
   logic [3:0] port_deferred;
@@ -92,15 +98,13 @@ module pbuf_dequeue_scheduler #(
   logic [NUM_QUEUES-1:0] queue_read_ok;
   logic [NUM_QUEUES-1:0] queue_direct_ok;
   logic [NUM_QUEUES-1:0] head_ready;
-  logic [1:0] last_port;
+  logic [3:0] last_line;
+  logic take_valid;
 
   logic [3:0] outcome_empty;
   logic [3:0] outcome_direct;
   logic [3:0] outcome_read;
   logic [3:0] fits;
-  logic [3:0][9:0] port_cell;
-  logic [3:0][1:0] port_beats_m1;
-  logic [3:0] port_eop;
   logic [3:0][4:0] port_entry;
   logic [3:0][3:0] port_read_busy;
   logic [3:0] recent_request;
@@ -119,11 +123,11 @@ module pbuf_dequeue_scheduler #(
   logic [3:0][4:0] candidate_egress_busy;
   logic [3:0][4:0] candidate_bank_busy;
   logic [3:0] late_read;
+  logic [3:0] candidate_good;
   logic [3:0] urgent;
 
   // outcome of a request for each queue, ready before the lookup
   always_comb begin
-    recent = history[0] | history[1] | history[2];
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 4; k++) begin
         egress_read_fits[j][k] = (egress_busy[j] <= 5'(4 + (outer_partition(k) ? 1 : 0) + hop_count(k, j)));
@@ -174,11 +178,28 @@ module pbuf_dequeue_scheduler #(
       outcome_direct[j] = holds && port_deferred[j];
       outcome_read[j] = holds && !port_deferred[j];
       recent_request[j] = |(request_select[j] & recent);
-      late_read[j] = candidate_read[j] && !(|(candidate_line[j] & bank_touched)) && !recent_request[j];
-      fits[j] = (!holds && egress_beat_fits[j])
-             || (|(request_select[j] & own_queue[j] & holding & (queue_read_ok | queue_direct_ok)))
-             || (outcome_read[j] && late_read[j]);
-      urgent[j] = !(outcome_read[j] && late_read[j] && (candidate_wait[j] != 3'd0));
+      late_read[j] = candidate_good[j] && !recent_request[j];
+    end
+  end
+
+  // Whether the oldest request fits, as one select over per-queue flags
+  // that are ready before the request's queue is looked up. The request
+  // select is one-hot, or zero for a queue number out of range.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [NUM_QUEUES-1:0] late_queue;
+      logic [NUM_QUEUES-1:0] fits_queue;
+      candidate_good[j] = candidate_read[j] && !(|(candidate_line[j] & bank_touched));
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        logic held;
+        held = own_queue[j][q] && holding[q];
+        late_queue[q] = held && !head_deferred[q] && !recent[q] && candidate_good[j];
+        fits_queue[q] = (held && (queue_read_ok[q] || queue_direct_ok[q] || late_queue[q]))
+                     || (!held && egress_beat_fits[j]);
+      end
+      fits[j] = (!(|request_select[j]) && egress_beat_fits[j])
+             || (|(request_select[j] & fits_queue));
+      urgent[j] = !((|(request_select[j] & late_queue)) && (candidate_wait[j] != 3'd0));
     end
   end
 
@@ -274,70 +295,87 @@ module pbuf_dequeue_scheduler #(
   // A port whose egress output falls idle when its request waits a cycle is
   // urgent. Urgent ports go first, and each group in round robin from the
   // port after the last one taken.
+  // The pick is one-hot throughout, and every take field is selected by it.
+  function automatic logic [3:0] round_robin(input logic [3:0] requests, input logic [3:0] last);
+    logic [3:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      logic first;
+      first = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        logic clear;
+        clear = 1'b1;
+        for (int d = 1; d < 4; d++) begin
+          if (d < ((i - l + 3) % 4) + 1) begin
+            clear = clear && !requests[(l + d) % 4];
+          end
+        end
+        first = first || (last[l] && clear);
+      end
+      pick[i] = requests[i] && first;
+    end
+    return pick;
+  endfunction
+
   always_comb begin
-    logic [1:0] urgent_port;
-    logic urgent_valid;
-    logic [1:0] any_port;
-    logic any_valid;
-    urgent_port = 2'd0;
-    urgent_valid = 1'b0;
-    any_port = 2'd0;
-    any_valid = 1'b0;
-    for (int n = 4; n >= 1; n--) begin
-      logic [1:0] j;
-      j = last_port + 2'(n);
-      if (request_valid[j] && fits[j] && urgent[j]) begin
-        urgent_port = j;
-        urgent_valid = 1'b1;
-      end
-      if (request_valid[j] && fits[j]) begin
-        any_port = j;
-        any_valid = 1'b1;
-      end
-    end
-    take = 4'd0;
-    take_valid = any_valid;
-    take_port = urgent_valid ? urgent_port : any_port;
-    if (take_valid) begin
-      take[take_port] = 1'b1;
-    end
+    logic [3:0] any_ok;
+    logic [3:0] urgent_ok;
+    any_ok = request_valid & fits;
+    urgent_ok = any_ok & urgent;
+    take = (|urgent_ok) ? round_robin(urgent_ok, last_line) : round_robin(any_ok, last_line);
+    take_valid = |any_ok;
+    take_port = {take[3] || take[2], take[3] || take[1]};
   end
 
   assign waiting = request_valid & ~take;
-  assign take_queue = request_queue[take_port];
-  assign take_select = (take_read || take_direct) ? request_select[take_port] : '0;
+
+  // per-port read command fields
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      port_read[j] = outcome_read[j];
+      port_empty[j] = outcome_empty[j];
+      port_wait[j] = late_read[j] ? candidate_wait[j] : 3'd0;
+      port_destination[j] = RDST_OWN;
+      for (int k = 0; k < 4; k++) begin
+        if (port_cell[j][9:8] == 2'(k)) begin
+          port_destination[j] = lane_code(k, j);
+        end
+      end
+    end
+  end
 
   always_comb begin
+    take_queue = '0;
+    take_select = '0;
+    take_empty = 1'b0;
+    take_direct = 1'b0;
+    take_read = 1'b0;
+    take_cell = '0;
+    take_beats_m1 = '0;
+    take_eop = 1'b0;
+    take_entry = '0;
     take_line = '0;
-    take_wait = '0;
     take_late = 1'b0;
     take_bank_busy = '0;
     for (int j = 0; j < 4; j++) begin
+      if (take[j]) begin
+        take_queue = take_queue | request_queue[j];
+        take_empty = take_empty | outcome_empty[j];
+        take_direct = take_direct | outcome_direct[j];
+        take_read = take_read | outcome_read[j];
+        take_cell = take_cell | port_cell[j];
+        take_beats_m1 = take_beats_m1 | port_beats_m1[j];
+        take_eop = take_eop | port_eop[j];
+        take_entry = take_entry | port_entry[j];
+      end
+      if (take[j] && !outcome_empty[j]) begin
+        take_select = take_select | request_select[j];
+      end
       if (take[j] && outcome_read[j]) begin
         take_line = take_line | (16'd1 << port_cell[j][9:6]);
       end
       if (take[j] && late_read[j]) begin
-        take_wait = take_wait | candidate_wait[j];
         take_late = 1'b1;
         take_bank_busy = take_bank_busy | candidate_bank_busy[j];
-      end
-    end
-  end
-  assign take_empty = take_valid && outcome_empty[take_port];
-  assign take_direct = take_valid && outcome_direct[take_port];
-  assign take_read = take_valid && outcome_read[take_port];
-  assign take_cell = port_cell[take_port];
-  assign take_beats_m1 = port_beats_m1[take_port];
-  assign take_eop = port_eop[take_port];
-  assign take_entry = port_entry[take_port];
-
-  always_comb begin
-    take_destination = RDST_OWN;
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        if ((take_cell[9:8] == 2'(k)) && (take_port == 2'(j))) begin
-          take_destination = lane_code(k, j);
-        end
       end
     end
   end
@@ -360,7 +398,8 @@ module pbuf_dequeue_scheduler #(
     if (!rst_n) begin
       egress_busy <= '0;
       history <= '0;
-      last_port <= 2'd3;
+      recent <= '0;
+      last_line <= 4'b1000;
     end else begin
       for (int j = 0; j < 4; j++) begin
         if (take[j]) begin
@@ -377,9 +416,10 @@ module pbuf_dequeue_scheduler #(
           egress_busy[j] <= egress_busy[j] - 5'd1;
         end
       end
-      history <= {history[1:0], take_select};
+      history <= {history[0], take_select};
+      recent <= take_select | history[0] | history[1];
       if (take_valid) begin
-        last_port <= take_port;
+        last_line <= take;
       end
     end
   end

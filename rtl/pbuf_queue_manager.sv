@@ -18,6 +18,8 @@ module pbuf_queue_manager #(
   input  logic enqueue_eop,
   input  logic enqueue_deferred,
   input  logic [4:0] enqueue_entry,
+  input  logic [3:0] port_take,
+  input  logic [3:0][NUM_QUEUES-1:0] port_select,
 
   input  logic reserve_valid,
   input  logic release_valid,
@@ -26,6 +28,7 @@ module pbuf_queue_manager #(
   input  logic dequeue_valid,
   input  logic [5:0] dequeue_queue,
   input  logic [NUM_QUEUES-1:0] dequeue_select,
+  input  logic [9:0] dequeue_cell,
 
   output logic [9:0] link_cell,
   input  logic link_deferred,
@@ -46,8 +49,7 @@ module pbuf_queue_manager #(
   output logic [NUM_QUEUES-1:0] head_deferred,
   output logic [NUM_QUEUES-1:0][4:0] head_entry,
   output logic [NUM_QUEUES-1:0] head_load,
-  output logic [NUM_QUEUES-1:0] reserved,
-  output logic [NUM_QUEUES-1:0][1:0] owner,
+  output logic [3:0][NUM_QUEUES-1:0] foreign,
   output logic [3:0][15:0] head_banks
 );
 
@@ -62,11 +64,14 @@ module pbuf_queue_manager #(
   logic [5:0] link_queue2;
   logic [10:0] enqueue_count;
   logic [10:0] dequeue_count;
-  logic [9:0] dequeue_head;
   logic [9:0] enqueue_tail;
   logic [NUM_QUEUES-1:0][10:0] count_up;
   logic [NUM_QUEUES-1:0][10:0] count_down;
   logic [NUM_QUEUES-1:0] below;
+  logic [NUM_QUEUES-1:0] two_or_more;
+  logic [3:0][9:0] port_tail;
+  logic [3:0] port_holding;
+  logic link_write;
 
   // Both next counts and their threshold flags, ahead of the late enqueue
   // and dequeue. One more cell is below the threshold when the count is below
@@ -76,23 +81,42 @@ module pbuf_queue_manager #(
       count_up[q] = count[q] + 11'd1;
       count_down[q] = count[q] - 11'd1;
       below[q] = (count[q] < threshold[q]);
+      two_or_more[q] = (count[q] >= 11'd2);
     end
   end
 
   // lookups by the decoded queue lines
   always_comb begin
     enqueue_count = '0;
-    enqueue_tail = '0;
     dequeue_count = '0;
-    dequeue_head = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (enqueue_select[q]) begin
         enqueue_count = enqueue_count | count[q];
-        enqueue_tail = enqueue_tail | tail[q];
       end
       if (dequeue_select[q]) begin
         dequeue_count = dequeue_count | count[q];
-        dequeue_head = dequeue_head | head[q];
+      end
+    end
+  end
+
+  // Tail and nonzero count of each ingress port's oldest cell's queue,
+  // selected before the grant picks the port.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      port_tail[i] = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (port_select[i][q]) begin
+          port_tail[i] = port_tail[i] | tail[q];
+        end
+      end
+      port_holding[i] = |(port_select[i] & holding);
+    end
+    link_write = 1'b0;
+    enqueue_tail = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (port_take[i]) begin
+        link_write = link_write | port_holding[i];
+        enqueue_tail = enqueue_tail | port_tail[i];
       end
     end
   end
@@ -103,11 +127,11 @@ module pbuf_queue_manager #(
   pbuf_link_list u_link (
     .clk(clk),
     .rst_n(rst_n),
-    .write_valid(enqueue_valid && (enqueue_count != 11'd0)),
+    .write_valid(enqueue_valid && link_write),
     .write_cell(enqueue_tail),
     .write_entry(write_word),
     .read_valid(dequeue_valid),
-    .read_cell(dequeue_head),
+    .read_cell(dequeue_cell),
     .read_entry(read_word)
   );
 
@@ -117,7 +141,7 @@ module pbuf_queue_manager #(
       link_stage1 <= 1'b0;
       link_stage2 <= 1'b0;
     end else begin
-      link_stage1 <= dequeue_valid && (dequeue_count >= 11'd2);
+      link_stage1 <= dequeue_valid && (|(dequeue_select & two_or_more));
       link_stage2 <= link_stage1;
     end
   end
@@ -175,7 +199,7 @@ module pbuf_queue_manager #(
     if (!rst_n) begin
       count <= '0;
       head_deferred <= '0;
-      reserved <= '0;
+      foreign <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         logic enq;
@@ -196,11 +220,14 @@ module pbuf_queue_manager #(
         if (enq && ((count[q] == 11'd0) || (deq && (count[q] == 11'd1)))) begin
           head_deferred[q] <= enqueue_deferred;
         end
-        if (reserve_valid && enqueue_select[q]) begin
-          reserved[q] <= 1'b1;
-        end
-        if (release_valid && enqueue_select[q]) begin
-          reserved[q] <= 1'b0;
+        // reserved for a port other than i
+        for (int i = 0; i < 4; i++) begin
+          if (reserve_valid && enqueue_select[q]) begin
+            foreign[i][q] <= (reserve_port != 2'(i));
+          end
+          if (release_valid && enqueue_select[q]) begin
+            foreign[i][q] <= 1'b0;
+          end
         end
       end
     end
@@ -226,9 +253,6 @@ module pbuf_queue_manager #(
         head_beats_m1[q] <= enqueue_beats_m1;
         head_eop[q] <= enqueue_eop;
         head_entry[q] <= enqueue_entry;
-      end
-      if (reserve_valid && enqueue_select[q]) begin
-        owner[q] <= reserve_port;
       end
     end
   end

@@ -35,17 +35,19 @@ module pbuf_request_fifo #(
     return lines;
   endfunction
 
-  assign head_valid = (count != '0);
   assign head_data = entry[0];
   assign overflow = push && (count == COUNT_BITS'(DEPTH)) && !pop;
   assign count_after_pop = count - COUNT_BITS'(pop);
 
-  // occupancy
+  // Occupancy. The nonempty flag is kept in its own register, because the
+  // schedulers need it early in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       count <= count_after_pop + COUNT_BITS'(push);
+      head_valid <= push || (count >= COUNT_BITS'(2)) || ((count == COUNT_BITS'(1)) && !pop);
     end
   end
 

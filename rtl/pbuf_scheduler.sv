@@ -74,8 +74,7 @@ module pbuf_scheduler #(
   logic [NUM_QUEUES-1:0] head_eop;
   logic [NUM_QUEUES-1:0] head_deferred;
   logic [NUM_QUEUES-1:0][4:0] head_entry;
-  logic [NUM_QUEUES-1:0] reserved;
-  logic [NUM_QUEUES-1:0][1:0] owner;
+  logic [3:0][NUM_QUEUES-1:0] foreign;
   logic [3:0][15:0] head_banks;
   logic [9:0] link_cell;
   logic link_deferred;
@@ -84,6 +83,7 @@ module pbuf_scheduler #(
   // bank state
   logic [15:0][4:0] busy;
   logic [15:0] read_fits;
+  logic [15:0] drain_fits;
   logic [15:0][5:0] first_free;
   logic [15:0] has_free;
   logic [15:0] granted_last;
@@ -95,7 +95,6 @@ module pbuf_scheduler #(
   logic any_asleep;
 
   // dequeue decision
-  logic take_valid;
   logic [3:0] dq_take;
   logic [1:0] take_port;
   logic [5:0] take_queue;
@@ -106,16 +105,20 @@ module pbuf_scheduler #(
   logic [1:0] take_beats_m1;
   logic take_eop;
   logic [4:0] take_entry;
-  logic [2:0] take_destination;
-  logic [2:0] take_wait;
   logic take_late;
   logic [4:0] take_bank_busy;
+  logic [3:0] port_read;
+  logic [3:0] port_empty;
+  logic [3:0][9:0] port_cell;
+  logic [3:0][1:0] port_beats_m1;
+  logic [3:0] port_eop;
+  logic [3:0][2:0] port_wait;
+  logic [3:0][2:0] port_destination;
   logic [15:0] candidate_banks;
   logic direct_possible;
   logic [3:0] dq_waiting;
 
   // write decision
-  logic grant_valid;
   logic [1:0] grant_port;
   logic grant_drop;
   logic grant_deferred;
@@ -158,7 +161,7 @@ module pbuf_scheduler #(
   logic [31:0] entry_ready;
   logic [NUM_QUEUES-1:0] head_load;
   logic drain_candidate_valid;
-  logic [3:0] drain_candidate_bank;
+  logic [15:0] drain_candidate_line;
   logic drain_fire;
   logic [9:0] drain_cell;
   logic [5:0] drain_queue;
@@ -262,7 +265,6 @@ module pbuf_scheduler #(
     .bank_read_fits(read_fits),
     .bank_busy(busy),
     .bank_touched(touched_last),
-    .take_valid(take_valid),
     .take(dq_take),
     .take_port(take_port),
     .take_queue(take_queue),
@@ -274,11 +276,16 @@ module pbuf_scheduler #(
     .take_beats_m1(take_beats_m1),
     .take_eop(take_eop),
     .take_entry(take_entry),
-    .take_destination(take_destination),
     .take_line(take_line),
-    .take_wait(take_wait),
     .take_late(take_late),
     .take_bank_busy(take_bank_busy),
+    .port_read(port_read),
+    .port_empty(port_empty),
+    .port_cell(port_cell),
+    .port_beats_m1(port_beats_m1),
+    .port_eop(port_eop),
+    .port_wait(port_wait),
+    .port_destination(port_destination),
     .candidate_banks(candidate_banks),
     .read_bank(read_bank),
     .read_bank_valid(read_bank_valid),
@@ -293,7 +300,7 @@ module pbuf_scheduler #(
   always_comb begin
     pending_line = '0;
     if (drain_candidate_valid) begin
-      pending_line[drain_candidate_bank] = 1'b1;
+      pending_line = pending_line | drain_candidate_line;
     end
     if (sleep_pending) begin
       pending_line[sleep_bank] = 1'b1;
@@ -329,8 +336,7 @@ module pbuf_scheduler #(
     .request_eop(cell_eop),
     .request_sop(cell_sop),
     .below_threshold(below_threshold),
-    .reserved(reserved),
-    .owner(owner),
+    .foreign(foreign),
     .head_banks(head_banks),
     .busy(busy),
     .first_free(first_free),
@@ -348,7 +354,6 @@ module pbuf_scheduler #(
     .read_bank_valid(read_bank_valid),
     .defer_ready(alloc_ready),
     .defer_write_busy(defer_write_busy),
-    .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_drop(grant_drop),
     .grant_deferred(grant_deferred),
@@ -390,12 +395,15 @@ module pbuf_scheduler #(
     .enqueue_eop(grant_eop),
     .enqueue_deferred(grant_deferred),
     .enqueue_entry(alloc_entry),
+    .port_take(cell_take),
+    .port_select(cell_select),
     .reserve_valid(reserve_valid),
     .release_valid(release_valid),
     .reserve_port(grant_port),
     .dequeue_valid(take_read || take_direct),
     .dequeue_queue(take_queue),
     .dequeue_select(take_select),
+    .dequeue_cell(take_cell),
     .link_cell(link_cell),
     .link_deferred(link_deferred),
     .link_entry(link_entry),
@@ -412,8 +420,7 @@ module pbuf_scheduler #(
     .head_deferred(head_deferred),
     .head_entry(head_entry),
     .head_load(head_load),
-    .reserved(reserved),
-    .owner(owner),
+    .foreign(foreign),
     .head_banks(head_banks)
   );
 
@@ -443,6 +450,7 @@ module pbuf_scheduler #(
     .awake(awake),
     .busy(busy),
     .read_fits(read_fits),
+    .drain_fits(drain_fits),
     .first_free(first_free),
     .has_free(has_free),
     .granted_last(granted_last),
@@ -466,6 +474,7 @@ module pbuf_scheduler #(
     .write_busy(defer_write_busy),
     .lane(lane),
     .busy(busy),
+    .drain_fits(drain_fits),
     .awake(awake),
     .direct_valid(take_direct),
     .direct_entry(take_entry),
@@ -477,7 +486,7 @@ module pbuf_scheduler #(
     .read_port_free(read_port_free),
     .entry_ready(entry_ready),
     .drain_candidate_valid(drain_candidate_valid),
-    .drain_candidate_bank(drain_candidate_bank),
+    .drain_candidate_line(drain_candidate_line),
     .drain_fire(drain_fire),
     .drain_cell(drain_cell),
     .drain_queue(drain_queue),
@@ -517,18 +526,24 @@ module pbuf_scheduler #(
     .mismatch(mismatch)
   );
 
-  // down bus words
+  // Down bus words. Each field is a one-hot select by the taken port of
+  // values that are ready early, because the decisions come late and the
+  // output registers sit near the partitions.
   always_comb begin
     dn_next = '0;
 
-    if (grant_valid) begin
-      dn_next[grant_port].grant_valid = 1'b1;
-      dn_next[grant_port].grant_drop = grant_drop;
-      dn_next[grant_port].grant_wait = grant_send_wait;
+    for (int i = 0; i < 4; i++) begin
+      if (cell_take[i]) begin
+        dn_next[i].grant_valid = 1'b1;
+        dn_next[i].grant_drop = grant_drop;
+        dn_next[i].grant_wait = grant_send_wait;
+      end
     end
 
-    if (take_valid) begin
-      dn_next[take_port].dq_token = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      if (dq_take[j]) begin
+        dn_next[j].dq_token = 1'b1;
+      end
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -547,19 +562,21 @@ module pbuf_scheduler #(
       dn_next[drain_cell[9:8]].dr_slot = drain_cell[5:0];
     end
 
-    if (take_read) begin
-      dn_next[take_cell[9:8]].rd_op = ROP_READ;
-      dn_next[take_cell[9:8]].rd_wait = take_wait;
-      dn_next[take_cell[9:8]].rd_bank = take_cell[7:6];
-      dn_next[take_cell[9:8]].rd_slot = take_cell[5:0];
-      dn_next[take_cell[9:8]].rd_dst = take_destination;
-      dn_next[take_cell[9:8]].rd_beats_m1 = take_beats_m1;
-      dn_next[take_cell[9:8]].rd_eop = take_eop;
-    end
-
-    if (take_empty) begin
-      dn_next[take_port].rd_op = ROP_EMPTY;
-      dn_next[take_port].rd_dst = RDST_OWN;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (dq_take[j] && port_read[j] && (port_cell[j][9:8] == 2'(k))) begin
+          dn_next[k].rd_op = dn_next[k].rd_op | ROP_READ;
+          dn_next[k].rd_wait = dn_next[k].rd_wait | port_wait[j];
+          dn_next[k].rd_bank = dn_next[k].rd_bank | port_cell[j][7:6];
+          dn_next[k].rd_slot = dn_next[k].rd_slot | port_cell[j][5:0];
+          dn_next[k].rd_dst = dn_next[k].rd_dst | port_destination[j];
+          dn_next[k].rd_beats_m1 = dn_next[k].rd_beats_m1 | port_beats_m1[j];
+          dn_next[k].rd_eop = dn_next[k].rd_eop | port_eop[j];
+        end
+      end
+      if (dq_take[j] && port_empty[j]) begin
+        dn_next[j].rd_op = dn_next[j].rd_op | ROP_EMPTY;
+      end
     end
 
     if (wake_fire) begin

@@ -55,13 +55,13 @@ module pbuf_wake_control (
   logic [4:0] spare_total;
   logic [4:0] spare_target;
   logic [3:0] first_asleep;
-  logic [15:0] first_asleep_line;
   logic [15:0] sleep_eligible;
   logic sleep_candidate_valid;
   logic [3:0] sleep_candidate;
   logic [3:0] sleep_choice;
   logic [15:0][3:0] state_age;
   logic [15:0][1:0] expected_state;
+  logic [15:0][1:0] expected_last;
 
   // spares
   always_comb begin
@@ -79,7 +79,6 @@ module pbuf_wake_control (
       asleep[b] = !awake[b] && !(waking_valid && (waking_bank == 4'(b)));
     end
     any_asleep = |asleep;
-    first_asleep_line = asleep & ~(asleep - 16'd1);
     first_asleep = 4'd0;
     for (int b = 15; b >= 0; b--) begin
       if (asleep[b]) begin
@@ -178,22 +177,25 @@ module pbuf_wake_control (
     end
   end
 
+  // The age counts from a change of the expected state. The change is found
+  // against last cycle's state, which keeps the wake and sleep decisions off
+  // this path, and a bank that has just changed counts as age 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_age <= '0;
+      expected_last <= {16{BANK_ASLEEP}};
       mismatch <= 1'b0;
     end else begin
+      expected_last <= expected_state;
       for (int b = 0; b < 16; b++) begin
-        logic changes;
-        changes = (wake_fire && first_asleep_line[b])
-               || (sleep_fire && (sleep_bank == 4'(b)))
-               || ((phase == PHASE_WAKING) && (remaining == 8'd1) && (waking_bank == 4'(b)));
-        if (changes) begin
-          state_age[b] <= 4'd0;
+        logic changed;
+        changed = (expected_state[b] != expected_last[b]);
+        if (changed) begin
+          state_age[b] <= 4'd1;
         end else if (state_age[b] != 4'd15) begin
           state_age[b] <= state_age[b] + 4'd1;
         end
-        if ((state_age[b] == 4'd15) && (reported_state[b] != expected_state[b])) begin
+        if (!changed && (state_age[b] == 4'd15) && (reported_state[b] != expected_state[b])) begin
           mismatch <= 1'b1;
         end
       end

@@ -22,8 +22,7 @@ module pbuf_write_allocator #(
   input  logic [3:0] request_sop,
 
   input  logic [NUM_QUEUES-1:0] below_threshold,
-  input  logic [NUM_QUEUES-1:0] reserved,
-  input  logic [NUM_QUEUES-1:0][1:0] owner,
+  input  logic [3:0][NUM_QUEUES-1:0] foreign,
   input  logic [3:0][15:0] head_banks,
 
   input  logic [15:0][4:0] busy,
@@ -44,7 +43,6 @@ module pbuf_write_allocator #(
   input  logic defer_ready,
   input  logic [3:0] defer_write_busy,
 
-  output logic grant_valid,
   output logic [1:0] grant_port,
   output logic grant_drop,
   output logic grant_deferred,
@@ -99,20 +97,17 @@ module pbuf_write_allocator #(
   endfunction
 
   logic [3:0][3:0] lane_busy;
+  logic [3:0][3:0] lane_wait;
   logic [3:0] dropping;
-  logic [1:0] last_port;
+  logic [3:0] last_line;
+  logic grant_valid;
 
   // candidates for the next cycle
   logic [3:0][15:0] next_line;
   logic [3:0][3:0] next_bank;
   logic [3:0][5:0] next_slot;
   logic [3:0][2:0] next_source;
-  logic [3:0][3:0] next_bank_wait;
   logic [3:0][2:0] next_send_wait;
-  logic [3:0][3:0] next_defer_limit;
-  logic [3:0][3:0] next_defer_busy;
-  logic [3:0][3:0] next_lane_busy;
-  logic [3:0][4:0] next_busy;
   logic [3:0] lane_ahead;
   logic [3:0] next_place;
   logic [3:0] next_defer;
@@ -133,6 +128,15 @@ module pbuf_write_allocator #(
   logic [3:0][3:0] candidate_defer_busy;
   logic [3:0][3:0] candidate_lane_busy;
   logic [3:0][4:0] candidate_busy;
+
+  // lowest line of a set, one-hot
+  function automatic logic [15:0] first_line(input logic [15:0] lines);
+    logic [15:0] pick;
+    for (int b = 0; b < 16; b++) begin
+      pick[b] = lines[b] && ((lines & ((16'd1 << b) - 16'd1)) == 16'd0);
+    end
+    return pick;
+  endfunction
 
   logic [3:0] case_drop;
   logic [3:0] case_place;
@@ -165,8 +169,6 @@ module pbuf_write_allocator #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [1:0] p;
-      logic [3:0] lane_next;
-      logic [3:0] lane_offset;
       logic [3:0] send_wait;
       logic [15:0] base;
       logic [15:0] static_candidate;
@@ -175,9 +177,8 @@ module pbuf_write_allocator #(
       logic [15:0] prefer_third;
       logic [15:0] later;
       logic [15:0] pick;
-      logic [4:0] pick_busy;
-      logic [4:0] pick_offset;
-      logic [3:0] bank_wait;
+      logic [15:0][3:0] later_send_wait;
+      logic [3:0] pick_send_wait;
       logic pick_later;
       logic [3:0] pick_partition;
       logic defer_target;
@@ -186,9 +187,7 @@ module pbuf_write_allocator #(
       logic [15:0] waking_line;
 
       p = request_queue[i][1:0];
-      lane_next = (lane_busy[i] == 4'd0) ? 4'd0 : lane_busy[i] - 4'd1;
-      lane_offset = outer_partition(i) ? 4'd4 : 4'd3;
-      send_wait = (lane_next > lane_offset) ? lane_next - lane_offset : 4'd0;
+      send_wait = lane_wait[i];
       lane_ahead[i] = (send_wait <= 4'(LANE_AHEAD));
       for (int b = 0; b < 16; b++) begin
         logic [4:0] offset;
@@ -203,6 +202,16 @@ module pbuf_write_allocator #(
         later[b] = static_candidate[b] && (busy[b] <= started) && !granted_last[b] && !exclude[b] && !others[i][b];
       end
 
+      // A bank that is not free by the lane's own wait delays the send. The
+      // wait is worked out for every bank before the pick.
+      for (int b = 0; b < 16; b++) begin
+        logic [4:0] offset;
+        logic [3:0] bank_wait;
+        offset = 5'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
+        bank_wait = (busy[b] > offset) ? 4'(busy[b] - offset) : 4'd0;
+        later_send_wait[b] = (bank_wait > send_wait) ? bank_wait : send_wait;
+      end
+
       waking_line = 16'd1 << waking_bank;
       defer_target = waking_valid
                   && (binding[waking_bank][p] || (binding[waking_bank] == 4'd0))
@@ -215,17 +224,17 @@ module pbuf_write_allocator #(
 
       // the first bank of each class, found side by side
       if (|prefer_first) begin
-        pick = prefer_first & ~(prefer_first - 16'd1);
+        pick = first_line(prefer_first);
       end else if (|prefer_second) begin
-        pick = prefer_second & ~(prefer_second - 16'd1);
+        pick = first_line(prefer_second);
       end else if (|prefer_third) begin
-        pick = prefer_third & ~(prefer_third - 16'd1);
+        pick = first_line(prefer_third);
       end else if (|later) begin
-        pick = later & ~(later - 16'd1);
+        pick = first_line(later);
       end else if (defer_target) begin
         pick = waking_line;
       end else if (fallback_allowed) begin
-        pick = base & ~(base - 16'd1);
+        pick = first_line(base);
       end else begin
         pick = '0;
       end
@@ -234,38 +243,26 @@ module pbuf_write_allocator #(
       next_line[i] = pick;
       next_bank[i] = '0;
       next_slot[i] = '0;
-      pick_busy = '0;
-      pick_offset = '0;
+      pick_send_wait = '0;
       for (int b = 0; b < 16; b++) begin
         if (pick[b]) begin
           next_bank[i] = next_bank[i] | 4'(b);
           next_slot[i] = next_slot[i] | first_free[b];
-          pick_busy = pick_busy | busy[b];
-          pick_offset = pick_offset | 5'(4 + (outer_partition(i) ? 1 : 0) + hop_count(i, b / 4));
+          pick_send_wait = pick_send_wait | later_send_wait[b];
         end
       end
-
-      // A bank that is not free by the lane's own wait delays the send.
-      bank_wait = (pick_later && (pick_busy > pick_offset)) ? 4'(pick_busy - pick_offset) : 4'd0;
-      if (bank_wait > send_wait) begin
-        send_wait = bank_wait;
+      if (pick_later) begin
+        send_wait = pick_send_wait;
       end
 
       next_source[i] = '0;
-      next_bank_wait[i] = '0;
-      next_busy[i] = '0;
       for (int k = 0; k < 4; k++) begin
         pick_partition[k] = |pick[k*4 +: 4];
         if (pick_partition[k]) begin
           next_source[i] = next_source[i] | lane_code(k, i);
-          next_bank_wait[i] = next_bank_wait[i] | (4'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0)) + send_wait);
-          next_busy[i] = next_busy[i] | (5'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k)) + 5'(send_wait));
         end
       end
       next_send_wait[i] = 3'(send_wait);
-      next_defer_limit[i] = (outer_partition(i) ? 4'd5 : 4'd3) + send_wait;
-      next_defer_busy[i] = (outer_partition(i) ? 4'd8 : 4'd6) + send_wait;
-      next_lane_busy[i] = (outer_partition(i) ? 4'd7 : 4'd6) + send_wait;
 
       next_place[i] = found;
       next_defer[i] = !found && defer_target;
@@ -301,12 +298,7 @@ module pbuf_write_allocator #(
     candidate_bank <= next_bank;
     candidate_slot <= next_slot;
     candidate_source <= next_source;
-    candidate_bank_wait <= next_bank_wait;
     candidate_send_wait <= next_send_wait;
-    candidate_defer_limit <= next_defer_limit;
-    candidate_defer_busy <= next_defer_busy;
-    candidate_lane_busy <= next_lane_busy;
-    candidate_busy <= next_busy;
   end
 
   // queue checks of each port's oldest cell, from registered flags
@@ -316,10 +308,7 @@ module pbuf_write_allocator #(
       logic held_elsewhere;
       logic admit;
       mapped = |request_select[i];
-      held_elsewhere = 1'b0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        held_elsewhere = held_elsewhere || (request_select[i][q] && reserved[q] && (owner[q] != 2'(i)));
-      end
+      held_elsewhere = |(request_select[i] & foreign[i]);
       admit = |(request_select[i] & below_threshold);
       if (request_sop[i]) begin
         case_drop[i] = !mapped || (!held_elsewhere && !admit);
@@ -328,6 +317,27 @@ module pbuf_write_allocator #(
         case_drop[i] = dropping[i];
         case_place[i] = !dropping[i];
       end
+    end
+  end
+
+  // Counter values that follow from the send wait. They are formed here from
+  // the registered wait, which is at most four for a held candidate (three
+  // for the lane, four for a later bank), so it fits in its three bits.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] send_wait;
+      send_wait = {1'b0, candidate_send_wait[i]};
+      candidate_bank_wait[i] = '0;
+      candidate_busy[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (|candidate_line[i][k*4 +: 4]) begin
+          candidate_bank_wait[i] = candidate_bank_wait[i] | (4'(1 + (outer_partition(i) ? 1 : 0) + hop_count(i, k) - (outer_partition(k) ? 1 : 0)) + send_wait);
+          candidate_busy[i] = candidate_busy[i] | (5'(6 + (outer_partition(i) ? 1 : 0) + hop_count(i, k)) + 5'(send_wait));
+        end
+      end
+      candidate_defer_limit[i] = (outer_partition(i) ? 4'd5 : 4'd3) + send_wait;
+      candidate_defer_busy[i] = (outer_partition(i) ? 4'd8 : 4'd6) + send_wait;
+      candidate_lane_busy[i] = (outer_partition(i) ? 4'd7 : 4'd6) + send_wait;
     end
   end
 
@@ -354,34 +364,34 @@ module pbuf_write_allocator #(
 
   // A port whose lane is free now is urgent, because the lane idles for
   // every cycle that its grant waits. Urgent ports go first, and each group
-  // in round robin from the port after the last one granted.
+  // in round robin from the port after the last one granted. The pick is
+  // one-hot throughout to keep the grant shallow.
+  function automatic logic [3:0] round_robin(input logic [3:0] requests, input logic [3:0] last);
+    logic [3:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      logic first;
+      first = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        logic clear;
+        clear = 1'b1;
+        for (int d = 1; d < 4; d++) begin
+          if (d < ((i - l + 3) % 4) + 1) begin
+            clear = clear && !requests[(l + d) % 4];
+          end
+        end
+        first = first || (last[l] && clear);
+      end
+      pick[i] = requests[i] && first;
+    end
+    return pick;
+  endfunction
+
   always_comb begin
-    logic [1:0] urgent_port;
-    logic urgent_valid;
-    logic [1:0] any_port;
-    logic any_valid;
-    urgent_port = 2'd0;
-    urgent_valid = 1'b0;
-    any_port = 2'd0;
-    any_valid = 1'b0;
-    for (int n = 4; n >= 1; n--) begin
-      logic [1:0] i;
-      i = last_port + 2'(n);
-      if (port_ok[i] && urgent[i]) begin
-        urgent_port = i;
-        urgent_valid = 1'b1;
-      end
-      if (port_ok[i]) begin
-        any_port = i;
-        any_valid = 1'b1;
-      end
-    end
-    take = 4'd0;
-    grant_valid = any_valid;
-    grant_port = urgent_valid ? urgent_port : any_port;
-    if (grant_valid) begin
-      take[grant_port] = 1'b1;
-    end
+    logic [3:0] urgent_ok;
+    urgent_ok = port_ok & urgent;
+    take = (|urgent_ok) ? round_robin(urgent_ok, last_line) : round_robin(port_ok, last_line);
+    grant_valid = |port_ok;
+    grant_port = {take[3] || take[2], take[3] || take[1]};
   end
 
   assign waiting = request_valid & ~take;
@@ -438,25 +448,39 @@ module pbuf_write_allocator #(
     end
   end
 
+  // Wait of a send decided in the next cycle, from the lane's busy counter
+  // then. It is registered beside the counter to start the candidate stage
+  // early.
+  function automatic logic [3:0] lane_wait_of(input int i, input logic [3:0] lane_next);
+    logic [3:0] lane_offset;
+    lane_offset = outer_partition(i) ? 4'd4 : 4'd3;
+    return (lane_next > lane_offset) ? lane_next - lane_offset : 4'd0;
+  endfunction
+
   // lane busy, drop state and round robin pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_busy <= '0;
+      lane_wait <= '0;
       dropping <= '0;
-      last_port <= 2'd3;
+      last_line <= 4'b1000;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (take[i] && !case_drop[i]) begin
           lane_busy[i] <= candidate_lane_busy[i];
+          lane_wait[i] <= lane_wait_of(i, candidate_lane_busy[i] - 4'd1);
         end else if (lane_busy[i] != 4'd0) begin
           lane_busy[i] <= lane_busy[i] - 4'd1;
+          lane_wait[i] <= lane_wait_of(i, (lane_busy[i] == 4'd1) ? 4'd0 : lane_busy[i] - 4'd2);
+        end else begin
+          lane_wait[i] <= 4'd0;
         end
         if (take[i]) begin
           dropping[i] <= case_drop[i] && !request_eop[i];
         end
       end
       if (grant_valid) begin
-        last_port <= grant_port;
+        last_line <= take;
       end
     end
   end
