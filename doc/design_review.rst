@@ -92,7 +92,7 @@ the test or run that covers it. Bench runs are named by their plusargs
      - The bands above and below the banks cannot hold the lane wires.
      - serious
      - Lanes run over the banks on M6 with sparse M6 straps there.
-     - partition global route, open (see D3)
+     - partition detailed route, no violation (see D3)
    * - R12
      - Unused inputs of P0's outer edge have nowhere to be tied.
      - serious
@@ -219,7 +219,9 @@ the test or run that covers it. Bench runs are named by their plusargs
        140 um, where utilization drops to about 28% against the target of
        46%.
      - serious
-     - Open, to be settled with the outline before RTL freeze: a taller
-       partition (near 3.6:1 overall) against the utilization target, or a
-       bank arrangement that leaves more height free of the banks.
-     - partition global route (:doc:`../runs/partition-lane-congestion`)
+     - None needed. The overflow was the global router's 25% reserve, not
+       real tracks: the detailed router routes the 118 um partition with no
+       violation, on five placements and through the full flow. Banks turned
+       on their side clear the global route but cannot reach their M4 pins.
+     - partition detailed route (:doc:`../runs/partition-lane-congestion`,
+       :doc:`../runs/partition-first-route`)

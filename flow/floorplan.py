@@ -232,8 +232,9 @@ def partition_plan(facts, settings, plan):
 
     # lanes and buses: an inner pin sits at the height of the outer pin that it meets in the neighbour
     bank_middle = bank_y + bank_height / 2
+    # the lower band stops short of the middle, so that a track there does not go to both bands
     bands = (("upper", settings["pin_pairs_upper"], bank_middle, margin + core_height - 1.0),
-             ("lower", settings["pin_pairs_lower"], margin + 1.0, bank_middle))
+             ("lower", settings["pin_pairs_lower"], margin + 1.0, bank_middle - 0.001))
     for band, pairs, low, high in bands:
         plan.add()
         plan.add(f"# {band} lanes, inner edge east and outer edge west")

@@ -144,3 +144,51 @@ sdc-check-case: $(NETLIST_bank_group)
 # small copy of a picture for the README
 runs/%_small.png: runs/%.png
 	convert $< -resize 1000x $@
+
+# partition from the clock tree to routing and the final database
+ROUTE_STAGES := cts route_global route_detail final
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl))
+$(eval $(call layout_stage,bank_group,cts,place_detail))
+$(eval $(call layout_stage,bank_group,route_global,cts))
+$(eval $(call layout_stage,bank_group,route_detail,route_global))
+$(eval $(call layout_stage,bank_group,final,route_detail))
+$(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(bank_group_$(stage)_inputs)) $(ABSTRACT_INPUTS)),\
+  $(sort $(foreach stage,$(ROUTE_STAGES),$(bank_group_$(stage)_inputs)))),$(eval $(call content_stamp,bank_group,$(file))))
+
+# final views of the partition: GDS with the cells' and macros' layouts, LEF, and Liberty and SPEF a corner
+FINAL_DIR := $(LAYOUT_BUILD)/bank_group
+FINAL_VIEWS := $(FINAL_DIR)/views
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the banks have no layout in the platform, so they stay black boxes with their LEF pins
+MACRO_GDS_bank_group ?=
+MACRO_EMPTY_bank_group := fakeram_256x128
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(FLOW_DIR)/merge_gds.py
+	@echo "layout: bank_group gds"
+	@$(PYTHON) $(FLOW_DIR)/merge_gds.py --def $(FINAL_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
+	  --gds $(CELL_GDS) $(MACRO_GDS_bank_group) --black-box $(MACRO_EMPTY_bank_group) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -25 $(FINAL_DIR)/gds.log; false; }
+	@tail -3 $(FINAL_DIR)/gds.log
+
+$(FINAL_VIEWS)/pbuf_bank_group_%.lib: $(FINAL_DIR)/final.odb $(FLOW_DIR)/bank_group/views.tcl $(BANK_GROUP_ABSTRACT)/views.sdc
+	@mkdir -p $(@D)
+	@echo "layout: bank_group views $*"
+	@cd $(@D) && env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/bank_group.tcl \
+	  FLOW_SDC=$(BANK_GROUP_ABSTRACT)/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$* \
+	  FLOW_MACRO_LEFS="$(MACRO_LEFS_bank_group)" FLOW_MACRO_LIBS="$(MACRO_LIBS_bank_group)" \
+	  FLOW_INPUT=$(FINAL_DIR)/final.odb \
+	  $(call pnr_command,$(FLOW_DIR)/bank_group/views.tcl,views_$*.log) > /dev/null 2>&1 \
+	  || (tail -25 views_$*.log; exit 1)
+$(FINAL_VIEWS)/pbuf_bank_group_%.spef: $(FINAL_VIEWS)/pbuf_bank_group_%.lib ;
+$(FINAL_VIEWS)/pbuf_bank_group.lef: $(FINAL_VIEWS)/pbuf_bank_group_ss.lib ;
+
+.PHONY: bank_group-final
+bank_group-final: $(FINAL_DIR)/final.gds $(FINAL_VIEWS)/pbuf_bank_group.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib $(FINAL_VIEWS)/pbuf_bank_group_$(corner).spef)
+
+# picture of the routed partition
+runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl
+	cd $(FINAL_DIR) && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DIR)/final.def \
+	  FLOW_MACRO_LEFS="$(MACRO_LEFS_bank_group)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IMAGE=$(FLOW_ROOT)/$@ \
+	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || (tail -25 picture.log; exit 1)

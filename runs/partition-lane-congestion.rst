@@ -252,3 +252,24 @@ that M6's straight lane wires route above the router's 25% reserve. None has
 been taken. The flow keeps the planned 118 um until the outline is decided.
 At that height, timing at global route spreads from -14 to -192 ps over
 placement seeds, against the -50 ps goal set for placement.
+
+Detailed routing
+----------------
+
+A later set of runs took the placements on to the detailed router instead of
+judging them by the global route alone. The planned floorplan (105.144 x
+117.990 um, three placement seeds) and a variant with 4 um edge margins
+(101.256 um wide, two seeds) all routed with no router violation and no net
+left without wire, and the variant's extracted WNS was +27.6 ps. With the
+global router's reserve lowered on M6 alone the overflow falls from 8,871
+tracks to 475, and with 10% on every layer to 39: over the whole die M6
+uses about 62% of its real tracks. So the overflow above measures the 25%
+reserve, not a shortage of tracks, and the 118 um height stands.
+
+Banks turned on their side (84 um wide, stacked in a column) cut the global
+overflow to 270 to 480 tracks, but the detailed router left about 2,100 M4
+shorts and spacing faults along their pin edges, because the banks' pins are
+small M4 squares under an M4 obstruction and M4 runs across the pin edge once
+the bank is turned. Only the upright orientations can be reached, so the
+banks stay upright. We keep the 6 um edge margins, because the clock tree and
+hold buffers add about a quarter to the placed cell area.

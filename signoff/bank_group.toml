@@ -4,11 +4,13 @@ design = "designs/bank_group.json"
 
 [vars]
 rev = "a0"
+# layout build folder, so that a trial run in a folder of its own can be judged with -D layout=FOLDER
+layout = "build"
 
 [files]
 synth = "build/bank_group/synth/pbuf_bank_group.v"
-def = "build/bank_group/final.def"
-gds = "build/bank_group/final.gds"
+def = "$layout/bank_group/final.def"
+gds = "$layout/bank_group/final.gds"
 
 [[mode]]
 name = "func"
@@ -66,6 +68,20 @@ name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["rtl/model/fakeram_256x128.sv"]
+
+# The partition is tested where it stands, by the slice's bench, which
+# needs the top's register-file macro too.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/model/fakeregfile_128x64.sv"]
+
+# reserved pins
+[[allow]]
+what = "unread_input"
+names = ["dn_inner_in[0]", "ri_in[128]", "ro_in[128]"]
+reason = "reserved for the b0 compaction, which must land on a0's pins: the down bus's spare bit, and the move tag of the two read lanes that end in this partition"
 
 # scan
 [[inserted]]
