@@ -70,5 +70,16 @@ macros included. A dash means the stage was not reached.
      - -
      - 56,451 um2
 
+   * - :doc:`partition-first-route`
+     - f881eaf
+     - bank_group
+     - final views, whole sign-off
+     - +5.8 ps (SS, extracted)
+     - 0
+     - +5.2 ps (FF)
+     - 12,089 tracks (25% reserve)
+     - 0
+     - 105.1 x 118.0 um
+
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`.
