@@ -343,7 +343,8 @@ first, and otherwise in round robin from the port after the last one taken:
   touched in the cycle before), or with wait 0 when the bank and the egress
   output fit now. Empty responses and direct reads always have wait 0.
 * A queue dequeued in one of the three cycles before has its next head not
-  yet known. Its request waits.
+  yet known. Its request waits, unless that dequeue emptied the queue: the
+  request then gets an empty response at once.
 
 Taking a request returns one token to the port's egress unit, frees the
 cell's slot and updates the queue manager. A request that fits in no
@@ -370,7 +371,8 @@ candidate fails waits a cycle, so a port is granted at most every other
 cycle, which is twice what full rate needs. The rules are:
 
 * The write lane of the port must be free at ``3 + o(i) + w``, with the
-  wait w at most 3, so a port can be granted before its lane frees. Ports
+  wait w at most 3, so a port can be granted before its lane frees. A grant
+  takes the least wait that fits its lane and its bank. Ports
   whose lane falls idle without a decision go first.
 * The queue must not be reserved by another port. From a packet's first
   cell to its end-of-packet cell, its queue is reserved for its ingress port,

@@ -127,8 +127,8 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        from every partition. Each cell is then dequeued alone, with an empty
        poll of an own queue, a foreign queue and queues 16 + j and 63 - j.
        It prints ``FIGURE dequeue_latency_cycles``, the worst over all
-       cases, and fails above 12.
-     - R9
+       cases, and fails above 12. Then the pacing checks below.
+     - R9, response and write pacing
    * - ``+test=reset_core``
      - Random traffic on all ports, with queues 16, 40 and 63 mixed in. A
        core reset while a register write is under way (the write must be
@@ -202,10 +202,11 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        next cell, which puts the dequeue decision from 6 cycles before to 4
        cycles after the grant. The dequeue must return the old cell, a
        second one 25 cycles later the new one (an empty response there is
-       an error), and a third an empty response. Then each port alone
-       requests a queue of three cells four times, 1 to 4 cycles apart:
-       the cells must come in order and the fourth request gets an empty
-       response. Last, the first sweep on all four ports at once, for
+       an error), and a third an empty response. Then every queue in turn
+       gets three cells and four requests 1 to 4 cycles apart from its
+       port alone: the cells must come in order and the fourth request
+       gets an empty response. Then the two-cell packets of the pacing
+       checks. Last, the first sweep on all four ports at once, for
        offsets from -12 to +4 cycles.
      - R7, model check P1, P2 and P4
    * - ``+test=admission``
@@ -241,6 +242,42 @@ change. When both cells are read, every bank must sleep. Over the four
 rounds every bank is the kept one once, so a bank that loses its binding
 while it holds cells, or keeps it while it is empty, is seen.
 
+Pacing checks
+~~~~~~~~~~~~~
+
+Some outcomes are fixed to the cycle by the scheduling rules of
+*Sobral-PBUF specification*, and we check those exactly when nothing else
+runs. A read takes the least wait that fits both the egress output and the
+bank, and both are used for four cycles a cell, so full cells whose requests
+are already waiting come out back to back, with ``rd<j>_valid`` high from
+the first beat of the first cell to the last beat of the last one. The
+latency run checks this with all banks awake:
+
+* on each port, six cells of one queue, the head in one bank and the rest
+  in the next (same-queue reads are taken four cycles apart, each without
+  a wait);
+* on each port, six cells each of two queues, requested alternately, with
+  the two heads in two banks and the rest in a third (reads taken ahead
+  with a wait of 2 or 3);
+* on port 3, five cells of queue 3 read from bank b, for b from 1 to 15.
+  Heads of the other queues hold the banks below, so the probe's head
+  takes bank b - 1 and its other cells bank b. Bank 0 cannot be reached
+  this way, because the probe's head always takes the lowest empty bank.
+
+The write lane of a port is also used for four cycles a cell, and a grant
+may come up to three cycles before the lane is free, so the second cell of a
+packet is sent right after the first. In the one-cell run each port writes
+packets of 5 to 8 beats alone and requests both cells 0 to 8 cycles after
+the last beat. Whenever the first response carries data, all beats of the
+packet must follow each other without an idle cycle, also when the read of
+the first cell has waited for its write. A request decided before the grant
+gets an empty response, and the cells are then requested again.
+
+Last in the latency run, each write port alone sends 90 packets of 5 beats
+at full rate. Each packet costs two cell slots of the lane, so after 120
+cycles of warm-up the port must take at least 300 beats in 480 cycles
+(5 beats in 8 cycles, the bound given for 5-beat packets).
+
 R10 to R13 and R18 concern the floorplan, routing, the b0 revision and scan,
 and are covered by the flow's own checks. R17 relies on the partition's
 assertion on an access to a sleeping bank, which every run with wakes and
@@ -274,8 +311,8 @@ takes the uncontended 7 cycles.
        response
      - ``+test=onecell``
    * - P2
-     - three requests for one queue 1 to 4 cycles apart; each cell once,
-       in order
+     - three requests for one queue 1 to 4 cycles apart, on every queue;
+       each cell once, in order
      - ``+test=onecell``
    * - P3, M3
      - a one-cell packet from wr0 or wr3 deferred into the bank that wakes
@@ -324,8 +361,8 @@ gate cell:
    python3 refmodel/check_trace.py order.log
 
 A full build takes about 100 seconds on four threads. The eleven runs
-together take about 3.5 seconds on RTL and simulate about 97,000 ``clk``
-cycles, none more than 16,000. The sign-off command repeats them on
+together take about 6 seconds on RTL and simulate about 121,000 ``clk``
+cycles, none more than 25,000. The sign-off command repeats them on
 netlists, so they are kept that short.
 
 Loops in the run sequences that call timed tasks have bounds held in
@@ -347,9 +384,11 @@ answered with a sharper test.
      - why the ports cannot show it
    * - Request queue of egress port 2 at the top, the decoded line of queue 0
        for a waiting oldest entry compares against 1
-     - Queues 0 and 1 belong to other ports. Every use of the decoded line
-       is masked with port 2's own queues, so the request still gets its
-       empty response at the same time.
+     - Queues 0 and 1 belong to other ports, so a request for either gets
+       an empty response. Every use of the decoded line is masked with port
+       2's own queues or needs a read outcome, which such a request never
+       has, and its fit is the empty response's either way. The request
+       still gets its empty response at the same time.
    * - Register port reset synchronizer, first flop stuck at 1
      - Assertion stays asynchronous, and the port leaves reset one
        ``reg_clk`` edge earlier. The interface only requires an access in
@@ -360,15 +399,18 @@ answered with a sharper test.
        only with valid, so only power changes.
    * - Write allocator, reset value of the write lane counter of port 3 set
        to 4
-     - Port 3 is outer, so its lane fits an ingress write at offset
-       ``3 + o(3)`` = 4 whenever the counter is 4 or less. The reset value
-       already fits, and no grant changes.
-   * - Pending write counter of bank 13 (P3), bit 1 of the decrement
-       inverted
-     - Only a write wait of 3 starts late. By the cycle contract
-       ``wr_wait`` = ``1 + o(i) + hops(i, k) - o(k)``, which for a bank of
-       P3 is 4, 2, 1 and 1 from ports 0 to 3, and a drain waits 1. Wait 3
-       occurs only in P1 and P2.
+     - The counter only feeds the send wait of the port's next grant, which
+       for the outer port 3 is 0 while the counter is 4 or less (offset
+       ``3 + o(3)`` = 4). The wait stays 0 through the count down, and no
+       grant changes.
+   * - Dequeue scheduler, the recent-dequeue bit of queue 10 left out of
+       the oldest request's wait selection
+     - The selection only picks the candidate's wait for a request that is
+       taken. A request for queue 10 dequeued in the three cycles before is
+       never taken while the queue holds a cell, because every way to fit
+       checks the queue's own recent bit, and for an empty queue the
+       empty response ignores the wait. The three-cycle wait itself is
+       checked on every queue in the one-cell run.
 
 Assumptions
 -----------

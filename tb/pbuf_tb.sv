@@ -1262,6 +1262,140 @@ module pbuf_tb;
     $display("FIGURE dequeue_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("dequeue latency %0d above the limit of %0d", worst, LATENCY_LIMIT));
+
+    run_back_to_back();
+    run_write_pacing();
+  endtask
+
+  // Beats of queued responses on one port, with no idle cycle from the first
+  // to the last
+  task automatic expect_stream(input int port, input int beats, input string what);
+    int waited;
+    int seen;
+    waited = 0;
+    while (rd_valid[port] !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("rd%0d: %s never started", port, what));
+    end
+    seen = 0;
+    while (seen < beats) begin
+      if (rd_valid[port] !== 1'b1)
+        fail($sformatf("rd%0d: %s has an idle cycle after %0d of %0d beats", port, what, seen, beats));
+      seen++;
+      @(negedge clk);
+    end
+  endtask
+
+  // Full cells read by one port from one bank and from two banks, with the
+  // requests already waiting. Each read takes the least wait that fits the
+  // egress output and the bank, and both uses last four cycles, so each cell
+  // follows the one before back to back.
+  task automatic run_back_to_back();
+    int cells = 6;
+    int queue;
+    int other;
+    note("queued reads from one bank and from two banks");
+    for (int j = 0; j < port_count; j++) begin
+      tm_mode[j] = 2;
+      script_wait[j] = 1'b0;
+      script_spacing[j] = 0;
+    end
+    for (int j = 0; j < port_count; j++) begin
+      queue = j;
+      other = j + 4;
+
+      // the head in the first empty bank, the rest together in the next
+      ingress(j, 64'h1 << queue, 4, 4, cells);
+      wait_ingress(300);
+      wait_cycles(40);
+      @(negedge clk);
+      for (int k = 0; k < cells; k++)
+        dequeue_now(j, queue);
+      expect_stream(j, 4 * cells, $sformatf("queue %0d from one bank", queue));
+      wait_responses(300);
+
+      // two heads in two banks, the rest together in a third
+      @(negedge clk);
+      in_rotate[j] = 1'b1;
+      in_last_queue[j] = other;
+      ingress_now(j, 64'h1 << queue | 64'h1 << other, 4, 4, 2 * cells);
+      wait_ingress(300);
+      wait_cycles(40);
+      @(negedge clk);
+      in_rotate[j] = 1'b0;
+      for (int k = 0; k < cells; k++) begin
+        dequeue_now(j, queue);
+        dequeue_now(j, other);
+      end
+      expect_stream(j, 8 * cells, $sformatf("queues %0d and %0d alternating", queue, other));
+      wait_responses(300);
+      check_all_read();
+    end
+    check_counters(1'b1);
+    run_bank_sweep();
+  endtask
+
+  // Queued reads from every bank but bank 0. Heads of other queues hold the
+  // banks below bank b, so the probe queue's head takes bank b - 1 and the
+  // rest of its cells bank b.
+  task automatic run_bank_sweep();
+    int cells = 5;
+    int probe = 3;
+    int bank_count = 16;
+    int fillers [$];
+    int held;
+    note("queued reads from every bank");
+    for (int q = 0; q < queue_count; q++)
+      if (q != probe)
+        fillers.push_back(q);
+    held = 0;
+    for (int b = 1; b < bank_count; b++) begin
+      while (held < b - 1) begin
+        ingress(fillers[held] % 4, 64'h1 << fillers[held], 4, 4, 1);
+        wait_ingress(200);
+        wait_cycles(8);
+        held++;
+      end
+      ingress(probe, 64'h1 << probe, 4, 4, cells);
+      wait_ingress(300);
+      wait_cycles(40);
+      @(negedge clk);
+      for (int k = 0; k < cells; k++)
+        dequeue_now(probe, probe);
+      expect_stream(probe, 4 * cells, $sformatf("queue %0d from bank %0d", probe, b));
+      wait_responses(300);
+    end
+    drain_all(2000);
+    check_counters(1'b1);
+  endtask
+
+  // One write port alone with 5-beat packets at full rate. Each packet costs
+  // two cell slots of the write lane, so the port takes 5 beats in 8 cycles
+  // once its assembly buffer is full.
+  task automatic run_write_pacing();
+    int packets = 90;
+    int warmup = 120;
+    int span = 480;
+    int beats_before;
+    int beats_taken;
+    note("write pacing of 5-beat packets");
+    for (int p = 0; p < port_count; p++) begin
+      ingress(p, 64'h1 << (p + 4), 5, 5, packets);
+      wait_cycles(warmup);
+      beats_before = count_write_beats[p];
+      wait_cycles(span);
+      beats_taken = count_write_beats[p] - beats_before;
+      note($sformatf("wr%0d took %0d beats in %0d cycles", p, beats_taken, span));
+      if (beats_taken * 8 < span * 5)
+        fail($sformatf("wr%0d took %0d beats of 5-beat packets in %0d cycles, expected %0d", p, beats_taken, span,
+                       span * 5 / 8));
+      wait_ingress(600);
+      wait_cycles(40);
+      drain_all(3000);
+    end
+    check_counters(1'b1);
   endtask
 
   task automatic background_traffic();
@@ -1909,7 +2043,44 @@ module pbuf_tb;
   endtask
 
   // Enqueue and dequeue meeting on a one-cell queue, back-to-back dequeues
+  task automatic packet_against_write(input int port, input int queue, input int length, input int offset);
+    int cells_before;
+    int waited;
+    int seen;
+    ingress(port, 64'h1 << queue, length, length, 1);
+    wait_ingress(300);
+    wait_cycles(offset);
+    dequeue_now(port, queue);
+    dequeue_now(port, queue);
+    cells_before = count_read_cells[port];
+    waited = 0;
+    while (rd_valid[port] !== 1'b1 && rd_empty[port] !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("rd%0d: no response for queue %0d", port, queue));
+    end
+    if (rd_valid[port] === 1'b1) begin
+      seen = 0;
+      while (seen < length) begin
+        if (rd_valid[port] !== 1'b1)
+          fail($sformatf("rd%0d: %0d-beat packet requested %0d cycles after its last beat has an idle cycle after %0d beats",
+                         port, length, offset, seen));
+        seen++;
+        @(negedge clk);
+      end
+    end
+    wait_responses(300);
+    while (count_read_cells[port] - cells_before < 2) begin
+      dequeue(port, queue);
+      wait_responses(300);
+    end
+    check_all_read();
+  endtask
+
   task automatic run_one_cell();
+    int last_length = 8;
+    int last_request_offset = 8;
     int last_offset = 4;
     int deltas = 11;
     int spacings = 4;
@@ -1951,24 +2122,38 @@ module pbuf_tb;
       end
     end
 
-    // Requests for a queue of three cells, 1 to 4 cycles apart, each port alone
+    // Requests for a queue of three cells, 1 to 4 cycles apart, each port
+    // alone, on every queue
     note("back-to-back requests for one queue");
-    for (int j = 0; j < port_count; j++) begin
-      queue = j + 8;
+    for (int q = 0; q < queue_count; q++) begin
+      queue = (q % 4) * 4 + q / 4;
       for (int spacing = 0; spacing < spacings; spacing++) begin
-        ingress(j, 64'h1 << queue, 1, 4, 3);
+        ingress(queue % 4, 64'h1 << queue, 1, 4, 3);
         wait_ingress(300);
         wait_cycles(30);
         @(negedge clk);
-        script_spacing[j] = spacing;
+        script_spacing[queue % 4] = spacing;
         for (int k = 0; k < 4; k++)
-          dequeue_now(j, queue);
+          dequeue_now(queue % 4, queue);
         wait_responses(300);
         check_all_read();
       end
       @(negedge clk);
-      script_spacing[j] = 0;
+      script_spacing[queue % 4] = 0;
     end
+
+    // Packets of two cells requested while they are written. The second
+    // cell is sent right after the first on the write lane, so when the read
+    // of the first cell waits for its write, the second still follows it back
+    // to back.
+    note("two-cell packets requested while they are written");
+    for (int j = 0; j < port_count; j++) begin
+      queue = j;
+      for (int length = 5; length <= last_length; length++)
+        for (int offset = 0; offset <= last_request_offset; offset++)
+          packet_against_write(j, queue, length, offset);
+    end
+    check_counters(1'b1);
 
     // every port at once, over a wider range
     note("one-cell queues on every port at once");
