@@ -68,11 +68,13 @@ The queue count is the parameter that moves the top's size most. The first
 synthesis of the top at 32 queues gave about 37,000 cells (SS, before scan
 and layout), against the plan's estimate of 14,000, so we set
 ``NUM_QUEUES`` to 16, the value that comes nearest. The top stays well above
-its estimate even so. The plan's figure left out most of the per-bank state
+its estimate even so: 36,347 cells at commit a75b197, after the stages that
+the full-rate scheduling and the 1.0 GHz timing added. The plan's figure left out most of the per-bank state
 that the scheduling rules need (64-bit free bitmaps with a first-free search
 for each of the 16 banks, binding and busy counters), the deferral buffer's
 lookup by cell identifier, and the request queues. The partition is below
-its estimate of 21,000 cells (12,249 at the first synthesis), because its
+its estimate of 21,000 cells (12,249 at the first synthesis, 14,840 with
+the six-cell assembly buffer and the waits), because its
 lanes and banks need registers and multiplexers but little control.
 Function is neither padded nor cut to move either figure.
 

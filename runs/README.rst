@@ -81,5 +81,26 @@ macros included. A dash means the stage was not reached.
      - 0
      - 105.1 x 118.0 um
 
+   * - :doc:`layout-a0`
+     - a75b197
+     - bank_group
+     - final views
+     - +46.8 ps placed, +5.8 ps routed
+     - 0
+     - +5.2 ps (FF)
+     - 12,089 tracks (25% reserve)
+     - 0
+     - 105.1 x 118.0 um
+   * - :doc:`layout-a0`
+     - a75b197
+     - slice
+     - detailed placement
+     - +20.2 ps
+     - 0
+     - -
+     - -
+     - -
+     - 535.2 x 125.3 um
+
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`.

@@ -39,6 +39,39 @@ their reasons in :doc:`../doc/verification` (Mutant survivors).
      - 18 of 20
      - 5
 
-The throughput figures miss the goal of 4,000 beats per 1,000 cycles on
-each side. The cause and the change under way are in the design review
-(finding D2). Coverage and gate-level simulation were not run.
+After decisions ahead
+---------------------
+
+With decisions taken ahead and a wait carried in the commands (commit
+06989b8), the workload rose to 3,738 written and 3,668 read beats per 1,000
+cycles, and the latency figure stayed at 11. The mutant check on that RTL
+first failed its bar (25 of 30), with three new survivors: the grant's send
+wait, the re-dequeue wait of one queue and the bank counter after a delayed
+read. Two got sharper checks (a packet's cells must come back unbroken when
+their requests wait at the top, and five cells of one queue are swept
+through every bank), and the check passed again at commit a75b197:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 77 s
+   figures: bench_write_beats_per_kcycle=3738 bench_read_beats_per_kcycle=3668
+            bench_dequeue_latency_cycles=11
+   PASS  mutants      2 of 2 items passed, 559 s
+     survivors 12, 15, 18, 29 (all) and 97 (control)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all
+     - control
+   * - 1c5f0cb
+     - 25 of 30 (failed)
+     - 19 of 20
+   * - a75b197
+     - 26 of 30
+     - 19 of 20
+
+The throughput figures still miss the goal of 4,000 beats per 1,000 cycles
+on each side, for the reason in the design review (finding D2). Coverage
+and gate-level simulation were not run.
