@@ -20,6 +20,7 @@ SDC_slice := $(CURDIR)/constraints/slice_func.sdc
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 # RTL of a level, as its design file lists it
 sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -41,7 +42,7 @@ endef
 
 .PHONY: FORCE help
 help:
-	@echo "targets: synth-bank_group synth-slice lint bench mutants model equiv-bank_group early ci signoff"
+	@echo "targets: synth-bank_group synth-slice lint bench mutants model equiv-bank_group early project-checks ci signoff"
 
 # synthesis
 # The top reads the partition as a black box until its timing view is built.
@@ -117,6 +118,7 @@ ci:
 	  step early-bank_group || true; \
 	  step floorplan-check || true; \
 	  step floorplan-check-case || true; \
+	  step project-checks-case || true; \
 	  step bank_group-abstract || true; \
 	fi; \
 	if step synth-slice; then step early-slice || true; fi; \
