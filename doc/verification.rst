@@ -342,7 +342,8 @@ allow:
 
 The last command replays ``tests/cases/trace_good.log`` and its copy
 ``tests/cases/trace_corrupt.log``, which differs in one data beat, and
-passes only when the checker rejects the copy.
+passes only when the checker rejects the copy. Both are short inputs of
+45 events in the ``+trace`` format, kept with the project's own test inputs.
 
 Building and running
 --------------------

@@ -103,4 +103,7 @@ macros included. A dash means the stage was not reached.
      - 535.2 x 125.3 um
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
-the top's margins in :doc:`top-tie-cells`.
+the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
+``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),
+``make runs/bank_group_route.png`` the routed partition, and
+``make runs/<level>_small.png`` makes the small copy.
