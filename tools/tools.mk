@@ -31,6 +31,9 @@ equiv_command = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) \
   tools/equiv.sh pbuf_$(1) $(2) $(3) $(4) "$(5)" -- $(6)
 equiv_summary = grep -h 'Verdict' $(1)
 
+# the router's own settings for the top's route stages
+ROUTER_SETTINGS_slice := $(CURDIR)/tools/router_slice.tcl
+
 # the router runs a script: $(call pnr_command,SCRIPT,LOG)
 pnr_command = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
 
