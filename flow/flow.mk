@@ -192,3 +192,32 @@ runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl
 	cd $(FINAL_DIR) && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DIR)/final.def \
 	  FLOW_MACRO_LEFS="$(MACRO_LEFS_bank_group)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IMAGE=$(FLOW_ROOT)/$@ \
 	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || (tail -25 picture.log; exit 1)
+
+# top from the clock tree to routing and the final database, on the routed partition's views
+SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
+SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/slice/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
+$(eval $(call layout_stage,slice,cts,place_detail))
+$(eval $(call layout_stage,slice,route_global,cts))
+$(eval $(call layout_stage,slice,route_detail,route_global))
+$(eval $(call layout_stage,slice,final,route_detail))
+SLICE_ROUTE_TARGETS := $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/slice/$(stage).odb)
+$(SLICE_ROUTE_TARGETS): private MACRO_LEFS_slice := $(SLICE_VIEW_LEFS)
+$(SLICE_ROUTE_TARGETS): private MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(SLICE_ROUTE_TARGETS): private export FLOW_PARTITION_VIEWS := $(FINAL_VIEWS)
+$(SLICE_ROUTE_TARGETS): private export FLOW_ROUTER_SETTINGS := $(ROUTER_SETTINGS_slice)
+$(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(slice_$(stage)_inputs))),\
+  $(sort $(foreach stage,$(ROUTE_STAGES),$(slice_$(stage)_inputs)))),$(eval $(call content_stamp,slice,$(file))))
+
+# GDS of the top: the cells and the routed partitions, with the register files and banks as black boxes
+SLICE_DIR := $(LAYOUT_BUILD)/slice
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(FINAL_DIR)/final.gds $(FLOW_DIR)/merge_gds.py
+	@echo "layout: slice gds"
+	@$(PYTHON) $(FLOW_DIR)/merge_gds.py --def $(SLICE_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_VIEW_LEFS) \
+	  --gds $(CELL_GDS) $(FINAL_DIR)/final.gds --black-box fakeregfile_128x64 $(MACRO_EMPTY_bank_group) --out $@ \
+	  > $(SLICE_DIR)/gds.log 2>&1 || { tail -25 $(SLICE_DIR)/gds.log; false; }
+	@tail -3 $(SLICE_DIR)/gds.log
+
+.PHONY: slice-final
+slice-final: $(SLICE_DIR)/final.gds

@@ -102,6 +102,17 @@ macros included. A dash means the stage was not reached.
      - -
      - 535.2 x 125.3 um
 
+   * - :doc:`top-first-route`
+     - 1c5f0cb
+     - slice
+     - final (detailed route stopped)
+     - -45.9 ps (SS, extracted)
+     - -654 ps
+     - +7.5 ps (FF)
+     - 3,769 tracks
+     - 5,609
+     - 535.2 x 125.4 um
+
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),

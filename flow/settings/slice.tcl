@@ -58,3 +58,30 @@ set place_padding 1
 # repair may size the scan flops and clock gates, but never brings in a flop without a scan twin
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set report_paths 10
+
+# timing corners
+set timing_corners {ss ff}
+
+# clock tree
+set cts_layer_min M4
+set cts_wire_layer M5
+set cts_max_skew 30
+set cts_max_slew 40
+set cts_cluster_size 24
+set setup_margin 20
+set hold_margin 10
+set scan_hold_margin 3
+set hold_buffer_percent 40
+
+# global route
+set route_adjustment 0.25
+
+# detailed route
+set droute_end_iter 64
+set droute_time_limit 1800
+set routed_repair_rounds 2
+set routed_setup_margin 5
+set routed_hold_margin 5
+
+# final
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,91 @@
+# Top loading with the slow and the fast corner, each with the partition's own view
+
+source $::env(FLOW_SETTINGS)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $flow_threads
+
+# libraries
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(FLOW_MACRO_LEFS) {
+  read_lef $lef
+}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  set tag [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE INVBUF SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+    }
+  }
+  # the register files have a typical view only, read at every corner
+  foreach lib $::env(FLOW_MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_$corner.lib
+}
+
+read_db $::env(FLOW_INPUT)
+
+# The router's own settings for the top, if the tools give any. Without them its repair at global route put
+# 19,000 buffers on nets over the partitions against switching neighbours, which no limit asks for.
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+
+# timing
+# The port budgets count from the mean clock arrival, so the constraints are read again once parasitics exist.
+if {![info exists clock_tree_built]} {
+  set clock_tree_built 0
+}
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+read_constraints
+
+proc count_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc save_stage {name} {
+  write_db $::env(FLOW_BUILD)/$name.odb
+  write_def $::env(FLOW_BUILD)/$name.def
+}
+
+proc report_stage {name} {
+  set report $::env(FLOW_BUILD)/$name.timing.rpt
+  report_worst_slack -max > $report
+  report_worst_slack -min >> $report
+  report_checks -path_delay max -group_path_count $::report_paths -sort_by_slack -format end >> $report
+  report_checks -path_delay min -group_path_count $::report_paths -sort_by_slack -format end >> $report
+  report_checks -path_delay max -group_path_count $::report_paths -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -group_path_count $::report_paths -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} >> $report
+  report_tns >> $report
+  report_clock_skew >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts "stage $name: setup wns [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold wns [sta::worst_slack -min] tns [sta::total_negative_slack -min]"
+  report_design_area
+}
+
+# shift-mode hold on the chains and the scan enable tree, with scan_en free
+proc repair_shift_hold {stage} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  repair_design
+  repair_timing -hold -hold_margin $::scan_hold_margin -max_buffer_percent $::hold_buffer_percent
+  puts "$stage: with scan_en free, hold wns [sta::worst_slack -min] tns [sta::total_negative_slack -min]"
+  read_constraints
+}

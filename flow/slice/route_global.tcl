@@ -1,0 +1,31 @@
+# Top global route, and repair on its parasitics
+
+set clock_tree_built 1
+source $::env(FLOW_ROOT)/flow/slice/load_corners.tcl
+
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $cts_layer_min-$route_layer_max
+set_dont_use $place_dont_use
+set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment
+
+# Overflow does not stop the stage, so that detailed routing can show where it fails on a crowded floorplan.
+set congestion_report $::env(FLOW_BUILD)/route_global.congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
+puts "route_global: first route, setup wns [sta::worst_slack -max] hold wns [sta::worst_slack -min]"
+
+# repair, then the routes of the cells it touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_shift_hold route_global
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+report_stage route_global
+write_guides $::env(FLOW_BUILD)/route_global.guide
+save_stage route_global
