@@ -225,3 +225,13 @@ the test or run that covers it. Bench runs are named by their plusargs
        on their side clear the global route but cannot reach their M4 pins.
      - partition detailed route (:doc:`../runs/partition-lane-congestion`,
        :doc:`../runs/partition-first-route`)
+   * - D4
+     - Over the partitions the top has only M7, which runs north to south, so
+       every top wire that goes east or west past the top region (clock,
+       reset, register port, scan, and the ports of P2 and P3 that the top
+       drives) must take the 5 um north strip or the 2 um margins. The first
+       route of the top left 5,609 violations there, near the west end of P2.
+     - serious
+     - Open. The strip and margins are to be sized from the count of nets
+       that cross them, before the outline is frozen.
+     - top detailed route (:doc:`../runs/top-first-route`)

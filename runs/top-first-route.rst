@@ -139,8 +139,8 @@ That first run was stopped in the detailed router's second pass. The router
 settings that turn the repeaters off are the tools' own, so the top's loader
 sources a file named by ``FLOW_ROUTER_SETTINGS`` after reading the
 database, and the make rule passes ``ROUTER_SETTINGS_slice`` into it. That
-file belongs with the tools' other files and is not there yet, so this run
-named a file of its own build folder on the make command line.
+file now stands with the tools' other files; this run named an equal file
+of its own build folder on the make command line.
 
 Routing
 -------
