@@ -96,10 +96,18 @@ $(BANK_GROUP_ABSTRACT)/pbuf_bank_group.lef: $(BANK_GROUP_ABSTRACT)/pbuf_bank_gro
 bank_group-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(BANK_GROUP_ABSTRACT)/pbuf_bank_group_$(corner).lib)
 
 # pictures of the placed levels
+# The drawing is made full size in the build folder, and the copy kept in runs/ is cut to 1600 pixels and 64
+# colours to keep the repository small. $(call draw_layout,FOLDER,DEF,MACRO_LEFS,PICTURE)
+define draw_layout
+	cd $(1) && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(2) FLOW_MACRO_LEFS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_IMAGE=$(1)/picture.png $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 \
+	  || (tail -25 picture.log; exit 1)
+	convert $(1)/picture.png -resize '1600x>' -colors 64 $(4)
+endef
+
+.PRECIOUS: runs/%.png
 runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl
-	cd $(LAYOUT_BUILD)/$* && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(LAYOUT_BUILD)/$*/place_detail.def \
-	  FLOW_MACRO_LEFS="$(MACRO_LEFS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IMAGE=$(FLOW_ROOT)/$@ \
-	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || (tail -25 picture.log; exit 1)
+	$(call draw_layout,$(LAYOUT_BUILD)/$*,$(LAYOUT_BUILD)/$*/place_detail.def,$(MACRO_LEFS_$*),$(FLOW_ROOT)/$@)
 
 # floorplan and scan targets of the placed levels
 .PHONY: layout-bank_group layout-slice floorplan-check floorplan-check-slice
@@ -140,10 +148,6 @@ sdc-check-case: $(NETLIST_bank_group)
 	@! $(MAKE) --no-print-directory LAYOUT_BUILD=$(SDC_CASE_BUILD) SDC_bank_group=$(SDC_CASE_BUILD)/bank_group_func.sdc \
 	  NETLIST_bank_group=$(NETLIST_bank_group) $(SDC_CASE_BUILD)/bank_group/floorplan.odb > $(SDC_CASE_BUILD)/out.txt 2>&1
 	@grep 'a constraint matches nothing' $(SDC_CASE_BUILD)/out.txt
-
-# small copy of a picture for the README
-runs/%_small.png: runs/%.png
-	convert $< -resize 1000x $@
 
 # partition from the clock tree to routing and the final database
 ROUTE_STAGES := cts route_global route_detail final
@@ -189,14 +193,12 @@ bank_group-final: $(FINAL_DIR)/final.gds $(FINAL_VIEWS)/pbuf_bank_group.lef \
 
 # picture of the routed partition
 runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl
-	cd $(FINAL_DIR) && env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DIR)/final.def \
-	  FLOW_MACRO_LEFS="$(MACRO_LEFS_bank_group)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IMAGE=$(FLOW_ROOT)/$@ \
-	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || (tail -25 picture.log; exit 1)
+	$(call draw_layout,$(FINAL_DIR),$(FINAL_DIR)/final.def,$(MACRO_LEFS_bank_group),$(FLOW_ROOT)/$@)
 
 # top from the clock tree to routing and the final database, on the routed partition's views
 SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
 SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
-$(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/slice/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
 $(eval $(call layout_stage,slice,cts,place_detail))
 $(eval $(call layout_stage,slice,route_global,cts))
 $(eval $(call layout_stage,slice,route_detail,route_global))

@@ -20,13 +20,23 @@ foreach corner $timing_corners {
       read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
     }
   }
-  # the banks have a typical view only, read at every corner
+  # the SRAMs have a typical view only, read at every corner
   foreach lib $::env(FLOW_MACRO_LIBS) {
     read_liberty -corner $corner $lib
+  }
+  # the top reads the routed partition's own view of each corner
+  if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+    read_liberty -corner $corner $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_$corner.lib
   }
 }
 
 read_db $::env(FLOW_INPUT)
+
+# The router's own settings, where the tools give any. Without them its repair at global route put 19,000
+# buffers on the top's nets over the partitions against switching neighbours, which no limit asks for.
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 

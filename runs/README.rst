@@ -116,5 +116,5 @@ macros included. A dash means the stage was not reached.
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),
-``make runs/bank_group_route.png`` the routed partition, and
-``make runs/<level>_small.png`` makes the small copy.
+``make runs/bank_group_route.png`` the routed partition. Each is drawn full
+size in the build folder and kept here at 1,600 pixels wide and 64 colours.

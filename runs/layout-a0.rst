@@ -9,7 +9,7 @@ and taken through the flow with ``make layout-slice`` and
 from the abstract and SS view of the partition's placed database, so its
 figures rest on that view and are estimates.
 
-.. image:: slice_small.png
+.. image:: slice.png
    :width: 100%
 
 .. list-table::

@@ -8,7 +8,7 @@ stitch and detailed placement with ``make layout-slice``. The top placed the
 partition from the abstract and SS timing view written from the partition's
 placed database, so its figures rest on that view and are estimates.
 
-.. image:: slice_small.png
+.. image:: slice.png
    :width: 100%
 
 .. list-table::

@@ -1,6 +1,6 @@
 # Top clock tree, scan enable tree, and setup and hold repair on the placement
 
-source $::env(FLOW_ROOT)/flow/slice/load_corners.tcl
+source $::env(FLOW_ROOT)/flow/load_corners.tcl
 
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $cts_layer_min-$route_layer_max
 set_dont_use $place_dont_use
