@@ -44,7 +44,7 @@ stage_extra_scan_stitch := $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/floorplan.py
 # level, stage, previous stage
 define layout_stage
 $(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(FLOW_DIR)/load.tcl \
-  $(FLOW_DIR)/settings/$(1).tcl $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) \
+  $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/settings/common.tcl $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) \
   $(if $(3),$(LAYOUT_BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1)))
 $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
 	@mkdir -p $$(@D)
@@ -73,7 +73,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),place_detai
 
 # partition abstract for the top: LEF and one timing view a session, from the placed database
 ABSTRACT_CORNERS := ss tt ff
-ABSTRACT_INPUTS := $(FLOW_DIR)/bank_group/abstract.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/bank_group.tcl \
+ABSTRACT_INPUTS := $(FLOW_DIR)/bank_group/abstract.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/bank_group.tcl $(FLOW_DIR)/settings/common.tcl \
   $(SDC_bank_group) $(LAYOUT_BUILD)/bank_group/place_detail.odb
 
 # the views take no driving cell, which would be counted into every arc

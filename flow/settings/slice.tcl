@@ -1,8 +1,9 @@
 # pbuf_slice flow settings
 
+source [file join [file dirname [info script]] common.tcl]
+
 # design
 set design pbuf_slice
-set flow_threads 4
 
 # floorplan
 set fp_partition pbuf_bank_group
@@ -50,38 +51,11 @@ set check_setup_fatal 0
 # the reset synchronizers' flops reset asynchronously, and the kit has no such scan flop
 set scan_exempt {u_core_reset_sync.* u_reg_reset_sync.*}
 
-# placement
+# routing layers
 set route_layer_min M2
 set route_layer_max M7
-set place_density 0.62
-set place_padding 1
-# repair may size the scan flops and clock gates, but never brings in a flop without a scan twin
-set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
-set report_paths 10
-
-# timing corners
-set timing_corners {ss ff}
-
-# clock tree
-set cts_layer_min M4
-set cts_wire_layer M5
-set cts_max_skew 30
-set cts_max_slew 40
-set cts_cluster_size 24
-set setup_margin 20
-set hold_margin 10
-set scan_hold_margin 3
-set hold_buffer_percent 40
-
-# global route
-set route_adjustment 0.25
 
 # detailed route
-set droute_end_iter 64
 set droute_time_limit 1800
 set routed_repair_rounds 2
-set routed_setup_margin 5
-set routed_hold_margin 5
 
-# final
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
