@@ -7,7 +7,8 @@ import re
 import sys
 import tomllib
 
-from floorplan import ROW_HEIGHT, base_name, bit_index, read_settings, tcl_words
+from floorplan import base_name, bit_index, read_settings, tcl_words
+from layout_files import read_def, read_lefs
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # the specification's targets for the partition
@@ -18,87 +19,6 @@ TOP_CHAINS = {"clk": 3, "reg_clk": 1}
 CHAINS_PER_PARTITION = 4
 CLOCK_CELLS = ("BUF", "INV", "ICG", "CKINV", "HB")
 EDGE_TOLERANCE = 0.5
-
-
-def read_lefs(paths):
-    masters = {}
-    for path in paths:
-        master = None
-        pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                master = {"name": words[1], "pins": {}, "width": 0.0, "height": 0.0, "block": False}
-                masters[words[1]] = master
-            elif master is None:
-                continue
-            elif words[0] == "CLASS" and pin is None:
-                master["block"] = words[1] == "BLOCK"
-            elif words[0] == "SIZE":
-                master["width"], master["height"] = float(words[1]), float(words[3])
-            elif words[0] == "PIN":
-                pin = words[1]
-                master["pins"][pin] = "INPUT"
-            elif words[0] == "DIRECTION" and pin:
-                master["pins"][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-    return masters
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_def(path):
-    text = open(path).read()
-    layout = {"components": {}, "pins": {}, "nets": {}, "rows": []}
-    layout["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    dbu = layout["dbu"]
-    die = [float(value) / dbu for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
-    layout["die"] = die
-    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (float(value) for value in match.groups())
-        layout["rows"].append((x / dbu, y / dbu, (x + count_x * step_x) / dbu, (y + (count_y - 1) * step_y) / dbu + ROW_HEIGHT))
-
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for statement in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
-        if not match:
-            continue
-        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", match.group(3))
-        layout["components"][unescape(match.group(1))] = {
-            "master": match.group(2),
-            "status": place.group(1) if place else "UNPLACED",
-            "x": float(place.group(2)) / dbu if place else None,
-            "y": float(place.group(3)) / dbu if place else None,
-            "orient": place.group(4) if place else None,
-        }
-
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
-    for statement in (section.group(1).split(";") if section else []):
-        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
-        if not match:
-            continue
-        layer = re.search(r"LAYER\s+(\S+)", statement)
-        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
-        layout["pins"][unescape(match.group(1))] = {
-            "net": unescape(match.group(2)),
-            "layer": layer.group(1) if layer else None,
-            "x": float(place.group(2)) / dbu if place else None,
-            "y": float(place.group(3)) / dbu if place else None,
-        }
-
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    for statement in (section.group(1).split(";") if section else []):
-        match = re.search(r"-\s+(\S+)(.*)", statement, re.S)
-        if not match:
-            continue
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
-        layout["nets"][unescape(match.group(1))] = [(unescape(inst), unescape(pin)) for inst, pin in connections]
-    return layout
 
 
 class Report:

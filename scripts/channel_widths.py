@@ -3,8 +3,10 @@
 
 import argparse
 import sys
+from pathlib import Path
 
-from def_reader import read_def, read_lef_sizes
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from layout_files import read_def, read_lef_sizes
 
 # the specification's limit, um
 CHANNEL_WIDTH = 10.0

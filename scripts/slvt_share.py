@@ -4,8 +4,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
-from def_reader import read_def
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from layout_files import read_def
 
 # the specification's limit
 SLVT_SHARE = 0.28
