@@ -46,8 +46,7 @@ set pdn_v6_cut_pitch 0.078
 # scan
 set scan_domains {clk clk clk reg_clk}
 set scan_first_chain 16
-# the partition views time no constant output, so the partner inputs of those bits stay untimed at the top
-set check_setup_fatal 0
+set check_setup_fatal 1
 # the reset synchronizers' flops reset asynchronously, and the kit has no such scan flop
 set scan_exempt {u_core_reset_sync.* u_reg_reset_sync.*}
 
