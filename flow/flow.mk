@@ -43,7 +43,7 @@ stage_extra_scan_stitch := $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/floorplan.py
 
 # level, stage, previous stage
 define layout_stage
-$(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(FLOW_DIR)/load.tcl \
+$(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/read_lefs.tcl \
   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/settings/common.tcl $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) \
   $(if $(3),$(LAYOUT_BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1)))
 $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
@@ -73,7 +73,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),place_detai
 
 # partition abstract for the top: LEF and one timing view a session, from the placed database
 ABSTRACT_CORNERS := ss tt ff
-ABSTRACT_INPUTS := $(FLOW_DIR)/bank_group/abstract.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/bank_group.tcl $(FLOW_DIR)/settings/common.tcl \
+ABSTRACT_INPUTS := $(FLOW_DIR)/bank_group/abstract.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/read_lefs.tcl $(FLOW_DIR)/settings/bank_group.tcl $(FLOW_DIR)/settings/common.tcl \
   $(SDC_bank_group) $(LAYOUT_BUILD)/bank_group/place_detail.odb
 
 # the views take no driving cell, which would be counted into every arc
@@ -106,7 +106,7 @@ define draw_layout
 endef
 
 .PRECIOUS: runs/%.png
-runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl
+runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
 	$(call draw_layout,$(LAYOUT_BUILD)/$*,$(LAYOUT_BUILD)/$*/place_detail.def,$(MACRO_LEFS_$*),$(FLOW_ROOT)/$@)
 
 # floorplan and scan targets of the placed levels
@@ -192,7 +192,7 @@ bank_group-final: $(FINAL_DIR)/final.gds $(FINAL_VIEWS)/pbuf_bank_group.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib $(FINAL_VIEWS)/pbuf_bank_group_$(corner).spef)
 
 # picture of the routed partition
-runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl
+runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
 	$(call draw_layout,$(FINAL_DIR),$(FINAL_DIR)/final.def,$(MACRO_LEFS_bank_group),$(FLOW_ROOT)/$@)
 
 # top from the clock tree to routing and the final database, on the routed partition's views

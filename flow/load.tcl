@@ -1,17 +1,10 @@
 # Design loading for every stage
 
 source $::env(FLOW_SETTINGS)
-set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $flow_threads
 
 # libraries
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(FLOW_MACRO_LEFS) {
-  read_lef $lef
-}
+source $::env(FLOW_ROOT)/flow/read_lefs.tcl
 set corner [string toupper [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {

@@ -136,7 +136,7 @@ wires of those buffers filled the strips:
      - 3,769 tracks
 
 That first run was stopped in the detailed router's second pass. The router
-settings that turn the repeaters off are the tools' own, so the top's loader
+settings that turn the repeaters off are the tools' own, so the stages' loader
 sources a file named by ``FLOW_ROUTER_SETTINGS`` after reading the
 database, and the make rule passes ``ROUTER_SETTINGS_slice`` into it. That
 file now stands with the tools' other files; this run named an equal file

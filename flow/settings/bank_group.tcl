@@ -53,6 +53,8 @@ set route_layer_min M2
 set route_layer_max M6
 
 # clock tree
+# clock pins of macros and partitions, whose arrival the stage prints
+set cts_report_pins {*u_macro/clk}
 set bank_clock_pin clk
 
 # detailed route

@@ -54,6 +54,10 @@ set scan_exempt {u_core_reset_sync.* u_reg_reset_sync.*}
 set route_layer_min M2
 set route_layer_max M7
 
+# clock tree
+# clock pins of macros and partitions, whose arrival the stage prints
+set cts_report_pins {u_group*/clk *u_macro/?clk}
+
 # detailed route
 set droute_time_limit 1800
 set routed_repair_rounds 2
