@@ -69,5 +69,15 @@ queue field and the down-bus register (see commit 1c5f0cb).
      - 0
      - 36,347
 
+The sign-off command's clock check on the routed partition (commit 877b0cf)
+still finds one clock pin over the slew limit at TT, the row that stands in
+``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 10 items passed, 925 s
+     fail slew/func/TT: 72.449 ps (at most 60), u_ingress.u_beat_data.data_out[119]$_DFF_P_/CLK; 1 of 5187 pins over
+     fail slew/shift/TT: 72.449 ps (at most 60), u_ingress.u_beat_data.data_out[119]$_DFF_P_/CLK; 1 of 5187 pins over
+
 Not run: the top's clock tree, routing and views, hold at the top, shift
 mode at the top, IR drop and a whole sign-off of the top.
