@@ -161,8 +161,10 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        ``WAKE_DELAY`` is rewritten between 40 and 3 every 37 cycles. After
        each burst ``STATUS`` must show the deferral buffer empty and no
        state disagreement. ``WAKES`` and ``DEFERRED_CELLS`` must have
-       counted. Last, four rounds of the binding check described below.
-     - C6, R1 wake with the awake banks full, R2, R14, R17, bank binding
+       counted. Then four rounds of the binding check and last the wake
+       delay check, both described below.
+     - C6, R1 wake with the awake banks full, R2, R14, R17, bank binding,
+       ``WAKE_DELAY`` 0 taken as 1
    * - ``+test=deferral``
      - ``SPARE_COUNT`` 0 and ``WAKE_DELAY`` 50. Twelve times, two one-cell
        packets for two queues of one port are written while its bank wakes,
@@ -241,6 +243,22 @@ its own bound one, so ``WAKES`` must not count and ``BANK_AWAKE`` must not
 change. When both cells are read, every bank must sleep. Over the four
 rounds every bank is the kept one once, so a bank that loses its binding
 while it holds cells, or keeps it while it is empty, is seen.
+
+The wake delay check repeats one profile with ``WAKE_DELAY`` 1, 0 and 24.
+With every bank asleep and no spares, write port 1 sends eight one-cell
+packets for queue 1 at full rate, and they are read back and compared.
+Then ``SPARE_COUNT`` is set to 16, and we count the cycles from the start
+of that write until ``BANK_AWAKE`` reads all sixteen banks. Delays 0 and 1
+must each give one wake and the same ``DEFERRED_CELLS`` count, and must
+wake all banks within 30 cycles of each other (about one register read,
+which is the resolution of the poll). Delay 24 must defer more cells and
+take at least 384 cycles longer (16 wakes of 24 cycles), which shows that
+both measures follow the delay. On the RTL, delays 1 and 0 defer one of
+the eight cells and wake every bank in 110 cycles, while delay 24 defers six
+and takes 826. With the wake control changed on a copy of the RTL to
+pass a delay of 0 through unchanged, the check fails, because each wake then
+lasts 256 cycles and ``BANK_AWAKE`` still shows only ten banks at the end
+of the poll.
 
 Pacing checks
 ~~~~~~~~~~~~~
@@ -362,13 +380,67 @@ gate cell:
    python3 refmodel/check_trace.py order.log
 
 A full build takes about 100 seconds on four threads. The eleven runs
-together take about 6 seconds on RTL and simulate about 121,000 ``clk``
+together take about 7 seconds on RTL and simulate about 125,000 ``clk``
 cycles, none more than 25,000. The sign-off command repeats them on
 netlists, so they are kept that short.
 
 Loops in the run sequences that call timed tasks have bounds held in
 variables, because a constant bound lets the simulator unroll them and the
 generated code then takes many minutes to compile.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over all
+eleven runs, with a bar of 90% for each. The slice's figures below come
+from ``signoff run signoff/slice.toml --only bench,coverage`` and the
+partition's from ``signoff run signoff/bank_group.toml --only coverage``,
+both on revision a0 with the wake delay check in place. The runs before
+that check gave exactly the same counts, because every point that the
+eleven runs miss is out of reach from the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - slice
+     - 1,631 of 1,637 (99.6%)
+     - 590 of 594 (99.3%)
+   * - partition
+     - 354 of 358 (98.9%)
+     - 153 of 155 (98.7%)
+
+The points not reached are listed below. The partition's two are the
+first two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why no input reaches it
+   * - ``pbuf_ingress`` lines 197 to 200, a grant that arrives while
+       another send still waits (second slot of the send queue)
+     - A grant with wait w starts its send w cycles after it arrives. The
+       top books the write lane four cycles a cell and takes a port's
+       candidate only while the lane wait is at most three, so the port's
+       next grant comes at least w + 1 cycles later, after the first send
+       has started. The second slot is never filled, and the ingress
+       assertion on a full send queue watches for it.
+   * - ``pbuf_sleep_control`` line 41, a wake delay of 0
+     - The top's wake control takes a ``WAKE_DELAY`` of 0 as 1 before the
+       wake command is sent, so the partition never receives 0. The wake
+       delay check drives 0 through the register and judges it at the
+       ports.
+   * - ``pbuf_wake_control`` line 73, a spare count above 16
+     - The register file writes 16 for any ``SPARE_COUNT`` value above 16,
+       so the field never holds more.
+   * - ``pbuf_wake_control`` lines 198 and 199, a bank state mismatch
+     - This sets ``STATUS`` bit 2 when a partition's reported bank state
+       differs from the top's for 15 cycles. Both count the same delay from
+       the same wake command, so only a fault in the design sets it. The
+       bench reads the bit after every drain and requires it low.
 
 Mutant survivors
 ----------------

@@ -1576,6 +1576,52 @@ module pbuf_tb;
     finish_traffic();
   endtask
 
+  // Deferred cells and time to wake every bank, for one wake delay
+  task automatic wake_profile(input int delay, input int cells, output int deferred, output int woken,
+                              output int all_awake_cycles);
+    logic [31:0] wakes_before;
+    logic [31:0] deferred_before;
+    logic [31:0] value;
+    int start;
+    int read_before;
+    register_write(WAKE_DELAY, delay);
+    wait_awake(16'h0000, 100);
+    wait_cycles(40);
+
+    register_read(WAKES, wakes_before);
+    register_read(DEFERRED_CELLS, deferred_before);
+    ingress(1, 64'h1 << 1, 4, 4, cells);
+    wait_ingress(500);
+    wait_cycles(40);
+    register_read(WAKES, value);
+    woken = value - wakes_before;
+    register_read(DEFERRED_CELLS, value);
+    deferred = value - deferred_before;
+
+    read_before = count_read_cells[1];
+    @(negedge clk);
+    tm_mode[1] = 2;
+    script_wait[1] = 1'b0;
+    script_spacing[1] = 0;
+    for (int k = 0; k < cells; k++)
+      dequeue_now(1, 1);
+    wait_responses(1000);
+    check_all_read();
+    if (count_read_cells[1] - read_before != cells)
+      fail($sformatf("%0d of %0d cells came back with WAKE_DELAY %0d", count_read_cells[1] - read_before, cells, delay));
+    wait_awake(16'h0000, 100);
+    wait_cycles(40);
+
+    start = cycle;
+    register_write(SPARE_COUNT, 16);
+    wait_awake(16'hFFFF, 100);
+    all_awake_cycles = cycle - start;
+    register_write(SPARE_COUNT, 0);
+    wait_awake(16'h0000, 100);
+    note($sformatf("WAKE_DELAY %0d: %0d of %0d cells deferred, %0d wakes, all banks awake after %0d cycles",
+                   delay, deferred, cells, woken, all_awake_cycles));
+  endtask
+
   // Wakes: SPARE_COUNT = 0 with every bank asleep, repeated wakes, delay writes mid-wake
   task automatic run_wakes();
     int bursts = 2;
@@ -1584,6 +1630,17 @@ module pbuf_tb;
     logic [15:0] kept_banks;
     logic [31:0] value;
     logic [31:0] wakes_before;
+    int profile_cells = 8;
+    int awake_slack = 30;
+    int deferred_one;
+    int deferred_zero;
+    int deferred_long;
+    int woken_one;
+    int woken_zero;
+    int woken_long;
+    int awake_one;
+    int awake_zero;
+    int awake_long;
     power_on();
     strict_empty = 1'b1;
     settle_cycles = 400;
@@ -1716,6 +1773,25 @@ module pbuf_tb;
       check_all_read();
       wait_awake(16'h0000, 100);
     end
+
+    // The same wakes with delays 1 and 0 must look alike at the ports. A
+    // delay of 24 shows that both measures follow the delay.
+    note("WAKE_DELAY 0 against 1");
+    wake_profile(1, profile_cells, deferred_one, woken_one, awake_one);
+    wake_profile(0, profile_cells, deferred_zero, woken_zero, awake_zero);
+    wake_profile(24, profile_cells, deferred_long, woken_long, awake_long);
+    if (woken_one != 1 || woken_zero != 1 || woken_long != 1)
+      fail($sformatf("wakes for %0d cells of one port: %0d, %0d and %0d with WAKE_DELAY 1, 0 and 24, expected one each",
+                     profile_cells, woken_one, woken_zero, woken_long));
+    if (deferred_zero != deferred_one)
+      fail($sformatf("%0d cells deferred with WAKE_DELAY 0 and %0d with 1", deferred_zero, deferred_one));
+    if (deferred_long <= deferred_one)
+      fail($sformatf("%0d cells deferred with WAKE_DELAY 24, no more than the %0d with 1", deferred_long, deferred_one));
+    if (awake_zero > awake_one + awake_slack || awake_one > awake_zero + awake_slack)
+      fail($sformatf("all banks awake after %0d cycles with WAKE_DELAY 0 and %0d with 1", awake_zero, awake_one));
+    if (awake_long < awake_one + 16 * 24)
+      fail($sformatf("all banks awake after %0d cycles with WAKE_DELAY 24 and %0d with 1", awake_long, awake_one));
+    register_write(WAKE_DELAY, 16);
     check_counters(1'b1);
   endtask
 
