@@ -21,6 +21,7 @@ SDC_slice := $(CURDIR)/constraints/slice_func.sdc
 include tools/tools.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include scripts/sim_checks.mk
 
 # RTL of a level, as its design file lists it
 sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

@@ -442,6 +442,129 @@ first two rows.
        the same wake command, so only a fault in the design sets it. The
        bench reads the bit after every drain and requires it low.
 
+Project checks
+--------------
+
+The sign-off command does not simulate resets in four states or shift the
+scan chains, so the project has short checks of its own for both. Each is a
+make target, and each has a case under ``tests/cases`` on which it must fail
+with the expected message, which CI runs.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make four-state`` runs a short simulation of ``pbuf_slice`` in four
+states, once on the RTL with the macro models and the kit's clock gate
+model, and once on the synthesized netlists of the top and the partition
+with the kit's cell models. Flops without reset start at x, so an output
+that depends on one stays unknown until the logic behind it is loaded. The
+testbench, ``tests/four_state/four_state_tb.sv``, drives every input to a
+known value from the start, holds ``reg_rst_n`` low for 8 ``reg_clk``
+cycles and ``rst_n`` for 48 ``clk`` cycles, and releases the register port
+first. It then runs 200 idle cycles, a little traffic and 300 more idle
+cycles. In the traffic every write port sends a four-beat and a six-beat
+packet to its own queue, every egress port dequeues the three cells and asks
+once for an empty queue (port + 4), and the register port reads ``ID``,
+writes and reads back ``THRESHOLD0`` and reads an unmapped address.
+
+From the first ``clk`` cycle after ``rst_n`` rises, every bit of every
+control output is sampled between ``clk`` edges and must be 0 or 1. The
+watched bits are taken from the top's port list by ``scripts/four_state.py``,
+so an output added later is watched without a change to the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - bits
+     - checked
+   * - ``wr<i>_ready``, ``dq<i>_ready``, ``rd<i>_valid``, ``rd<i>_eop``,
+       ``rd<i>_empty``
+     - 20
+     - every cycle after reset
+   * - ``reg_ack``, ``reg_error``
+     - 2
+     - every cycle after reset
+   * - ``scan_out``
+     - 20
+     - every cycle after reset
+   * - ``rd<i>_data``
+     - 512
+     - only while ``rd<i>_valid`` is high
+   * - ``reg_rdata``
+     - 32
+     - only while ``reg_ack`` is high
+
+The data buses are left out of the every-cycle check because the interface
+defines them only with their valid signal (*Sobral-PBUF interface*, Ports
+and Register port). The run also fails when the traffic does not complete,
+that is, when a port has not written and read its 10 beats and one empty
+response, or a register access goes unacknowledged, because a design that
+never moves can look clean.
+
+We run it on the synthesized netlists and not on the routed ones. After
+stitching, ``scan_out`` carries the last flop of each chain, which in
+functional operation is a data flop without reset, so those bits are x
+until it is loaded (15 of the 20 bits on the first routed top), while every
+other control output was known there too.
+
+``make four-state-case`` runs the same testbench on
+``tests/cases/four_state_bad``, a stand-in with the slice's ports in which
+``dq2_ready`` comes from a flop without reset and ``rd3_eop`` is undriven.
+It passes only when the check fails with exactly those two outputs, x and z
+in every cycle.
+
+Scan shift through the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-slice`` simulates the top's netlist as written after
+routing, with the partition's routed netlist in its four instances, the
+kit's cell models and the macro models. It uses the testbench of the
+partition's ``make scan-shift`` (``tests/scan/scan_shift_tb.sv``), and
+``scripts/scan_files.py`` builds the chain table for it from the two chain
+plans of the scan stitch stage. The slice has 20 chains. Top chain
+4k + j runs through chain j of ``u_group<k>`` for chains 0 to 15, chains 16
+to 18 are the top's own on ``clk``, and chain 19 is on ``reg_clk``. With
+``scan_en`` high and the functional inputs left open, every chain is fed a
+random bit in each cycle of its clock for twice the length of the longest
+chain, and every ``scan_out`` bit is compared from the cycle in which the
+first bit can arrive. ``clk`` runs at 100 MHz and ``reg_clk`` at half that
+rate, so a chain stitched on the wrong clock comes out of step.
+
+``make scan-shift-slice-case`` runs it on ``tests/cases/scan_shift_slice_bad``,
+a small top with four whole partitions, an inverter between ``scan_in[6]``
+and its partition chain, and chain 19 clocked by ``clk``. It passes only
+when chains 6 and 19 fail and no other chain does.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - result
+   * - ``four-state``
+     - RTL
+     - pass, 42 bits known in each of 676 cycles after reset
+   * - ``four-state``
+     - synthesized top and partition
+     - pass, 42 bits known in each of 676 cycles after reset
+   * - ``four-state-case``
+     - stand-in
+     - fails as it must: ``dq2_ready`` x, ``rd3_eop`` z
+   * - ``scan-shift-slice``
+     - first routed top and routed partition
+     - pass, chains 0 to 15 of 1296 or 1297 flops, 16 to 18 of 2014 or
+       2015, chain 19 of 83
+   * - ``scan-shift-slice-case``
+     - hand-written top
+     - fails as it must, on chains 6 and 19
+   * - ``scan-shift``
+     - routed partition
+     - pass, unchanged with the shared testbench
+
 Mutant survivors
 ----------------
 

@@ -10,8 +10,9 @@ LEVEL_DEF_bank_group = $(firstword $(wildcard $(1)/bank_group/final.def) $(1)/ba
 LEVEL_DEF_slice = $(1)/slice/place_detail.def
 
 .PHONY: project-checks project-checks-case
-project-checks: slvt-share channel-widths revision-identity scan-shift
-project-checks-case: slvt-share-case channel-widths-case revision-identity-case scan-shift-case
+project-checks: slvt-share channel-widths revision-identity scan-shift four-state scan-shift-slice
+project-checks-case: slvt-share-case channel-widths-case revision-identity-case scan-shift-case four-state-case \
+  scan-shift-slice-case
 
 # SLVT share
 .PHONY: slvt-share slvt-share-case
@@ -82,7 +83,7 @@ scan_shift = $(PYTHON) $(SCRIPTS_DIR)/scan_files.py --chains $(2) --netlist $(1)
 
 .PHONY: scan-shift scan-shift-case
 scan-shift:
-	@mkdir -p $(CHECKS_BUILD)/scan
+	@mkdir -p $(CHECKS_BUILD)/scan && rm -f $(CHECKS_BUILD)/scan/sim.log
 	@status=0; $(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CURDIR)/rtl/model/fakeram_256x128.sv,$(CHECKS_BUILD)/scan) \
 	  || status=$$?; tail -20 $(CHECKS_BUILD)/scan/sim.log; test $$status -eq 0
 	@grep -q '^scan_shift: PASS' $(CHECKS_BUILD)/scan/sim.log
