@@ -56,15 +56,17 @@ set_output_delay {*}$register_port -max 2500 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
 
 # scan chains, unused in this mode
+# The test controller holds the scan ports still in functional operation, so they get a quarter of the period
+# outside the slice. The chains of P0 and P3 reach the middle of the north edge through the strip, about 200 um.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 250 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 250 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_port -max 2500 [get_ports {scan_in[19]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[19]}]

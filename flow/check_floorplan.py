@@ -255,18 +255,19 @@ def check_partition(layout, masters, settings, report):
             continue
         if pin_edge(pins[name], die) != wanted_edge:
             wrong.append(f"{name} {pin_edge(pins[name], die)}")
+    # the track at the banks' middle belongs to the upper band, as the floorplan gives it
     for band, pairs in (("upper", settings["pin_pairs_upper"]), ("lower", settings["pin_pairs_lower"])):
         for pair in pairs:
             inner_name, outer_name = tcl_words(pair)
             inner = {bit_index(name): pins[name] for name in ports if base_name(name) == inner_name}
             outer = {bit_index(name): pins[name] for name in ports if base_name(name) == outer_name}
             for index, pin in inner.items():
-                if pin_edge(pin, die) != "east" or (band == "upper") != (pin["y"] > bank_middle):
+                if pin_edge(pin, die) != "east" or (band == "upper") != (pin["y"] >= bank_middle):
                     wrong.append(f"{inner_name}[{index}] east {band}")
                 if index in outer and abs(outer[index]["y"] - pin["y"]) > 0.001:
                     wrong.append(f"{inner_name}[{index}] not level with {outer_name}[{index}]")
             for index, pin in outer.items():
-                if pin_edge(pin, die) != "west" or (band == "upper") != (pin["y"] > bank_middle):
+                if pin_edge(pin, die) != "west" or (band == "upper") != (pin["y"] >= bank_middle):
                     wrong.append(f"{outer_name}[{index}] west {band}")
     placed = [name for name in ports if any(matches(name, group) for group in (settings["pin_north"], settings["pin_south"]))
               or any(base_name(name) in tcl_words(pair) for pair in settings["pin_pairs_upper"] + settings["pin_pairs_lower"])]

@@ -40,7 +40,8 @@ if {[info exists bank_clock_pin]} {
 
 # At the top the partitions' views carry their insertion delay (max_clock_tree_path), and the builder counts it at
 # their clk pins, so the top registers are balanced against the partitions' own registers.
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # timing with the tree
 set clock_tree_built 1

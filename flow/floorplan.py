@@ -132,15 +132,13 @@ def partition_plan(facts, settings, plan):
     bank_height = banks[0]["height"]
     macro_area = sum(macro["width"] * macro["height"] for macro in banks)
 
-    # outline from the area of the later netlist at its utilization
+    # outline: the bank row sets the width, and the height holds the later netlist at its utilization
+    # The routed layout holds more cell area than the netlist (port, clock, repair and hold buffers), so the
+    # netlist's area is scaled by the growth that the routed a0 partition measured.
     margin = settings["fp_core_margin"]
-    rows = math.floor((settings["fp_height"] - 2 * margin) / ROW_HEIGHT + 1e-9)
-    core_height = round(rows * ROW_HEIGHT, 3)
-    height = round(core_height + 2 * margin, 3)
     cell_area = scan_area(facts)
     later_area = cell_area * (1 + settings["fp_later_cells"] / facts["cell_count"])
-    free_area = later_area / settings["fp_util_target"]
-    core_width = (free_area + macro_area) / core_height
+    layout_area = later_area * settings["fp_layout_growth"]
     halo = settings["fp_macro_halo"]
     edge = settings["fp_edge_margin"]
     gap = settings["fp_middle_gap"]
@@ -148,7 +146,7 @@ def partition_plan(facts, settings, plan):
     hold_area = 2 * banks[0]["inputs"] * settings["fp_hold_buffers_per_input"] * settings["fp_hold_buffer_area"]
     least_channel = 2 * halo + hold_area / settings["fp_channel_density"] / bank_height
     least_width = len(banks) * bank_width + 2 * edge + gap + 2 * least_channel
-    core_width = snap(max(core_width, least_width), SITE_WIDTH, up=True)
+    core_width = snap(least_width, SITE_WIDTH, up=True)
     # the die width is an odd number of half M5 pitches, so that a mirrored copy keeps its north pins on track
     width = snap(core_width + 2 * margin - 0.024, 0.048, up=True) + 0.024
     width = round(width, 3)
@@ -156,6 +154,15 @@ def partition_plan(facts, settings, plan):
         print(f"floorplan: derived die width {width:.3f} um, frozen at {settings['fp_frozen_width']:.3f}")
         width = settings["fp_frozen_width"]
         core_width = snap(width - 2 * margin, SITE_WIDTH)
+    core_needed = (layout_area / settings["fp_util_target"] + macro_area) / core_width
+    rows = max(math.ceil(core_needed / ROW_HEIGHT - 1e-9),
+               math.floor((settings["fp_least_height"] - 2 * margin) / ROW_HEIGHT + 1e-9))
+    height = round(rows * ROW_HEIGHT + 2 * margin, 3)
+    if "fp_frozen_height" in settings:
+        print(f"floorplan: derived die height {height:.3f} um, frozen at {settings['fp_frozen_height']:.3f}")
+        height = settings["fp_frozen_height"]
+        rows = math.floor((height - 2 * margin) / ROW_HEIGHT + 1e-9)
+    core_height = round(rows * ROW_HEIGHT, 3)
     left = margin
     channel = (core_width - len(banks) * bank_width - 2 * edge - gap) / 2
 
@@ -176,11 +183,12 @@ def partition_plan(facts, settings, plan):
         positions.append((bank["name"], snap(x, SITE_WIDTH, left), bank_y, orientation))
         x += bank_width + (channel if index % 2 == 0 else gap)
 
+    free_area = core_width * core_height - macro_area
     print(f"floorplan: cells {facts['cell_count']}, area {facts['cell_area']:.1f} um2, with scan flops {cell_area:.1f}, "
-          f"later netlist {later_area:.1f}")
+          f"later netlist {later_area:.1f}, routed later netlist {layout_area:.1f}")
     print(f"floorplan: die {width:.3f} x {height:.3f} um, core {core_width:.3f} x {core_height:.3f}, "
-          f"utilization {cell_area / (core_width * core_height - macro_area):.3f} now, "
-          f"{later_area / (core_width * core_height - macro_area):.3f} later")
+          f"utilization {cell_area / free_area:.3f} now, {later_area / free_area:.3f} later, "
+          f"routed {cell_area * settings['fp_layout_growth'] / free_area:.3f} now, {layout_area / free_area:.3f} later")
     print(f"floorplan: banks at y {bank_y:.2f}, north share {north_share:.2f}, channels {channel:.2f} um "
           f"(at least {least_channel:.2f} for {hold_area:.1f} um2 of hold buffers), edges {edge:.2f}, middle {gap:.2f}")
 
@@ -199,11 +207,16 @@ def partition_plan(facts, settings, plan):
     plan.add()
 
     # pins clear of the supply straps on their layers
+    # At the east and west edges the M6 straps end in supply pins with vias below them, and the top's wires
+    # to lane pins close beside them broke end-of-line and spacing rules on M4 and M6, so both layers keep
+    # a wider clearance there.
+    edge_straps = strap_keepouts(margin, height, settings["pdn_m6_offset"], settings["pdn_m6_pitch"],
+                                 settings["pdn_m6_width"], settings["pdn_m6_spacing"], settings["pin_strap_clearance"])
     blocked = {
         "M5": strap_keepouts(left, width, settings["pdn_m5_offset"], settings["pdn_m5_pitch"],
                              settings["pdn_m5_width"], settings["pdn_m5_spacing"]),
-        "M6": strap_keepouts(margin, height, settings["pdn_m6_offset"], settings["pdn_m6_pitch"],
-                             settings["pdn_m6_width"], settings["pdn_m6_spacing"]),
+        "M4": edge_straps,
+        "M6": edge_straps,
     }
     depth = settings["pin_depth"]
     placed = set()
@@ -273,12 +286,13 @@ def top_plan(facts, settings, plan):
     part_width = partitions[names[0]]["width"]
     part_height = partitions[names[0]]["height"]
 
-    # top region from the later netlist, its hold buffers and the register-file macros
+    # top region from the later netlist as routed, and the register files with the rows cut around them
     cell_area = scan_area(facts)
     later_area = cell_area * (1 + settings["fp_later_cells"] / facts["cell_count"])
-    hold_area = settings["fp_hold_buffers"] * settings["fp_hold_buffer_area"]
-    regfile_area = sum(macro["width"] * macro["height"] for macro in regfiles)
-    region_width = ((later_area + hold_area) / settings["fp_util_target"] + regfile_area) / part_height
+    layout_area = later_area * settings["fp_layout_growth"]
+    halo = settings["fp_macro_halo"]
+    regfile_area = sum((macro["width"] + 2 * halo) * (macro["height"] + 2 * halo) for macro in regfiles)
+    region_width = (layout_area / settings["fp_util_target"] + regfile_area) / part_height
     region_width = snap(region_width, 0.432, up=True)
     if "fp_frozen_region_width" in settings:
         print(f"floorplan: derived top region width {region_width:.3f} um, frozen at {settings['fp_frozen_region_width']:.3f}")
@@ -302,7 +316,7 @@ def top_plan(facts, settings, plan):
     width = snap(x + margin, 0.432, up=True)
 
     print(f"floorplan: top cells {facts['cell_count']}, area {facts['cell_area']:.1f} um2, with scan flops {cell_area:.1f}, "
-          f"later netlist {later_area:.1f}, hold buffers {hold_area:.1f}, register files {regfile_area:.1f}")
+          f"later netlist {later_area:.1f}, routed later netlist {layout_area:.1f}, register files with keep-outs {regfile_area:.1f}")
     print(f"floorplan: die {width:.3f} x {height:.3f} um, top region {region_left:.3f} to {region_right:.3f} "
           f"({region_right - region_left:.3f} um), channels {channel}")
 
@@ -313,7 +327,6 @@ def top_plan(facts, settings, plan):
     # register files back to back in the middle of the top region, pins facing out
     plan.add()
     plan.add("# register files first, so that only their rows are cut wide")
-    halo = settings["fp_macro_halo"]
     rf_width = regfiles[0]["width"]
     rf_height = regfiles[0]["height"]
     centre = (region_left + region_right) / 2
@@ -339,9 +352,20 @@ def top_plan(facts, settings, plan):
              f"-halo_width_x {part_halo} -halo_width_y {part_halo}")
     plan.add()
 
+    # West and east of the top region the strip, the margins and the channels are kept from the global placer.
+    # Without this it spread 4,400 top cells along the strip and some into the far margins, and their wires then
+    # filled the only way east and west. The blockages are soft, so that port buffers, ties and repair buffers
+    # can still be legalized there, next to their pins.
+    plan.add("# outside the top region, soft blockages")
+    plan.add(f"create_blockage -region {{0 0 {region_left:.3f} {height:.3f}}} -soft")
+    plan.add(f"create_blockage -region {{{region_right:.3f} 0 {width:.3f} {height:.3f}}} -soft")
+    plan.add()
+
     # pins: strip signals by name, the rest straight above or below the partition pin they meet
     depth = settings["pin_depth"]
-    blocked = {"M5": []}
+    # the top's own M5 straps run through the strip and the south margin, so the edge pins keep clear of them
+    blocked = {"M5": strap_keepouts(0.0, width, settings["pdn_m5_offset"], settings["pdn_m5_pitch"],
+                                    settings["pdn_m5_width"], settings["pdn_m5_spacing"], clearance=0.15)}
     plan.add("# register port on the west edge, in the strip")
     strip_low = part_y + part_height + 0.5
     west = [port for port in ports if matches(port, settings["pin_west"])]
@@ -363,8 +387,10 @@ def top_plan(facts, settings, plan):
     placed.update(middle)
 
     plan.add()
-    plan.add("# ports above and below their partition pins")
+    plan.add("# ports above and below their partition pins, on the nearest track clear of the top's straps")
     facts_ports = {port["name"]: port for port in facts["ports"]}
+    layer = settings["pin_layers_vertical"][0]
+    free = {edge: set(x for x, _ in track_slots([layer], 0.5, width - 0.5, 1, blocked)) for edge in ("north", "south")}
     for port in ports:
         if port in placed:
             continue
@@ -374,11 +400,12 @@ def top_plan(facts, settings, plan):
         peer = peers[0]
         origin, orientation = places[peer["inst"]]
         x = origin + (part_width - peer["x"] if orientation == "MY" else peer["x"])
-        layer = settings["pin_layers_vertical"][0]
-        if peer["y"] > part_height / 2:
-            plan.pin(port, layer, x, height - depth / 2, "north", depth)
-        else:
-            plan.pin(port, layer, x, depth / 2, "south", depth)
+        edge = "north" if peer["y"] > part_height / 2 else "south"
+        if not free[edge]:
+            sys.exit(f"floorplan: no free {layer} track on the {edge} edge for {port}")
+        x = min(free[edge], key=lambda track: (abs(track - x), track))
+        free[edge].discard(x)
+        plan.pin(port, layer, x, height - depth / 2 if edge == "north" else depth / 2, edge, depth)
         placed.add(port)
 
     missing = [port for port in ports if port not in placed]
@@ -415,6 +442,9 @@ def read_facts(path):
 def main():
     facts = read_facts(sys.argv[1])
     settings = read_settings(sys.argv[2])
+    # the frozen outline, where there is one
+    if len(sys.argv) > 4:
+        settings.update(read_settings(sys.argv[4]))
     plan = Plan()
     if "fp_partition" in settings:
         top_plan(facts, settings, plan)

@@ -4,6 +4,8 @@ design = "designs/slice.json"
 
 [vars]
 rev = "a0"
+# views of the partition: the routed ones for sign-off, the placement abstract for early runs in CI
+views = "build/bank_group/views"
 
 [files]
 synth = "build/slice/synth/pbuf_slice.v"
@@ -28,8 +30,8 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 # banks and register files
 [[macro]]
@@ -44,11 +46,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/model/fakeregfile_128x64.sv"]
 
-# the partition, a hard macro here, with the views of its placed layout
+# the partition, a hard macro here, with the views of its routed layout, each written in a session of one corner
 [[macro]]
 name = "pbuf_bank_group"
-lef = "build/bank_group/abstract/pbuf_bank_group.lef"
-lib = { slow = "build/bank_group/abstract/pbuf_bank_group_ss.lib", typical = "build/bank_group/abstract/pbuf_bank_group_tt.lib", fast = "build/bank_group/abstract/pbuf_bank_group_ff.lib" }
+lef = "$views/pbuf_bank_group.lef"
+gds = "build/bank_group/final.gds"
+lib = { slow = "$views/pbuf_bank_group_ss.lib", typical = "$views/pbuf_bank_group_tt.lib", fast = "$views/pbuf_bank_group_ff.lib" }
 
 # scan
 [[inserted]]

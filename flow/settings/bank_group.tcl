@@ -6,10 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 set design pbuf_bank_group
 
 # floorplan
-set fp_height 118.0
+# The height is derived from the area. It must leave at least the rows that a 4:1 outline gave first.
+set fp_least_height 118.0
 set fp_core_margin 1.08
 set fp_util_target 0.48
 set fp_later_cells 1000
+# routed cell area over the synthesized area with scan flops, as the routed a0 partition measured it
+set fp_layout_growth 1.39
 set fp_macro_halo 2.0
 # wide edge margins, where the 1,276 west and 1,637 east pins change layer and get their buffers
 set fp_edge_margin 6.0
@@ -25,6 +28,7 @@ set fp_south_units {u_egress* u_read_lanes*}
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4 M6}
 set pin_depth 0.192
+set pin_strap_clearance 0.4
 set pin_north {wr_* clk rst_n scan_*}
 set pin_south {rd_* dq_*}
 set pin_pairs_upper {{wi_out wo_in} {wi_in wo_out} {di_in do_out} {up_inner_out up_outer_in} {dn_inner_in dn_outer_out}}

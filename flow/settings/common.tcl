@@ -19,7 +19,11 @@ set cts_wire_layer M5
 set cts_max_skew 30
 # Slew aim at SS on the placement. Sign-off allows 60 ps at TT on routed wires, where the default aim (51 ps) gave 65 ps.
 set cts_max_slew 40
+# A leaf net of six lane registers spread over 40 um came to 72 ps at TT after routing, so every register pin
+# also gets a limit, and a cluster its largest span.
+set cts_max_sink_slew 50
 set cts_cluster_size 24
+set cts_cluster_diameter 60
 set setup_margin 20
 set hold_margin 10
 set scan_hold_margin 3

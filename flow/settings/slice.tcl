@@ -14,8 +14,8 @@ set fp_strip 5.0
 set fp_margin 2.0
 set fp_util_target 0.55
 set fp_later_cells 3500
-set fp_hold_buffers 4300
-set fp_hold_buffer_area 0.146
+# routed cell area over the synthesized area with scan flops, as the a0 top measured it at global route
+set fp_layout_growth 1.25
 set fp_macro_halo 2.0
 set fp_partition_halo 0.5
 set fp_macro_gap 4.0
@@ -37,7 +37,11 @@ set pdn_m5_offset 0.3
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 21.6
-set pdn_m6_offset 5.4
+# In line with the partitions' own M6 straps, so that the lanes that cross the channels meet no strap of the
+# top. Theirs are centred 6.48 um above their origin (core margin 1.08 and offset 5.4), which stands at y 2.112.
+set pdn_m6_offset 8.592
+# grid kept off the partitions west, south, east and north: the keep-out, and up to the first row above and below
+set pdn_partition_halo {0.5 0.762 0.5 0.588}
 set pdn_m7_width 0.544
 set pdn_m7_pitch 10.8
 set pdn_m7_offset 3.0

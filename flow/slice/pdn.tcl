@@ -22,7 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
 
 # partitions joined at their M6 supply pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $fp_partition
+# The top's straps stop short of the partitions, up to the first rows beside them. Ending at the partitions'
+# north edge, the M5 straps of the strip stood beside the partitions' pins and broke spacing rules there.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $fp_partition -halo $pdn_partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
 
 # register files fed from M5 over their M4 supply pins
