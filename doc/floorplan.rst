@@ -7,17 +7,15 @@ holds P0 (``u_group0``), P1, the top region, P2 and P3. P2 and P3 are the
 same hardened partition mirrored about the vertical axis, so every partition
 has its outer edge toward the die edge and its inner edge toward the top
 region. Every size below is worked out by ``flow/floorplan.py`` from the
-netlist of the level and the settings in ``flow/settings/``, so the figures
-move with the netlist until the outline is frozen. The figures here are those
-of the first netlists (revision a0, early RTL). At RTL freeze the partition's
-die width, the banks' y and the top region's width are written into the
-settings (``fp_frozen_width``, ``fp_frozen_bank_y``,
-``fp_frozen_region_width``), and the floorplan then only reports the figures
-it would have derived. Pins and macro places follow from those figures and
-the port names, so b0 lands on a0's outline, pins and macros as long as its
-ports are the same. A preview of the next partition RTL (14,183 cells)
-already gives the same plan, line for line, because the bank row sets the
-width.
+netlist of the level and the settings in ``flow/settings/``. The figures are
+those of the a0 netlists at RTL freeze. The outline is then frozen: the
+partition's die width and height, the banks' y and the top region's width
+stand in ``flow/settings/outline.tcl`` (``fp_frozen_width``,
+``fp_frozen_height``, ``fp_frozen_bank_y``, ``fp_frozen_region_width``),
+which only the floorplan stage reads, and the floorplan only
+reports the figures it would have derived. Pins and macro places follow from
+those figures and the port names, so b0 lands on a0's outline, pins and
+macros as long as its ports are the same.
 
 .. image:: ../runs/slice.png
    :width: 100%
@@ -39,16 +37,17 @@ them.
 Outline
 ~~~~~~~
 
-The height is what the top outline leaves: 125 um less the 5 um strip and
-the 2 um south margin, so 118 um, or 429 rows of 0.27 um inside a core
-margin of 1.08 um. At this height the lanes that cross the partition do not
-yet fit the routing layers (see the run record *Partition lane congestion*),
-and about 140 um would be needed, so the height is the open figure of the
-outline. The width is the larger of two figures: the width that
-puts the b0 netlist (about 1,000 cells more) at 48% utilization, and the
-least width of the bank row with its channels and margins. Utilization is
-the standard-cell area over the core area that the macros leave free, with
-flops counted at the area of their scan twins.
+The bank row sets the width: four banks, the two edge margins, the middle
+gap and two channels wide enough for the banks' hold buffers. The height is
+then what the b0 netlist needs at 48% utilization once it is routed.
+Utilization is the standard-cell area over the core area that the macros
+leave free, taps and fill left out. A routed layout holds much more cell
+area than its netlist, because every port gets a buffer and the clock tree,
+the repair and the hold buffers come on top. The routed a0 partition of the
+run record *First route of the partition* had 3,665.7 um2 of cells against
+2,632.3 um2 in its netlist with scan flops, a growth of 1.39, and the
+netlist's area is scaled by that. With the 118 um height that a 4:1 outline
+first gave, the routed a0 partition stood at 58.1%.
 
 .. list-table:: Partition size from the a0 netlist
    :header-rows: 1
@@ -57,35 +56,36 @@ flops counted at the area of their scan twins.
      - value
      - derivation
    * - cells, area
-     - 12,483, 1,830.9 um2
+     - 14,836, 2,254.1 um2
      - synthesized netlist
    * - area with scan flops
-     - 2,128.2 um2
-     - 4,078 DFFHQNx1 at the SDFHx1 area
+     - 2,632.3 um2
+     - every flop at the area of its scan twin
    * - b0 area
-     - 2,298.7 um2
-     - scaled by (12,483 + 1,000) / 12,483
-   * - core width for 48%
-     - 89.9 um
-     - (2,298.7 / 0.48 + 4 x 1,404.5) / 115.83
+     - 2,809.7 um2
+     - scaled by (14,836 + 1,000) / 14,836
+   * - b0 area, routed
+     - 3,905.5 um2
+     - growth of 1.39
    * - least channel
      - 8.03 um
      - two keep-outs of 2.0 and 202.9 um2 of hold buffers at 60% over the bank's 84 um
-   * - least core width
-     - 102.94 um
+   * - core width
+     - 102.978 um
      - 4 banks of 16.72, two edges of 6.0, middle gap of 8.0, two channels of 8.03
+   * - core height
+     - 133.65 um (495 rows)
+     - (3,905.5 / 0.48 + 4 x 1,404.5) / 102.978, rounded up to a row
    * - core, die
-     - 102.978 x 115.830, 105.144 x 117.990 um
-     - the least width binds with this netlist
+     - 102.978 x 133.650, 105.144 x 135.810 um
+     - core margin of 1.08 um
    * - utilization
-     - 33.7% (a0), 36.4% (b0), 38.1% placed
-     - placed includes the repair buffers
+     - 44.9% (a0), 47.9% (b0), routed estimates
+     - the netlist alone gives 32.3% and 34.5%
 
 The die width is an odd number of half M5 pitches (0.024 um past a multiple
 of 0.048 um), so that a mirrored copy keeps its north and south pins on the
-top's M5 tracks. The area binds once the scan-counted b0 area passes about
-3,030 um2, above the plan's estimate for b0 (22,000 cells at 0.125 um2 a
-cell, 2,750 um2), so with that netlist the partition would sit near 44%.
+top's M5 tracks.
 
 Banks and margins
 ~~~~~~~~~~~~~~~~~
@@ -109,11 +109,11 @@ Banks and margins
      - 8.05 um
      - room for the hold buffers of the 139 inputs of each bank that faces the channel, 5 a pin
    * - banks' y
-     - 10.80 to 94.80 um
+     - 17.28 to 101.28 um
      - see below
    * - north band, south band
-     - 22.11 um, 9.72 um
-     - 31.83 um of spare height split by the units' register area
+     - 33.45 um, 16.20 um
+     - 49.65 um of spare height split by the units' register area
 
 The spare height is split between the bands in proportion to the register
 area of the units that go there. The north band holds the ingress unit and
@@ -164,7 +164,10 @@ own. With the pairs level and P2 and P3 mirrored, every wire between
 neighbours and across the top region is straight.
 
 East and west pins take every second track of M4 and M6, spread evenly over
-their half, and stay 0.1 um clear of the M6 straps. North and south pins take
+their half, and stay 0.4 um clear of the M6 straps on both layers. The
+straps end at these edges in supply pins with vias below them, and with a
+clearance of 0.1 um the top's wires to the pins beside them broke
+end-of-line and spacing rules on M4 and M6. North and south pins take
 every second M5 track clear of the M5 straps, with the clock and the strip's
 signals nearest the middle and the data ports spread over the width between
 the edge margins. A port that no rule places stops the floorplan.
@@ -195,6 +198,11 @@ supply pins are fed by the M5 straps that cross them, three pairs a bank.
 Top
 ---
 
+The top region is sized like the partition, for the b0 netlist at 55% once
+routed. Its netlist is scaled by a growth of 1.25, the ratio that the a0 top
+measured at global route (run record *Top routing through the strip*), and
+the register files count with the 2 um ring of rows cut around them.
+
 .. list-table:: Top size from the a0 netlist
    :header-rows: 1
 
@@ -202,20 +210,17 @@ Top
      - value
      - derivation
    * - top cells, area with scan flops
-     - 31,885, 4,095.3 um2
+     - 36,134, 4,624.1 um2
      - synthesized netlist, partitions as timing views
-   * - b0 area
-     - 4,544.8 um2
-     - scaled by 3,500 cells more
-   * - hold buffers
-     - 627.8 um2
-     - 4,300 buffers of 0.146 um2 for the register files' inputs
-   * - register files
-     - 6 x 280.9 um2
-     - fakeregfile_128x64, 8.36 x 33.6 um
+   * - b0 area, routed
+     - 6,339.9 um2
+     - scaled by 3,500 cells more and a growth of 1.25
+   * - register files with their keep-outs
+     - 6 x 464.7 um2
+     - fakeregfile_128x64, 8.36 x 33.6 um, and 2 um around
    * - top region width
-     - 94.2 um
-     - ((4,544.8 + 627.8) / 0.55 + 1,685.4) / 117.99, rounded up
+     - 105.84 um
+     - (6,339.9 / 0.55 + 2,788.4) / 135.81, rounded up to 0.432 um
    * - channels P0 to P1, P2 to P3
      - 4.0 um
      - the lanes cross straight between level pins
@@ -232,13 +237,16 @@ Top
      - 5.0 um
      - clock trunk, resets, register port and scan nets
    * - die
-     - 527.040 x 125.280 um
-     - 4.2 to 1
+     - 538.704 x 143.100 um
+     - 3.76 to 1
 
-The top region is sized for 55% utilization with the b0 netlist and the hold
-buffers, and holds 42.1% as placed. The rows of the strip and the margins are
-not counted, because they carry the trunk, the resets, the register port and
-the ties.
+Only the top region and the strip above it are open to the global placer.
+West and east of the region, soft placement blockages cover the strip, the
+margins and the channels, so that the placer keeps the top's logic together
+while port buffers, ties and repair buffers can still be legalized next to
+their pins. Without them the placer spread 4,400 cells of the top along the
+strip and some into the far margins, and their wires filled the only way
+east and west (see the run record *Top routing through the strip*).
 
 The six register files stand back to back in two columns of three in the
 middle of the top region, pins facing out: the west column unmirrored with
@@ -250,9 +258,12 @@ cells belong right at the pins. With a 2 um cut there, the margins and
 channels had no rows and global routing failed (see the run record *Top tie
 cells*).
 
-Each port that meets a partition pin is placed straight above or below it,
-on M5: ``wr<i>_*`` on the north edge over partition i, ``rd<i>_*`` and
-``dq<i>_*`` on the south edge under it. The register port is on the west
+Each port that meets a partition pin is placed above or below it, on M5:
+``wr<i>_*`` on the north edge over partition i, ``rd<i>_*`` and ``dq<i>_*``
+on the south edge under it. A port takes the nearest free M5 track that
+keeps 0.15 um clear of the top's own M5 straps, which run through the strip
+and the south margin at the top's offset, so it can sit up to a few tracks
+beside its partition pin. The register port is on the west
 edge, in the strip's height, on M4 and M6. ``clk`` is on the north edge above
 the middle of the top region, with the resets and the scan ports beside it.
 
@@ -260,7 +271,34 @@ The top's grid has M1 and M2 rails in its own rows, M5 and M6 straps at the
 partition's pitches where no partition or register file stands, and M7 straps
 of 0.544 um at 10.8 um over everything. The M7 straps join the partitions' M6
 supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. The
-register files' M4 supply pins are fed from M5.
+register files' M4 supply pins are fed from M5. The top's M6 straps are in
+line with the partitions' own (offset 8.592 um: theirs are centred
+6.48 um above the partitions' origin, which stands at y 2.112 um), because at the offset of 5.4 um they ran
+through the channels at the heights of lane pins, which the partitions keep
+clear only of their own straps.
+
+Outline at RTL freeze
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - aspect
+   * - partition ``pbuf_bank_group``
+     - 105.144 x 135.810 um
+     - 14,279.6 um2
+     - 1 to 1.29 (taller than wide)
+   * - slice ``pbuf_slice``
+     - 538.704 x 143.100 um
+     - 77,088.5 um2
+     - 3.76 to 1
+
+These figures are frozen for a0 and b0. The partitions stand at x 2.016,
+111.168, 322.176 (mirrored) and 431.328 um (mirrored), all at y 2.112 um, and
+the top region spans 216.312 to 322.176 um.
 
 Scan
 ----

@@ -56,7 +56,8 @@ close $facts
 
 # outline, macro places and pins
 set plan_file $::env(FLOW_BUILD)/floorplan.plan.tcl
-puts [exec $::env(PYTHON) $::env(FLOW_ROOT)/flow/floorplan.py $facts_file $::env(FLOW_SETTINGS) $plan_file]
+puts [exec $::env(PYTHON) $::env(FLOW_ROOT)/flow/floorplan.py $facts_file $::env(FLOW_SETTINGS) $plan_file \
+  $::env(FLOW_ROOT)/flow/settings/outline.tcl]
 source $plan_file
 
 report_design_area

@@ -38,7 +38,7 @@ FORCE:
 
 # stage script of a level: its own folder first
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
-stage_extra_floorplan := $(FLOW_DIR)/floorplan.py
+stage_extra_floorplan := $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings/outline.tcl
 stage_extra_scan_stitch := $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/floorplan.py
 
 # level, stage, previous stage
@@ -121,6 +121,17 @@ floorplan-check: $(LAYOUT_BUILD)/bank_group/place_detail.odb
 floorplan-check-slice: $(LAYOUT_BUILD)/slice/place_detail.odb
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/slice/place_detail.def \
 	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_slice) \
+	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
+
+# the same targets on the routed levels, where utilization counts every buffer that the layout added
+.PHONY: floorplan-check-routed floorplan-check-slice-routed
+floorplan-check-routed: $(LAYOUT_BUILD)/bank_group/final.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/bank_group/final.def \
+	  --settings $(FLOW_DIR)/settings/bank_group.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
+	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml
+floorplan-check-slice-routed: $(LAYOUT_BUILD)/slice/final.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/slice/final.def \
+	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(SLICE_VIEW_LEFS) \
 	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
 
 # the check must fail on a layout that breaks eight of its targets

@@ -5,9 +5,9 @@ CHECKS_BUILD := $(BUILD)/ownchecks
 CASES := $(CURDIR)/tests/cases
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
-# layouts of each level: the routed partition where there is one, the placed top
+# layouts of each level: the routed one where there is one, else the placed one
 LEVEL_DEF_bank_group = $(firstword $(wildcard $(1)/bank_group/final.def) $(1)/bank_group/place_detail.def)
-LEVEL_DEF_slice = $(1)/slice/place_detail.def
+LEVEL_DEF_slice = $(firstword $(wildcard $(1)/slice/final.def) $(1)/slice/place_detail.def)
 
 .PHONY: project-checks project-checks-case
 project-checks: slvt-share channel-widths revision-identity scan-shift four-state scan-shift-slice
