@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/scripts.mk
 include scripts/sim_checks.mk
+include scripts/timing_checks.mk
 
 # RTL of a level, as its design file lists it
 sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

@@ -565,6 +565,218 @@ Results
      - routed partition
      - pass, unchanged with the shared testbench
 
+Timing and IR drop across the levels
+------------------------------------
+
+The sign-off command judges the partition and the top one at a time, and
+times the top against the partition's Liberty view. Paths inside the four
+partitions, the clock arrival at their flops and the sum of the two levels'
+IR drop are therefore left out, and three checks of our own cover them. All
+three run after both levels are routed and write their results to
+``build/timingchecks/``. Each has a failing case in ``tests/cases/`` and a
+``-case`` target that passes only when the check fails on it with the
+expected messages.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the whole slice in OpenSTA, with the partition's
+routed netlist linked in for ``u_group0`` to ``u_group3``. The top's SPEF is
+extracted from its routed database by the router (``scripts/extract_top.tcl``,
+one file for SS and one for FF, both from the kit's single set of extraction
+rules). The extraction stops on shorts and opens, so an unclean top fails
+the check there. The partition's SPEF of each corner comes from its final
+views. ``TIMING_LAYOUT`` points the check at another build folder, such as a
+trial route, and ``TIMING_BUILD`` keeps its results apart.
+
+Read one by one, with ``read_spef -path`` for each instance, the two levels'
+parasitics both stop at the partition pins, and OpenSTA then leaves every net
+that crosses a partition edge partly unannotated (8,150 drivers on the first
+routed top). ``scripts/merge_spef.py`` therefore writes one SPEF a corner in
+which each such net is joined at the pin, with the couplings kept as
+capacitance to ground. On the first routed top that joined 8,162 nets and
+moved the worst setup slack from -6.9 ps to -21.5 ps, since the wire inside
+the partition now loads the top's driver.
+
+Each mode (functional and scan shift, from the top's own constraints) is
+timed at SS and at FF in a session of its own, with the libraries that the
+flow reads at those corners and the register files' and banks' typical
+views. The banks get the partition's 10% derate, which the top's
+constraints do not name. The check fails on:
+
+* negative setup or hold slack in any mode and corner,
+* a driver with loads whose net has no parasitics, or has them only in part
+  (drivers with no load have no wire and are only counted),
+* any unconstrained endpoint (``check_setup -unconstrained_endpoints``),
+* a SPEF that does not match the netlists (any warning while it is read),
+* a missing input, a session that stops, or a logic cell without a timing
+  view (fill and tap cells are linked as empty boxes).
+
+It prints setup and hold WNS and TNS for each run and the three worst
+endpoints of each check, and ``build/timingchecks/flat/MODE_CORNER/``
+keeps the full paths.
+
+Clock arrival at the port flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-clocks`` takes the functional sessions of the flat timing at SS
+and FF. For every flop that captures from a top port or launches to one,
+inside the partitions too, it reads the clock arrival midway between early
+and late, and compares it with the mean over all flops of the same clock.
+Clock gates and macros are not counted as flops, as in the sign-off
+command's own clocks check. The flops are grouped by port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+   * - ``wr*``
+     - write ports and ``wr<i>_ready``
+     - ``clk``
+   * - ``rd*``
+     - read ports and ``rd<i>_credit``
+     - ``clk``
+   * - ``dq*``
+     - dequeue ports
+     - ``clk``
+   * - ``reg_*``
+     - register port
+     - ``reg_clk``
+   * - ``scan``
+     - ``scan_in``, ``scan_out``
+     - ``clk``, ``reg_clk`` for chain 19
+
+The resets reach only their synchronizers and ``scan_en`` reaches every
+flop, so neither belongs to a group. For each group and corner the check
+prints the insertion delay (least, mean and largest), the clock's mean and
+the skew, the largest distance of a port flop from that mean. The bar is the
+one that ``signoff help timing`` gives for the clocks check on ASAP7: every
+port register within 5% of the period or 30 ps of the mean, whichever is
+wider. That is 50 ps for ``clk`` and 250 ps for ``reg_clk`` in the
+functional mode. A group with no flop found fails.
+
+IR drop over the levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 3% of static drop on a rail. The partition's
+sign-off limits give it 1% and the top's give it 2%, and because the drops
+add, ``make ir-levels`` reads each level's worst static drop per supply net
+from the ``ir`` check of its whole sign-off run
+(``build/signoff/bank_group-a0/report.json`` and
+``build/signoff/slice-a0/report.json``), adds them for each net, and fails
+above 3% or when a level gives no figure for a net.
+
+First results
+~~~~~~~~~~~~~
+
+The checks were run on the routed top and partition of revision a0, with
+the layouts copied aside while the flow went on. The top's route still had
+15 shorts, and its extraction had to let them through, so these figures are
+estimates.
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - unconstrained endpoints
+   * - functional, SS
+     - 43.5
+     - 0
+     - 18.4
+     - 512
+   * - functional, FF
+     - 232.3
+     - 0
+     - 8.3
+     - 512
+   * - scan shift, SS
+     - -4,174.7
+     - -336,724.1
+     - 18.4
+     - 512
+   * - scan shift, FF
+     - -3,602.3
+     - -294,327.2
+     - 8.3
+     - 512
+
+The functional mode meets setup and hold flat. In scan shift the worst
+endpoints are the ``SE`` pins of the register port's flops on ``reg_clk``.
+``scan_en`` is constrained on ``clk`` with 4 ns of input delay, and the
+1 ns ``set_max_delay`` from ``clk`` to ``reg_clk`` then applies to it, so
+this is a matter of the top's shift constraints and will show at the top
+alone too. The 512 unconstrained endpoints are 128 ``SI`` pins in each
+partition. In every partition the top ties off the enable of one write
+lane's data clock gate (lane 1 in P0 and P3, lane 4 in P1 and P2), OpenSTA
+propagates the constant through the gate, and the 128 flops behind it have
+no clock in the functional mode, so the next flop on each of their scan
+chains has no timed path into ``SI``. The same endpoints are reported in
+scan shift, where ``scan_en`` is free. There OpenSTA still holds the gate's
+output at 0 because its enable is 0 (``report_disabled_edges`` lists the
+gate's clock arcs as constant), although the gate passes the clock when
+``SE`` is high. In shift these endpoints therefore come from the timer's
+view of the gate and not from the design.
+
+.. list-table:: Clock arrival at the port flops, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - flops
+     - insertion at SS (min, mean, max)
+     - skew at SS
+     - skew at FF
+     - bar
+   * - ``wr*``
+     - 548
+     - 398, 408, 413
+     - 12.6
+     - 13.7
+     - 50
+   * - ``rd*``
+     - 528
+     - 405, 407, 417
+     - 6.6
+     - 8.3
+     - 50
+   * - ``dq*``
+     - 76
+     - 402, 407, 413
+     - 9.2
+     - 9.0
+     - 50
+   * - ``reg_*``
+     - 80
+     - 187, 188, 189
+     - 0.8
+     - 0.9
+     - 250
+   * - ``scan`` on ``clk``
+     - 38
+     - 399, 411, 428
+     - 17.6
+     - 13.8
+     - 50
+   * - ``scan`` on ``reg_clk``
+     - 2
+     - 188, 188, 189
+     - 0.7
+     - 0.7
+     - 250
+
+The mean arrival over all ``clk`` flops was 410.8 ps at SS and 233.5 ps at
+FF, so every group passed. On the first, unclean route (952 faults let
+through) the functional mode missed setup by 21.5 ps at ``dq1_ready`` and
+``rd2_data``, and the largest port skew was 32.6 ps.
+
+The partition's own ``ir`` run gave 1.12% on VDD and 1.30% on VSS, already
+over its 1% share. No whole sign-off run of either level existed yet, so
+``make ir-levels`` failed for want of figures.
+
 Mutant survivors
 ----------------
 

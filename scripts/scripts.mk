@@ -12,7 +12,7 @@ LEVEL_DEF_slice = $(firstword $(wildcard $(1)/slice/final.def) $(1)/slice/place_
 .PHONY: project-checks project-checks-case
 project-checks: slvt-share channel-widths revision-identity scan-shift four-state scan-shift-slice
 project-checks-case: slvt-share-case channel-widths-case revision-identity-case scan-shift-case four-state-case \
-  scan-shift-slice-case
+  scan-shift-slice-case timing-checks-case
 
 # SLVT share
 .PHONY: slvt-share slvt-share-case
