@@ -99,7 +99,7 @@ early: early-bank_group early-slice
 early-bank_group: $(PLACED_bank_group).odb
 	$(SIGNOFF_RUN) signoff/bank_group.toml --early $(PLACED_bank_group).def
 early-slice: $(NETLIST_slice)
-	$(SIGNOFF_RUN) signoff/slice.toml --early $(NETLIST_slice)
+	$(SIGNOFF_RUN) signoff/slice.toml -D views=$(BANK_GROUP_ABSTRACT) --early $(NETLIST_slice)
 
 # every landing
 # Each step runs even when an earlier one failed, so one landing shows every failure. A program that is
@@ -128,9 +128,24 @@ ci:
 	echo "ci: passed"
 
 # whole sign-off, outside CI
-# It is not complete yet: routing, the partition's final views and the top's layout are still to come, so
-# this target stops with an error instead of passing.
-.PHONY: signoff
+# Both levels are rebuilt from the RTL to GDS and views, each step in a make of its own, so that the top is
+# synthesized against the partition's placed view once that exists. The command then judges the partition
+# and the top, one whole run at a time, and the project's own checks follow. Every step runs even when an
+# earlier one failed, and the target fails if any did. SIGNOFF_RECORD=--record writes the figures of both
+# runs to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS := synth-bank_group bank_group-abstract synth-slice bank_group-final slice-final \
+  signoff-bank_group signoff-slice floorplan-check-routed floorplan-check-slice-routed project-checks flat-timing port-clocks \
+  ir-levels
+.PHONY: signoff signoff-bank_group signoff-slice
 signoff:
-	@echo "signoff: the flow ends at detailed placement so far, so no level can be signed off yet" >&2
-	@false
+	@failed=""; \
+	for target in $(SIGNOFF_STEPS); do \
+	  echo "== signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every project check passed"
+
+signoff-bank_group signoff-slice: signoff-%:
+	$(SIGNOFF_RUN) signoff/$*.toml $(SIGNOFF_RECORD)
