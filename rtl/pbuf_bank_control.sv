@@ -224,9 +224,18 @@ module pbuf_bank_control
     end
   end
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // overlap checks, the top schedules one operation a bank at a time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(read_now & active_valid))
         else $error("bank read starts during another operation");
       assert (!((read_begin | read_now) & write_begin))

@@ -226,8 +226,17 @@ module pbuf_bank_table (
     end
   end
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       if (alloc_valid) begin
         assert (free_map[alloc_bank][alloc_slot] && !(alloc_late && (alloc_late_bank == alloc_bank) && (alloc_late_slot == alloc_slot)))
           else $error("allocation of taken slot %0d in bank %0d", alloc_slot, alloc_bank);

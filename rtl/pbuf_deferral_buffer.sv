@@ -474,8 +474,17 @@ module pbuf_deferral_buffer (
 
   assign holds_cell = (state != '0);
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       if (defer_valid) begin
         assert (alloc_ready && (state[alloc_entry] == ENTRY_FREE))
           else $error("deferral write into entry %0d that is not free", alloc_entry);

@@ -273,8 +273,17 @@ module pbuf_queue_manager #(
     end
   end
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         assert (holding[q] == (count[q] != 11'd0))
           else $error("queue %0d flags disagree with its count", q);
