@@ -189,10 +189,13 @@ Power grid
      - 5.4 um
    * - M6
      - straps, 0.288 um, VDD and VSS 0.096 um apart, supply pins
-     - 21.6 um
+     - 19.8 um
 
-The M6 straps are sparse because the lanes run over the banks on M6: six
-pairs take about 70 of the 1,840 M6 tracks of the height. The banks' M4
+The M6 straps are sparse because the lanes run over the banks on M6: seven
+pairs, with the pins' clearance, take about 160 of the 2,088 M6 tracks of
+the height. They are spread evenly, the outer pairs 7.2 um from the core's
+edges, because six pairs at 21.6 um from the bottom left the top 19 um of the
+north band without a strap and static drop reached 1.39% there. The banks' M4
 supply pins are fed by the M5 straps that cross them, three pairs a bank.
 
 Top
@@ -210,17 +213,17 @@ the register files count with the 2 um ring of rows cut around them.
      - value
      - derivation
    * - top cells, area with scan flops
-     - 36,134, 4,624.1 um2
+     - 36,004, 4,606.8 um2
      - synthesized netlist, partitions as timing views
    * - b0 area, routed
-     - 6,339.9 um2
+     - 6,318.3 um2
      - scaled by 3,500 cells more and a growth of 1.25
    * - register files with their keep-outs
      - 6 x 464.7 um2
      - fakeregfile_128x64, 8.36 x 33.6 um, and 2 um around
    * - top region width
      - 105.84 um
-     - (6,339.9 / 0.55 + 2,788.4) / 135.81, rounded up to 0.432 um
+     - frozen; this netlist gives (6,318.3 / 0.55 + 2,788.4) / 135.81 = 105.41 um, rounded up to 0.432 um
    * - channels P0 to P1, P2 to P3
      - 4.0 um
      - the lanes cross straight between level pins
@@ -272,8 +275,8 @@ partition's pitches where no partition or register file stands, and M7 straps
 of 0.544 um at 10.8 um over everything. The M7 straps join the partitions' M6
 supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. The
 register files' M4 supply pins are fed from M5. The top's M6 straps are in
-line with the partitions' own (offset 8.592 um: theirs are centred
-6.48 um above the partitions' origin, which stands at y 2.112 um), because at the offset of 5.4 um they ran
+line with the partitions' own (offset 10.428 um: theirs are centred
+8.316 um above the partitions' origin, which stands at y 2.112 um), because at the offset of 5.4 um they ran
 through the channels at the heights of lane pins, which the partitions keep
 clear only of their own straps.
 

@@ -103,11 +103,12 @@ def spread(slots, count, label):
     return [slots[int(i * len(slots) / count + len(slots) / count / 2)] for i in range(count)]
 
 
+# the grid's offset gives the centre of the first strap of a pair
 def strap_keepouts(start, end, offset, pitch, width, pair_spacing, clearance=0.1):
     keepouts, position = [], start + offset
     while position <= end:
         for strap in (position, position + width + pair_spacing):
-            keepouts.append((strap + width / 2, width / 2 + clearance))
+            keepouts.append((strap, width / 2 + clearance))
         position += pitch
     return keepouts
 

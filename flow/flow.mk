@@ -234,3 +234,7 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(FINAL_DIR)/final.gds $(FLOW_DIR
 
 .PHONY: slice-final
 slice-final: $(SLICE_DIR)/final.gds
+
+# picture of the routed top
+runs/slice_route.png: $(SLICE_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
+	$(call draw_layout,$(SLICE_DIR),$(SLICE_DIR)/final.def,$(SLICE_VIEW_LEFS),$(FLOW_ROOT)/$@)

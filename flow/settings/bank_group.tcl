@@ -43,8 +43,10 @@ set pdn_m5_pitch 5.4
 set pdn_m5_offset 0.3
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
-set pdn_m6_pitch 21.6
-set pdn_m6_offset 5.4
+# Seven pairs spread evenly over the height, the outer ones 7.2 um from the core's edges. Six pairs at 21.6 um
+# from the bottom left 19 um of the north band without a strap, and static drop reached 1.39% on VDD there.
+set pdn_m6_pitch 19.8
+set pdn_m6_offset 7.236
 
 # scan
 set scan_domains {clk clk clk clk}
