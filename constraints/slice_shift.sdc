@@ -46,9 +46,11 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # The two clocks stay asynchronous in shift, and no chain mixes them. The groups keep their paths
 # (-allow_paths) so that the bound below still holds every crossing to one core period, as in func.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks reg_clk]
-# Held fields and synchronizer inputs settle within one core period of their launch.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Held fields and synchronizer inputs settle within one core period of their launch. The bound is set between
+# registers: taken from the clock, it also caught scan_en, which is timed on clk with its shift budget of 4 ns
+# and reaches the enables of the register port's chain on reg_clk.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 # Hold between unrelated clocks has no meaning, the synchronizers and the held fields take care of it.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
