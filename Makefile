@@ -69,10 +69,11 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 lint:
 	$(call lint_command,pbuf_slice,$(call sources,slice),$(wildcard rtl/model/*.sv),$(BUILD)/lint)
 
-# testbench and mutants through the sign-off command, each in its own folder
+# testbench, coverage and mutants through the sign-off command, each in its own folder
+# Coverage is in from RTL freeze on.
 .PHONY: bench mutants
 bench:
-	$(SIGNOFF_RUN) signoff/slice.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF_RUN) signoff/slice.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 
 mutants:
 	$(SIGNOFF_RUN) signoff/slice.toml --only mutants --out $(BUILD)/signoff-mutants
