@@ -626,8 +626,17 @@ module pbuf_scheduler #(
   assign status_waking = waking_valid;
   assign status_mismatch = mismatch;
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       if (grant_write) begin
         assert (busy[grant_bank] <= (outer_partition(grant_bank[3:2]) ? 5'd7 : 5'd6))
           else $error("write into bank %0d before its last operation has started", grant_bank);

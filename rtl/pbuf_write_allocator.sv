@@ -501,8 +501,17 @@ module pbuf_write_allocator #(
     end
   end
 
+  // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,
+  // and the reset takes a few cycles through its pipeline, so a check in those cycles judges nothing.
+  bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int i = 0; i < 4; i++) begin
         if (take[i] && !case_drop[i]) begin
           assert ($onehot(candidate_line[i]))
