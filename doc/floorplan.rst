@@ -189,13 +189,16 @@ Power grid
      - 5.4 um
    * - M6
      - straps, 0.288 um, VDD and VSS 0.096 um apart, supply pins
-     - 19.8 um
+     - 17.1 um
 
-The M6 straps are sparse because the lanes run over the banks on M6: seven
-pairs, with the pins' clearance, take about 160 of the 2,088 M6 tracks of
-the height. They are spread evenly, the outer pairs 7.2 um from the core's
-edges, because six pairs at 21.6 um from the bottom left the top 19 um of the
-north band without a strap and static drop reached 1.39% there. The banks' M4
+The M6 straps are sparse because the lanes run over the banks on M6: eight
+pairs, with the pins' clearance, take about 180 of the 2,088 M6 tracks of
+the height. They are spread evenly, the outer pairs 6.8 um from the core's
+edges. The partition's share of static drop is 1%, and six pairs at 21.6 um
+from the bottom left the top 19 um of the north band without a strap (1.39%
+on VDD), seven pairs at 19.8 um still gave 1.01%, and eight give 0.90%. The
+twenty M5 pairs start 0.033 um inside the core, so that the last VDD strap
+still lies in it, beside the east edge's port buffers. The banks' M4
 supply pins are fed by the M5 straps that cross them, three pairs a bank.
 
 Top
@@ -275,8 +278,9 @@ partition's pitches where no partition or register file stands, and M7 straps
 of 0.544 um at 10.8 um over everything. The M7 straps join the partitions' M6
 supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. The
 register files' M4 supply pins are fed from M5. The top's M6 straps are in
-line with the partitions' own (offset 10.428 um: theirs are centred
-8.316 um above the partitions' origin, which stands at y 2.112 um), because at the offset of 5.4 um they ran
+line with the partitions' own (pitch 17.1 um, offset 9.975 um: theirs are
+centred 7.863 um above the partitions' origin, which stands at y 2.112 um),
+because at the offset of 5.4 um they ran
 through the channels at the heights of lane pins, which the partitions keep
 clear only of their own straps.
 

@@ -40,13 +40,16 @@ set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
-set pdn_m5_offset 0.3
+# Twenty pairs over the core's width, the outer ones at its edges. From 0.3 um the last VDD strap fell outside
+# the core, and the port buffers of the east edge drew through 5 um of rail: static drop 1.37% on VDD there.
+set pdn_m5_offset 0.033
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
-# Seven pairs spread evenly over the height, the outer ones 7.2 um from the core's edges. Six pairs at 21.6 um
-# from the bottom left 19 um of the north band without a strap, and static drop reached 1.39% on VDD there.
-set pdn_m6_pitch 19.8
-set pdn_m6_offset 7.236
+# Eight pairs spread evenly over the height, the outer ones 6.8 um from the core's edges. Six pairs at 21.6 um
+# from the bottom left 19 um of the north band without a strap (static drop 1.39% on VDD), and seven at 19.8 um
+# still gave 1.01%.
+set pdn_m6_pitch 17.1
+set pdn_m6_offset 6.783
 
 # scan
 set scan_domains {clk clk clk clk}

@@ -36,10 +36,10 @@ set pdn_m5_pitch 5.4
 set pdn_m5_offset 0.3
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
-set pdn_m6_pitch 19.8
+set pdn_m6_pitch 17.1
 # In line with the partitions' own M6 straps, so that the lanes that cross the channels meet no strap of the
-# top. Theirs are centred 8.316 um above their origin (core margin 1.08 and offset 7.236), which stands at y 2.112.
-set pdn_m6_offset 10.428
+# top. Theirs are centred 7.863 um above their origin (core margin 1.08 and offset 6.783), which stands at y 2.112.
+set pdn_m6_offset 9.975
 # grid kept off the partitions west, south, east and north: the keep-out, and up to the first row above and below
 set pdn_partition_halo {0.5 0.762 0.5 0.588}
 set pdn_m7_width 0.544
