@@ -160,7 +160,7 @@ def buffered_loads(layout, net, wanted):
             master = layout["components"][inst]["master"]
             if pin == wanted:
                 loads.append(inst)
-            elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+            elif pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV")):
                 queue.append(layout["component_pins"].get((inst, "Y")))
     return loads, reached
 
