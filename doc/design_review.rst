@@ -232,6 +232,11 @@ the test or run that covers it. Bench runs are named by their plusargs
        drives) must take the 5 um north strip or the 2 um margins. The first
        route of the top left 5,609 violations there, near the west end of P2.
      - serious
-     - Open. The strip and margins are to be sized from the count of nets
-       that cross them, before the outline is frozen.
-     - top detailed route (:doc:`../runs/top-first-route`)
+     - Fixed. The wires in the strip were mostly the top's own logic, which
+       the placer had spread along the strip and into the far margins. Soft
+       placement blockages keep it to the top region, the outline is sized
+       from routed area (taller partitions, 538.7 x 143.1 um), and the
+       top's straps keep clear of the partitions' pins. The top now routes
+       with no router violation, and the strip keeps its 5 um.
+     - top detailed route (:doc:`../runs/top-first-route`,
+       :doc:`../runs/top-route-strip`)

@@ -505,7 +505,7 @@ never moves can look clean.
 We run it on the synthesized netlists and not on the routed ones. After
 stitching, ``scan_out`` carries the last flop of each chain, which in
 functional operation is a data flop without reset, so those bits are x
-until it is loaded (15 of the 20 bits on the first routed top), while every
+until it is loaded (15 of the 20 bits on a first routed top), while every
 other control output was known there too.
 
 ``make four-state-case`` runs the same testbench on
@@ -555,7 +555,7 @@ Results
      - stand-in
      - fails as it must: ``dq2_ready`` x, ``rd3_eop`` z
    * - ``scan-shift-slice``
-     - first routed top and routed partition
+     - routed top and partition of the final sign-off runs
      - pass, chains 0 to 15 of 1296 or 1297 flops, 16 to 18 of 2014 or
        2015, chain 19 of 83
    * - ``scan-shift-slice-case``
@@ -591,10 +591,10 @@ trial route, and ``TIMING_BUILD`` keeps its results apart.
 
 Read one by one, with ``read_spef -path`` for each instance, the two levels'
 parasitics both stop at the partition pins, and OpenSTA then leaves every net
-that crosses a partition edge partly unannotated (8,150 drivers on the first
+that crosses a partition edge partly unannotated (8,150 drivers on a first
 routed top). ``scripts/merge_spef.py`` therefore writes one SPEF a corner in
 which each such net is joined at the pin, with the couplings kept as
-capacitance to ground. On the first routed top that joined 8,162 nets and
+capacitance to ground. On that top it joined 8,162 nets and
 moved the worst setup slack from -6.9 ps to -21.5 ps, since the wire inside
 the partition now loads the top's driver.
 
@@ -668,13 +668,11 @@ from the ``ir`` check of its whole sign-off run
 ``build/signoff/slice-a0/report.json``), adds them for each net, and fails
 above 3% or when a level gives no figure for a net.
 
-First results
-~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The checks were run on the routed top and partition of revision a0, with
-the layouts copied aside while the flow went on. The top's route still had
-15 shorts, and its extraction had to let them through, so these figures are
-estimates.
+The checks were run on the layouts of the final sign-off runs (both levels
+built from the RTL at commit 2271b24, no router violation at either level).
 
 .. list-table:: Flat timing (ps)
    :header-rows: 1
@@ -685,42 +683,40 @@ estimates.
      - hold WNS
      - unconstrained endpoints
    * - functional, SS
-     - 43.5
+     - 62.4
      - 0
-     - 18.4
+     - 19.1
      - 512
    * - functional, FF
-     - 232.3
+     - 235.5
      - 0
-     - 8.3
+     - 10.6
      - 512
    * - scan shift, SS
-     - -4,174.7
-     - -336,724.1
-     - 18.4
+     - 581.1
+     - 0
+     - 19.1
      - 512
    * - scan shift, FF
-     - -3,602.3
-     - -294,327.2
-     - 8.3
+     - 807.4
+     - 0
+     - 10.6
      - 512
 
-The functional mode meets setup and hold flat. In scan shift the worst
-endpoints are the ``SE`` pins of the register port's flops on ``reg_clk``.
-``scan_en`` is constrained on ``clk`` with 4 ns of input delay, and the
-1 ns ``set_max_delay`` from ``clk`` to ``reg_clk`` then applies to it, so
-this is a matter of the top's shift constraints and will show at the top
-alone too. The 512 unconstrained endpoints are 128 ``SI`` pins in each
-partition. In every partition the top ties off the enable of one write
-lane's data clock gate (lane 1 in P0 and P3, lane 4 in P1 and P2), OpenSTA
-propagates the constant through the gate, and the 128 flops behind it have
-no clock in the functional mode, so the next flop on each of their scan
-chains has no timed path into ``SI``. The same endpoints are reported in
-scan shift, where ``scan_en`` is free. There OpenSTA still holds the gate's
-output at 0 because its enable is 0 (``report_disabled_edges`` lists the
-gate's clock arcs as constant), although the gate passes the clock when
-``SE`` is high. In shift these endpoints therefore come from the timer's
-view of the gate and not from the design.
+Setup and hold are met flat in both modes. The check still fails, on 512
+unconstrained endpoints, and the miss stands in ``signoff/pending``. They
+are 128 ``SI`` pins in each partition. In every partition the top ties off
+the enable of one write lane's data clock gate (lane 1 in P0 and P3, lane 4
+in P1 and P2), OpenSTA propagates the constant through the gate, and the 128
+flops behind it have no clock, so the next flop on each of their scan chains
+has no timed path into ``SI``. In scan shift, where ``scan_en`` is free,
+OpenSTA still holds the gate's output at 0 because its enable is 0
+(``report_disabled_edges`` lists the gate's clock arcs as constant),
+although the gate passes the clock when ``SE`` is high. The partition's own
+sign-off, where that enable is a port, times these paths. An earlier run
+failed scan shift by 4.2 ns on the ``SE`` pins of the register port's chain,
+because the 1 ns bound between the clocks caught ``scan_en``; the top's
+shift constraints now set that bound between registers.
 
 .. list-table:: Clock arrival at the port flops, functional mode (ps)
    :header-rows: 1
@@ -733,49 +729,43 @@ view of the gate and not from the design.
      - bar
    * - ``wr*``
      - 548
-     - 398, 408, 413
-     - 12.6
-     - 13.7
+     - 352, 357, 369
+     - 12.3
+     - 15.2
      - 50
    * - ``rd*``
      - 528
-     - 405, 407, 417
-     - 6.6
-     - 8.3
+     - 354, 360, 374
+     - 10.5
+     - 9.5
      - 50
    * - ``dq*``
      - 76
-     - 402, 407, 413
-     - 9.2
-     - 9.0
+     - 354, 367, 374
+     - 10.4
+     - 11.6
      - 50
    * - ``reg_*``
      - 80
-     - 187, 188, 189
-     - 0.8
-     - 0.9
+     - 131, 131, 132
+     - 0.5
+     - 0.5
      - 250
    * - ``scan`` on ``clk``
      - 38
-     - 399, 411, 428
-     - 17.6
-     - 13.8
+     - 352, 363, 378
+     - 14.3
+     - 15.5
      - 50
    * - ``scan`` on ``reg_clk``
      - 2
-     - 188, 188, 189
-     - 0.7
-     - 0.7
+     - 131, 131, 132
+     - 0.2
+     - 0.3
      - 250
 
-The mean arrival over all ``clk`` flops was 410.8 ps at SS and 233.5 ps at
-FF, so every group passed. On the first, unclean route (952 faults let
-through) the functional mode missed setup by 21.5 ps at ``dq1_ready`` and
-``rd2_data``, and the largest port skew was 32.6 ps.
-
-The partition's own ``ir`` run gave 1.12% on VDD and 1.30% on VSS, already
-over its 1% share. No whole sign-off run of either level existed yet, so
-``make ir-levels`` failed for want of figures.
+The mean arrival over all ``clk`` flops was 363.9 ps at SS and 215.2 ps at
+FF, and every group passes.
 
 Mutant survivors
 ----------------
@@ -819,6 +809,18 @@ answered with a sharper test.
        checks the queue's own recent bit, and for an empty queue the
        empty response ignores the wait. The three-cycle wait itself is
        checked on every queue in the one-cell run.
+   * - Partition write lanes, valid bit of the lane register for sources
+       one hop inward (``INNER1``) stuck at 1
+     - No bank reads a write lane's valid bit. The lane leaves the
+       partition only outward, on ``wo_out[1]``, which the top leaves
+       unconnected at P0 and P3. From P1 and P2 the stuck bit enables the
+       clock gate of the ``INNER2`` data register of P0 or P3 in every
+       cycle. That register copies the ``INNER1`` data register, which
+       changes only when a beat is loaded, so it holds the same beat one
+       cycle later as in the RTL. The two differ only in stale data, before
+       the first beat and after a core reset that clears the valid bit of a
+       beat just loaded, and every later write from the lane follows its
+       own beats through both registers.
 
 Assumptions
 -----------
