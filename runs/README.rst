@@ -113,8 +113,61 @@ macros included. A dash means the stage was not reached.
      - 5,609
      - 535.2 x 125.4 um
 
+   * - :doc:`top-route-strip`
+     - 23cd515
+     - slice
+     - final (tall 5)
+     - +41.6 ps (SS, extracted)
+     - 0
+     - +11.5 ps
+     - none reported
+     - 0
+     - 538.7 x 143.1 um
+   * - :doc:`top-route-strip`
+     - 54ee402
+     - bank_group
+     - final, views
+     - +50.6 ps (SS, extracted)
+     - 0
+     - +9.0 ps
+     - none reported
+     - 0
+     - 105.1 x 135.8 um
+   * - :doc:`top-route-strip`
+     - 54ee402
+     - slice
+     - final
+     - +62.2 ps (SS, extracted)
+     - 0
+     - +10.2 ps
+     - none reported
+     - 0
+     - 538.7 x 143.1 um
+
+   * - :doc:`signoff-a0`
+     - 2271b24
+     - bank_group
+     - final, whole sign-off: SIGNOFF PASS
+     - +47.6 ps (sign-off, SS)
+     - 0
+     - +10.6 ps
+     - none reported
+     - 0
+     - 105.1 x 135.8 um
+   * - :doc:`signoff-a0`
+     - 2271b24
+     - slice
+     - final, whole sign-off: ir failed, not finished
+     - +27.3 ps (SS, extracted)
+     - 0
+     - +10.6 ps
+     - none reported
+     - 0
+     - 538.7 x 143.1 um
+
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),
-``make runs/bank_group_route.png`` the routed partition. Each is drawn full
+``make runs/bank_group_route.png`` and ``make runs/slice_route.png`` the
+routed levels. Each is drawn full
 size in the build folder and kept here at 1,600 pixels wide and 64 colours.
