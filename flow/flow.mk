@@ -114,25 +114,20 @@ runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl $(FLOW_DI
 layout-bank_group: bank_group-place_detail
 layout-slice: slice-place_detail
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(call check_floorplan,LEVEL,DEF,MACRO_LEFS)
+check_floorplan = $(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(2) --settings $(FLOW_DIR)/settings/$(1).tcl \
+  --lef $(CELL_LEFS) $(3) --limits $(FLOW_ROOT)/signoff/$(1).limits.toml
 floorplan-check: $(LAYOUT_BUILD)/bank_group/place_detail.odb
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/bank_group/place_detail.def \
-	  --settings $(FLOW_DIR)/settings/bank_group.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
-	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml
+	$(call check_floorplan,bank_group,$(LAYOUT_BUILD)/bank_group/place_detail.def,$(MACRO_LEFS_bank_group))
 floorplan-check-slice: $(LAYOUT_BUILD)/slice/place_detail.odb
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/slice/place_detail.def \
-	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_slice) \
-	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
+	$(call check_floorplan,slice,$(LAYOUT_BUILD)/slice/place_detail.def,$(MACRO_LEFS_slice))
 
 # the same targets on the routed levels, where utilization counts every buffer that the layout added
 .PHONY: floorplan-check-routed floorplan-check-slice-routed
 floorplan-check-routed: $(LAYOUT_BUILD)/bank_group/final.odb
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/bank_group/final.def \
-	  --settings $(FLOW_DIR)/settings/bank_group.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
-	  --limits $(FLOW_ROOT)/signoff/bank_group.limits.toml
+	$(call check_floorplan,bank_group,$(LAYOUT_BUILD)/bank_group/final.def,$(MACRO_LEFS_bank_group))
 floorplan-check-slice-routed: $(LAYOUT_BUILD)/slice/final.odb
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_BUILD)/slice/final.def \
-	  --settings $(FLOW_DIR)/settings/slice.tcl --lef $(CELL_LEFS) $(SLICE_VIEW_LEFS) \
-	  --limits $(FLOW_ROOT)/signoff/slice.limits.toml
+	$(call check_floorplan,slice,$(LAYOUT_BUILD)/slice/final.def,$(SLICE_VIEW_LEFS))
 
 # the check must fail on a layout that breaks eight of its targets
 FLOORPLAN_CASE := $(FLOW_ROOT)/tests/cases/floorplan_bad
