@@ -276,8 +276,18 @@ the middle of the top region, with the resets and the scan ports beside it.
 The top's grid has M1 and M2 rails in its own rows, M5 and M6 straps at the
 partition's pitches where no partition or register file stands, and M7 straps
 of 0.544 um at 10.8 um over everything. The M7 straps join the partitions' M6
-supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. The
-register files' M4 supply pins are fed from M5. The top's M6 straps are in
+supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. Each
+register file has a grid of its own, and pdngen keeps the top's M5 and M6
+straps off it: eight M5 pairs (pitch 1.08 um) cross the file's 44 M4 supply
+pins of each net, and four M6 pairs (pitch 8.4 um) join them to the M7
+straps over the file. Fed only by the top's M5 straps, one pair over a file,
+the first whole sign-off of the a0 top read 3.94% of static drop at a
+register file, against 2%. The top's horizontal wires cross the files on M6
+alone, so the M6 pairs were counted at global route, in trial runs of the
+a0 top from this floorplan: with eight pairs over a file (and M5 pairs at
+2.16 um) the router reported
+815 congested cells and ended with congestion, with four 157, and
+the grid without them 230. The top's M6 straps are in
 line with the partitions' own (pitch 17.1 um, offset 9.975 um: theirs are
 centred 7.863 um above the partitions' origin, which stands at y 2.112 um),
 because at the offset of 5.4 um they ran

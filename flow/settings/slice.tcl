@@ -46,6 +46,13 @@ set pdn_m7_width 0.544
 set pdn_m7_pitch 10.8
 set pdn_m7_offset 3.0
 set pdn_v6_cut_pitch 0.078
+# straps over each register file (8.36 x 33.6 um), offsets from the file's origin: eight pairs on M5 across its
+# 44 supply pins of each net, and four pairs on M6. The top's horizontal wires cross the files on M6 alone; with
+# eight pairs there, global routing overflowed over both columns of files.
+set pdn_regfile_m5_pitch 1.08
+set pdn_regfile_m5_offset 0.5
+set pdn_regfile_m6_pitch 8.4
+set pdn_regfile_m6_offset 1.0
 
 # scan
 set scan_domains {clk clk clk reg_clk}

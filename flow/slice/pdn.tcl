@@ -27,9 +27,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $fp_partition -halo $pdn_partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
 
-# register files fed from M5 over their M4 supply pins
+# register files: M5 straps across each file over its M4 supply pins, and M6 straps from them to the top's M7
+# Fed only by the top's M5 straps, one 0.12 um strap of each net over a file, a file's 6.2 mW ran along that
+# strap to M6 straps 17.1 um apart, and the static drop reached 4% there in the whole sign-off of the a0 top.
+# pdngen keeps the top's M5 and M6 straps off a file that has a grid of its own.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64
+add_pdn_stripe -grid regfiles -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_regfile_m5_pitch \
+  -offset $pdn_regfile_m5_offset
+add_pdn_stripe -grid regfiles -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing -pitch $pdn_regfile_m6_pitch \
+  -offset $pdn_regfile_m6_offset
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch "$pdn_v6_cut_pitch $pdn_v6_cut_pitch"
 
 pdngen
 check_power_grid -net VDD
