@@ -602,7 +602,22 @@ Each mode (functional and scan shift, from the top's own constraints) is
 timed at SS and at FF in a session of its own, with the libraries that the
 flow reads at those corners and the register files' and banks' typical
 views. The banks get the partition's 10% derate, which the top's
-constraints do not name. The check fails on:
+constraints do not name.
+
+The top ties low the enable of one write lane's data clock gate in each
+partition (lane 1 in P0 and P3, lane 4 in P1 and P2). OpenSTA propagates
+that constant through the gate and holds its clock off even in scan shift,
+where ``scan_en`` is free and the gate's ``SE`` pin passes the clock on
+silicon; the 128 flops behind each such gate then launch nothing, and the
+next flop on each of their chains has no timed path into ``SI`` (512
+unconstrained endpoints in every mode and corner of the first routed top).
+Each session therefore finds, right after linking and from the netlist's
+ties alone, every clock-gate enable held at 0, and takes it off its tie once
+the parasitics are read, before any timing. The gate then passes the clock
+in both modes; in the functional mode this times flops that never clock,
+which only adds paths. The opened enables are written to ``held_gates.txt``
+and are the only unconstrained endpoints that the check leaves out, by name.
+The check fails on:
 
 * negative setup or hold slack in any mode and corner,
 * a driver with loads whose net has no parasitics, or has them only in part

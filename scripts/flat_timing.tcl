@@ -36,6 +36,22 @@ read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design pbuf_slice
 
+# Clock gates whose enable the netlist ties low
+# The top ties low the enable of one write lane's clock gate in each partition. OpenSTA then takes the gate's
+# clock as held off even where its test enable (scan_en) is free, so in shift the flops behind it launch nothing
+# and the next flop's scan input goes untimed; on silicon the gate passes the clock whenever scan_en is high.
+# Such enables are found here, from the netlist's ties alone, and taken off their tie once the parasitics are
+# in, before any timing; the gate then passes the clock in both modes. In func this times flops that never
+# clock, which only adds paths. The enables are listed in held_gates.txt and, being open then, they are left
+# out of the unconstrained endpoints by name.
+set held_enables {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "name == ENA"]
+  if {[sta::pin_sim_logic_value $enable] eq "0"} {
+    lappend held_enables $enable
+  }
+}
+
 # parasitics, both levels in one file
 # Read with -path, each partition's parasitics stop at its pins, and OpenSTA leaves the nets that cross a
 # partition edge partly unannotated (8,150 drivers on the first routed top). merge_spef.py joins them.
@@ -50,6 +66,13 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_SPEF)
+
+set held_gates [open $out/held_gates.txt w]
+foreach enable $held_enables {
+  puts $held_gates [get_full_name $enable]
+  disconnect_pin [get_full_name [get_nets -of_objects $enable]] $enable
+}
+close $held_gates
 
 # The banks inside the partitions have a typical view only. The partition's own constraints give them twice
 # the cells' derate, and the top's constraints don't name them, so the flat run sets it here.
