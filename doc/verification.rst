@@ -686,8 +686,10 @@ above 3% or when a level gives no figure for a net.
 Results
 ~~~~~~~
 
-The checks were run on the layouts of the final sign-off runs (both levels
-built from the RTL at commit 2271b24, no router violation at either level).
+The checks were run on the layouts of the final sign-off runs: the
+partition built from the RTL at commit 2271b24, and the top rebuilt at
+commit 5dffb53 with the register files' own grid, no router violation at
+either level. The flat timing sessions are those of commit 549a9bd.
 
 .. list-table:: Flat timing (ps)
    :header-rows: 1
@@ -698,40 +700,34 @@ built from the RTL at commit 2271b24, no router violation at either level).
      - hold WNS
      - unconstrained endpoints
    * - functional, SS
-     - 62.4
+     - 51.9
      - 0
      - 19.1
-     - 512
+     - 0
    * - functional, FF
-     - 235.5
+     - 232.5
      - 0
-     - 10.6
-     - 512
+     - 9.9
+     - 0
    * - scan shift, SS
-     - 581.1
+     - 567.9
      - 0
      - 19.1
-     - 512
-   * - scan shift, FF
-     - 807.4
      - 0
-     - 10.6
-     - 512
+   * - scan shift, FF
+     - 802.1
+     - 0
+     - 9.9
+     - 0
 
-Setup and hold are met flat in both modes. The check still fails, on 512
-unconstrained endpoints, and the miss stands in ``signoff/pending``. They
-are 128 ``SI`` pins in each partition. In every partition the top ties off
-the enable of one write lane's data clock gate (lane 1 in P0 and P3, lane 4
-in P1 and P2), OpenSTA propagates the constant through the gate, and the 128
-flops behind it have no clock, so the next flop on each of their scan chains
-has no timed path into ``SI``. In scan shift, where ``scan_en`` is free,
-OpenSTA still holds the gate's output at 0 because its enable is 0
-(``report_disabled_edges`` lists the gate's clock arcs as constant),
-although the gate passes the clock when ``SE`` is high. The partition's own
-sign-off, where that enable is a port, times these paths. An earlier run
-failed scan shift by 4.2 ns on the ``SE`` pins of the register port's chain,
-because the 1 ns bound between the clocks caught ``scan_en``; the top's
-shift constraints now set that bound between registers.
+Setup and hold are met flat in both modes, every endpoint is timed, and the
+check passes. Each session opened the same four clock-gate enables. On the
+previous top (commit 2271b24), before the enables were opened, the same
+check had failed on the 512 ``SI`` pins behind those gates in every mode and
+corner, with every slack met. An earlier run failed scan shift by 4.2 ns on
+the ``SE`` pins of the register port's chain, because the 1 ns bound between
+the clocks caught ``scan_en``; the top's shift constraints now set that
+bound between registers.
 
 .. list-table:: Clock arrival at the port flops, functional mode (ps)
    :header-rows: 1
@@ -744,43 +740,44 @@ shift constraints now set that bound between registers.
      - bar
    * - ``wr*``
      - 548
-     - 352, 357, 369
-     - 12.3
-     - 15.2
+     - 354, 361, 376
+     - 14.2
+     - 15.8
      - 50
    * - ``rd*``
      - 528
-     - 354, 360, 374
-     - 10.5
-     - 9.5
+     - 356, 364, 382
+     - 14.2
+     - 10.1
      - 50
    * - ``dq*``
      - 76
-     - 354, 367, 374
-     - 10.4
-     - 11.6
+     - 356, 371, 382
+     - 14.2
+     - 12.2
      - 50
    * - ``reg_*``
      - 80
-     - 131, 131, 132
-     - 0.5
-     - 0.5
+     - 148, 148, 149
+     - 0.4
+     - 1.2
      - 250
    * - ``scan`` on ``clk``
      - 38
-     - 352, 363, 378
-     - 14.3
-     - 15.5
+     - 354, 367, 386
+     - 18.1
+     - 21.0
      - 50
    * - ``scan`` on ``reg_clk``
      - 2
-     - 131, 131, 132
-     - 0.2
+     - 148, 148, 148
+     - 0.1
      - 0.3
      - 250
 
-The mean arrival over all ``clk`` flops was 363.9 ps at SS and 215.2 ps at
-FF, and every group passes.
+The mean arrival over all ``clk`` flops was 367.8 ps at SS and 216.5 ps at
+FF, and every group passes (``make port-clocks`` on the top of commit
+5dffb53).
 
 Mutant survivors
 ----------------
