@@ -779,6 +779,30 @@ The mean arrival over all ``clk`` flops was 367.8 ps at SS and 216.5 ps at
 FF, and every group passes (``make port-clocks`` on the top of commit
 5dffb53).
 
+.. list-table:: Static IR drop over the levels (worst point of each level)
+   :header-rows: 1
+
+   * - net
+     - partition
+     - top
+     - sum
+     - limit
+   * - VDD
+     - 0.896%
+     - 0.919%
+     - 1.815%
+     - 3%
+   * - VSS
+     - 0.901%
+     - 0.848%
+     - 1.749%
+     - 3%
+
+``make ir-levels`` read the partition's whole run on commit 2271b24 and
+the top's final whole run on commit 5dffb53, and passes. On the top of
+commit 2271b24, before the register files had a grid of their own, the
+top's share had been 3.94% and 4.08%, and the sums 4.83% and 4.98%.
+
 Mutant survivors
 ----------------
 

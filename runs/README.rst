@@ -157,11 +157,22 @@ macros included. A dash means the stage was not reached.
    * - :doc:`signoff-a0`
      - 2271b24
      - slice
-     - final, whole sign-off: ir failed, not finished
+     - whole sign-off: ir failed, not finished
      - +27.3 ps (SS, extracted)
      - 0
      - +10.6 ps
      - none reported
+     - 0
+     - 538.7 x 143.1 um
+   * - :doc:`signoff-a0`
+     - 5dffb53
+     - slice
+     - register files' own grid, whole sign-off: SIGNOFF OPEN, goals open
+       (the run before it stopped on the constraint audits' time-out)
+     - +30.9 ps (SS, extracted); +69.8 ps (sign-off)
+     - 0
+     - +9.8 ps; +9.9 ps (sign-off)
+     - 159 gcell edges over the adjusted capacity, none over the tracks
      - 0
      - 538.7 x 143.1 um
 

@@ -2,10 +2,13 @@ Whole sign-off of a0
 ====================
 
 Each level was judged by ``signoff run`` on its whole configuration, the
-partition first, one run at a time. The layouts of the final runs were built
-from the RTL in a clean build folder at commit 2271b24 (RTL at 98e3617,
-outline frozen), on 4 threads: partition +44.5 ps setup at SS and +10.7 ps
-hold at FF, top +27.3 ps and +10.6 ps, no router violation at either level.
+partition first, one run at a time. Both levels were built from the RTL in
+a clean build folder at commit 2271b24 (RTL at 98e3617, outline frozen), on
+4 threads: partition +44.5 ps setup at SS and +10.7 ps hold at FF, top
++27.3 ps and +10.6 ps, no router violation at either level. The partition's
+final run is on that layout. The top was then rebuilt in the same folder,
+from its floorplan on, with the register files' own grid (commit 5dffb53),
+and its final run is on that layout.
 
 Partition
 ---------
@@ -86,34 +89,90 @@ Top
 A first whole run of the top, on the layout with seven M6 pairs in the
 partitions, was stopped after 30 minutes to make way for the final layouts.
 Every check it had reached had passed, slack (42 items, both modes at SS and
-FF) among them. The final run, on the partition that passed above:
+FF) among them.
+
+The second run, on the top of commit 2271b24 over the partition that passed
+above, was cut short when the session that ran it ended. It had passed
+lock, placement, size, design, structure, grid, equiv, rtl, crossings,
+routing, lvs, bench, macros, coverage, parasitics, electrical, slack,
+corners, power and gatesim, and failed static IR drop at the register
+files:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.9384 % (at most 2), 27.6 mV at u_scheduler.u_deferral.u_low.u_macro (264.028, 68.784)
+         fail drop/VSS: 4.075 % (at most 2), 28.5 mV at u_scheduler.u_deferral.u_low.u_macro (264.028, 68.4)
+
+The register files' M4 supply pins were fed only by the top's M5 straps,
+one pair of 0.12 um over each 8.36 um wide file, and a file's 6.2 mW (the
+figure of the command's IR run) ran along that strap to M6 straps 17.1 um
+apart. Cells beside the files read up to 21 mV of drop from the same
+straps. Each register file now has a grid of its own (commit 5dffb53): eight
+M5 pairs across its supply pins and four M6 pairs to the M7 straps over it,
+which the floorplan document explains with the global-route counts that
+chose four M6 pairs. The top was rebuilt from that commit's floorplan on 4
+threads: no router violation, +30.9 ps setup at SS and +9.8 ps hold at FF
+in the flow's final report, 3,094 hold buffers at global route.
+
+A third run, on that layout with 8 threads, passed 24 checks, IR drop
+among them, but its clocks, sdc, constrained and exceptions checks stopped
+with an error: the command's constraint audits, one thread a mode over the
+top's 1,230 ports, had not finished within its 60-minute time-out (954
+ports done in func, 811 in shift). The top's configuration now sets
+``patience = 3``, which triples the command's time-outs (commit 5699882).
+
+The final run, on the same layout with 8 threads, took 93 minutes:
 
 .. code-block:: text
 
    PASS  slack        42 of 42 items passed
    PASS  gatesim      22 of 22 items passed
-   PASS  power        4 of 4 items passed
-   FAIL  ir           0 of 2 items passed
-         fail drop/VDD: 3.9384 % (at most 2), 27.6 mV at u_scheduler.u_deferral.u_low.u_macro (264.028, 68.784)
-         fail drop/VSS: 4.075 % (at most 2), 28.5 mV at u_scheduler.u_deferral.u_low.u_macro (264.028, 68.4)
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 162 of the die's 810 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+   OPEN  goals        1 of 3 items passed
+           fail bench_write_beats_per_kcycle: 3738 (at least 4000) [open: ... (design review D2)]
+           fail bench_read_beats_per_kcycle: 3668 (at least 4000) [open: ... (design review D2)]
+   SIGNOFF OPEN slice-a0 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-When this record was written the run was still in its DRC check (89 of 162
-windows done) and in the timing audits of the clocks and constraint checks,
-so drc, mutants, clocks, sdc, constrained, exceptions, levels and record had
-not reported, and the run had written no verdict. Every other check had
-passed: lock, placement, size, design, structure, grid, equiv, rtl,
-crossings, routing, lvs, bench, macros, coverage, parasitics, electrical,
-slack, corners, power and gatesim.
-
-The top's static drop is worst at the deferral buffer's register file. Each
-register file draws the 0.7 mW that the limits give it, through M4 supply
-pins that only the top's M5 straps feed (0.12 um wide at 5.4 um, so one or
-two pairs over an 8.36 um wide macro). The drop is about twice the top's
-share, and added to the partition's it gives 4.83% on VDD and 4.98% on VSS
-against the 3% of the specification (``make ir-levels``). A denser feed over
-the register files, on M5 and from M6, is the next work; it was not tried
-in this pass. Both misses stand in ``signoff/pending``.
+The static drop at the top is now 0.92% on VDD (6.4 mV, at a register
+file of the linked list) and 0.85% on VSS (5.9 mV, in P3's pins), against
+2%; added to the partition's it gives 1.815% on VDD and 1.749% on VSS,
+against the specification's 3% (``make ir-levels``, which passes). Every
+check passed but goals, which stays open on the two throughput figures of
+``signoff/pending`` (design review D2), so the verdict is SIGNOFF OPEN and
+the top is not signed off. The run's figures stand in ``runs/signoff.csv``
+(setup slack +69.8 ps, hold +9.9 ps, 5,699.9 um2 of the top's cells,
+136.8 mW for the slice). The command's notes hold as for the partition: the
+DRC deck ran on 162 of the die's 810 windows, and 91,434 markers lie in 16
+rules that stock blocks break too and are not judged; the register files
+are black boxes in the GDS, taken as their LEF pins; no device was
+extracted; the banks' and register files' views are typical only. Five
+mutants survived, the five of the top that the verification document
+explains.
 
 The top is timed by the partition's Liberty views as given; the project's
 flat timing covers the four partitions with their own parasitics (see the
 verification document, Timing and IR drop across the levels).
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clone of commit e5b1f87, with an empty build folder, ran the layout steps
+of ``make signoff`` one after another (``synth-bank_group``,
+``bank_group-abstract``, ``synth-slice``, ``bank_group-final``,
+``slice-final``) on 4 threads in 10.5 minutes. Both levels' final DEF files
+came out identical, byte for byte, to those of the layouts judged above. The
+project's checks then ran in that clone (``floorplan-check-routed``,
+``floorplan-check-slice-routed``, ``project-checks``, ``flat-timing``,
+``port-clocks``) and all passed with the figures of the verification
+document: partition utilization 46.6%, top 39.4%, SLVT 4.7%, 11.0% and
+6.6%, flat timing +51.9 ps setup and +9.9 ps hold with every endpoint
+timed, port-register skew 21.0 ps at worst. The whole sign-off runs and
+``make ir-levels`` were not repeated in the clone.
