@@ -98,7 +98,10 @@ for run in arguments.runs:
     # constraints
     # The enables of clock gates that the netlist ties low are opened on purpose, and listed by the session.
     text = (folder / "unconstrained.rpt").read_text()
-    held = set((folder / "held_gates.txt").read_text().split())
+    held_file = folder / "held_gates.txt"
+    if not held_file.exists():
+        failures.append(f"FAIL {label}: no held_gates.txt, so the opened clock-gate enables are unknown")
+    held = set(held_file.read_text().split()) if held_file.exists() else set()
     match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
     names = [line.strip() for line in text.splitlines() if line.startswith("  ")]
     if match and len(names) != int(match.group(1)):
