@@ -287,7 +287,7 @@ alone, so the M6 pairs were counted at global route, in trial runs of the
 a0 top from this floorplan: with eight pairs over a file (and M5 pairs at
 2.16 um) the router reported
 815 congested cells and ended with congestion, with four 157, and
-the grid without them 230. The top's M6 straps are in
+the grid without them 230 (:doc:`../runs/top-regfile-grid`). The top's M6 straps are in
 line with the partitions' own (pitch 17.1 um, offset 9.975 um: theirs are
 centred 7.863 um above the partitions' origin, which stands at y 2.112 um),
 because at the offset of 5.4 um they ran

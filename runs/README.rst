@@ -164,11 +164,31 @@ macros included. A dash means the stage was not reached.
      - none reported
      - 0
      - 538.7 x 143.1 um
+   * - :doc:`top-regfile-grid`
+     - 2271b24 floorplan
+     - slice
+     - register-file grid trials, power grid to global route
+     - +25.3 to +32.3 ps (global route)
+     - 0
+     - +10.1 to +11.5 ps
+     - 157 to 815 congested cells (B ended with congestion)
+     - -
+     - 538.7 x 143.1 um
    * - :doc:`signoff-a0`
      - 5dffb53
      - slice
-     - register files' own grid, whole sign-off: SIGNOFF OPEN, goals open
-       (the run before it stopped on the constraint audits' time-out)
+     - register files' own grid, whole sign-off: SIGNOFF FAIL, clocks, sdc,
+       constrained and exceptions stopped on the 60-minute time-out
+     - +30.9 ps (SS, extracted); +69.8 ps (sign-off)
+     - 0
+     - +9.8 ps; +9.9 ps (sign-off)
+     - 159 gcell edges over the adjusted capacity, none over the tracks
+     - 0
+     - 538.7 x 143.1 um
+   * - :doc:`signoff-a0`
+     - 5dffb53, 5699882
+     - slice
+     - same layout, patience 3, whole sign-off: SIGNOFF OPEN, goals open
      - +30.9 ps (SS, extracted); +69.8 ps (sign-off)
      - 0
      - +9.8 ps; +9.9 ps (sign-off)
