@@ -204,29 +204,37 @@ supply pins are fed by the M5 straps that cross them, three pairs a bank.
 Top
 ---
 
-The top region is sized like the partition, for the b0 netlist at 55% once
-routed. Its netlist is scaled by a growth of 1.25, the ratio that the a0 top
-measured at global route (run record *Top routing through the strip*), and
-the register files count with the 2 um ring of rows cut around them.
+The top region is sized for the b0 netlist at 55% once routed, with
+utilization counted as the floorplan check counts it: standard cells over
+the rows of the region, over the die's whole height, that the register
+files leave. The b0 netlist of the full-rate RTL is scaled by a growth of
+1.166, the ratio of routed cell area to synthesized area with scan flops
+that the a0 top of the same RTL measured at commit 04a5f1c (7,836 um2 routed,
+58.2% of 13,463.8 um2, from 6,718.3 um2 synthesized). The floorplan prints
+this derivation from the netlist it reads, so a0's floorplan derives a
+narrower region than the frozen one and b0's the frozen width itself.
 
-.. list-table:: Top size from the a0 netlist
+.. list-table:: Top size from the b0 netlist
    :header-rows: 1
 
    * - item
      - value
      - derivation
-   * - top cells, area with scan flops
-     - 36,004, 4,606.8 um2
-     - synthesized netlist, partitions as timing views
+   * - b0 top cells, area with scan flops
+     - 68,901, 7,672.8 um2
+     - synthesized netlist at 8a5c84a, partitions as timing views
    * - b0 area, routed
-     - 6,318.3 um2
-     - scaled by 3,500 cells more and a growth of 1.25
-   * - register files with their keep-outs
-     - 6 x 464.7 um2
-     - fakeregfile_128x64, 8.36 x 33.6 um, and 2 um around
+     - 8,946.5 um2
+     - scaled by the growth of 1.166
+   * - register files
+     - 6 x 280.9 um2
+     - fakeregfile_128x64, 8.36 x 33.6 um
    * - top region width
-     - 105.84 um
-     - frozen; this netlist gives (6,318.3 / 0.55 + 2,788.4) / 135.81 = 105.41 um, rounded up to 0.432 um
+     - 125.712 um
+     - (8,946.5 / 0.55 + 1,685.4) / 143.1 = 125.45 um, rounded up to 0.432 um
+   * - a0 at this width
+     - 48.4%
+     - 7,897.2 of 16,307.4 um2, the a0 top routed in this outline at 8a5c84a
    * - channels P0 to P1, P2 to P3
      - 4.0 um
      - the lanes cross straight between level pins
@@ -243,8 +251,18 @@ the register files count with the 2 um ring of rows cut around them.
      - 5.0 um
      - clock trunk, resets, register port and scan nets
    * - die
-     - 538.704 x 143.100 um
-     - 3.76 to 1
+     - 558.576 x 143.100 um
+     - 3.90 to 1
+
+The region was first frozen at 105.84 um, from the a0 top of the earlier
+RTL scaled by 3,500 cells for b0 and a growth of 1.25. The full-rate RTL
+grew the a0 top from about 36,000 to 59,207 cells, and b0 adds 9,694 more,
+so the a0 top routed at 58.2% there and b0 would have needed about 67%.
+The region is wider by 19.872 um, and the slice's die area grows from
+77,088.5 to 79,932.2 um2, which misses the die-area goal of the outline
+frozen with the earlier RTL (listed in ``signoff/pending``). The partitions'
+outline, their pins and the register files' placement within the region
+are unchanged.
 
 Only the top region and the strip above it are open to the global placer.
 West and east of the region, soft placement blockages cover the strip, the
@@ -309,13 +327,13 @@ Outline at RTL freeze
      - 14,279.6 um2
      - 1 to 1.29 (taller than wide)
    * - slice ``pbuf_slice``
-     - 538.704 x 143.100 um
-     - 77,088.5 um2
-     - 3.76 to 1
+     - 558.576 x 143.100 um
+     - 79,932.2 um2
+     - 3.90 to 1
 
 These figures are frozen for a0 and b0. The partitions stand at x 2.016,
-111.168, 322.176 (mirrored) and 431.328 um (mirrored), all at y 2.112 um, and
-the top region spans 216.312 to 322.176 um.
+111.168, 342.048 (mirrored) and 451.2 um (mirrored), all at y 2.112 um, and
+the top region spans 216.312 to 342.048 um.
 
 Scan
 ----

@@ -90,7 +90,7 @@ from the clock port instead.
 Placement
 ---------
 
-The outline is 538.704 x 143.100 um, wide side east to west, with the
+The outline is 558.576 x 143.100 um, wide side east to west, with the
 ingress pipeline to the north and the egress traffic manager to the south.
 Write ports are on the north edge above their partition, read and dequeue
 ports on the south edge below it, and the register port with ``reg_clk``

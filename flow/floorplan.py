@@ -287,22 +287,23 @@ def top_plan(facts, settings, plan):
     part_width = partitions[names[0]]["width"]
     part_height = partitions[names[0]]["height"]
 
-    # top region from the later netlist as routed, and the register files with the rows cut around them
-    cell_area = scan_area(facts)
-    later_area = cell_area * (1 + settings["fp_later_cells"] / facts["cell_count"])
-    layout_area = later_area * settings["fp_layout_growth"]
-    halo = settings["fp_macro_halo"]
-    regfile_area = sum((macro["width"] + 2 * halo) * (macro["height"] + 2 * halo) for macro in regfiles)
-    region_width = (layout_area / settings["fp_util_target"] + regfile_area) / part_height
-    region_width = snap(region_width, 0.432, up=True)
-    if "fp_frozen_region_width" in settings:
-        print(f"floorplan: derived top region width {region_width:.3f} um, frozen at {settings['fp_frozen_region_width']:.3f}")
-        region_width = settings["fp_frozen_region_width"]
-
     margin = settings["fp_margin"]
     channel = settings["fp_channel"]
     part_y = snap(margin, 0.192, up=True)
     height = snap(part_y + part_height + settings["fp_strip"], ROW_HEIGHT, up=True)
+
+    # top region from the later netlist as routed, over the rows of the die's height that the register files
+    # leave, as the floorplan check measures it
+    cell_area = scan_area(facts)
+    later_area = cell_area * (1 + settings["fp_later_cells"] / facts["cell_count"])
+    layout_area = later_area * settings["fp_layout_growth"]
+    halo = settings["fp_macro_halo"]
+    regfile_area = sum(macro["width"] * macro["height"] for macro in regfiles)
+    region_width = (layout_area / settings["fp_util_target"] + regfile_area) / height
+    region_width = snap(region_width, 0.432, up=True)
+    if "fp_frozen_region_width" in settings:
+        print(f"floorplan: derived top region width {region_width:.3f} um, frozen at {settings['fp_frozen_region_width']:.3f}")
+        region_width = settings["fp_frozen_region_width"]
     x = snap(margin, 0.048, up=True)
     places = {}
     for index, name in enumerate(names):
@@ -317,7 +318,7 @@ def top_plan(facts, settings, plan):
     width = snap(x + margin, 0.432, up=True)
 
     print(f"floorplan: top cells {facts['cell_count']}, area {facts['cell_area']:.1f} um2, with scan flops {cell_area:.1f}, "
-          f"later netlist {later_area:.1f}, routed later netlist {layout_area:.1f}, register files with keep-outs {regfile_area:.1f}")
+          f"later netlist {later_area:.1f}, routed later netlist {layout_area:.1f}, register files {regfile_area:.1f}")
     print(f"floorplan: die {width:.3f} x {height:.3f} um, top region {region_left:.3f} to {region_right:.3f} "
           f"({region_right - region_left:.3f} um), channels {channel}")
 

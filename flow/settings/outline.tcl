@@ -7,4 +7,4 @@ set fp_frozen_height 135.810
 set fp_frozen_bank_y 17.28
 
 # top
-set fp_frozen_region_width 105.840
+set fp_frozen_region_width 125.712

@@ -13,9 +13,10 @@ set fp_channel 4.0
 set fp_strip 5.0
 set fp_margin 2.0
 set fp_util_target 0.55
-set fp_later_cells 3500
-# routed cell area over the synthesized area with scan flops, as the a0 top measured it at global route
-set fp_layout_growth 1.25
+# The region is sized from the b0 netlist itself, so only b0's floorplan derives the frozen width.
+set fp_later_cells 0
+# routed cell area over the synthesized area with scan flops, as the routed a0 top of the full-rate RTL measured it
+set fp_layout_growth 1.166
 set fp_macro_halo 2.0
 set fp_partition_halo 0.5
 set fp_macro_gap 4.0
