@@ -20,7 +20,9 @@ REV_BUILD := $(CURDIR)/$(REV_FOLDER)
 
 # The sign-off configurations find the revision's files through their layout entry.
 SIGNOFF ?= signoff
-SIGNOFF_RUN = $(SIGNOFF) run -j $(TOOL_THREADS) -D rev=$(REV) -D layout=$(REV_FOLDER)
+# threads of a sign-off run, the layout's own stages keep TOOL_THREADS
+SIGNOFF_THREADS ?= $(TOOL_THREADS)
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_THREADS) -D rev=$(REV) -D layout=$(REV_FOLDER)
 
 # layout inputs, read by the flow's stages
 LAYOUT_BUILD := $(REV_BUILD)
@@ -153,7 +155,7 @@ ci:
 # failed, and the target fails if any did. SIGNOFF_RECORD=--record writes the figures of every run to
 # runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_REVISIONS := $(REVISIONS)
+SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_STEPS := synth-bank_group bank_group-abstract synth-slice bank_group-final slice-final views \
   signoff-bank_group signoff-slice floorplan-check-routed floorplan-check-slice-routed project-checks flat-timing port-clocks \
   ir-levels
@@ -166,10 +168,14 @@ signoff:
 	    $(MAKE) --no-print-directory REV=$$revision $$target || failed="$$failed $$revision:$$target"; \
 	  done; \
 	done; \
-	echo "== signoff: revision-identity"; \
-	$(MAKE) --no-print-directory revision-identity || failed="$$failed revision-identity"; \
+	if [ $(words $(SIGNOFF_REVISIONS)) -gt 1 ]; then \
+	  echo "== signoff: revision-identity"; \
+	  $(MAKE) --no-print-directory revision-identity || failed="$$failed revision-identity"; \
+	else \
+	  echo "== signoff: revision-identity not run: it compares two revisions and this run built $(SIGNOFF_REVISIONS) only"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every revision, every level and every project check passed"
+	echo "signoff: every level and every project check of $(SIGNOFF_REVISIONS) passed"
 
 signoff-bank_group signoff-slice: signoff-%:
 	$(SIGNOFF_RUN) signoff/$*.toml $(SIGNOFF_RECORD)
