@@ -1036,9 +1036,8 @@ it stays off every bank that a queue's head or next cell is in.
 
 The a0 partition carries every pin and command code that compaction needs,
 so the b0 partition lands in the a0 outline, pins and macro placement. The
-b0 top does not fit the top region. Its netlist has 19.8% more cells than
-a0's, and the a0 top already routes above the region's limit of 55% (see
-`Size`_), so the top region's size for b0 is open.
+top region is sized for the b0 top, whose netlist has about 16% more cells
+than a0's (see `Size`_ and the floorplan document, section Top).
 
 Moves
 ~~~~~
@@ -1399,9 +1398,8 @@ against 2,684.3 um2 in its netlist with scan flops, a growth of 1.35. At
 that growth the 14 um2 that b0 adds bring the partition to about 44.8%, so
 the frozen outline holds b0 at 48% with about three points to spare.
 
-The top region is held to 55% by the floorplan check, and it does not hold
-b0. The a0 top of commit ade5125 already stands at 57.5% once routed (run
-record *Layout of the full-rate RTL*). At commit 4964559 the b0 top netlist
-has 7,095 um2 of standard cells against 6,036 um2 for a0 (without scan
-flops), 17.5% more, which at a0's ratio of routed to synthesized area
-comes to about 68%. The top region's size for b0 is open.
+The top region is held to 55% by the floorplan check. At commit 8a5c84a
+the b0 top netlist has 68,901 cells and 7,672.8 um2 with scan flops against
+59,207 cells and 6,718.3 um2 for a0. The region was widened to 125.712 um so
+that b0, scaled by the a0 top's ratio of routed to synthesized area, comes
+to 55% there. The a0 top routes at 48.4% in it.
