@@ -298,7 +298,13 @@ supply pins, with vias at a cut pitch of 0.078 um to keep V6 spacing. Each
 register file has a grid of its own, and pdngen keeps the top's M5 and M6
 straps off it: eight M5 pairs (pitch 1.08 um) cross the file's 44 M4 supply
 pins of each net, and four M6 pairs (pitch 8.4 um) join them to the M7
-straps over the file. Fed only by the top's M5 straps, one pair over a file,
+straps over the file. The M7 straps alternate VDD and VSS every 5.4 um, and
+a file is 8.36 um wide, so a file can miss the straps of one net. The
+floorplan moves both columns of files along by the least amount (1.728 um
+in this outline) that puts a strap of each net at least 1 um inside every
+file. In the widened outline without that move, the link files' VDD straps
+reached M7 only at their ends, and the whole sign-off read 5.40% of static
+drop on VDD at a link file against 2% (:doc:`../runs/signoff-a0-closure`). Fed only by the top's M5 straps, one pair over a file,
 the first whole sign-off of the a0 top read 3.94% of static drop at a
 register file, against 2%. The top's horizontal wires cross the files on M6
 alone, so the M6 pairs were counted at global route, in trial runs of the

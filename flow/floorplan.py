@@ -336,9 +336,26 @@ def top_plan(facts, settings, plan):
     gap = settings["fp_macro_gap"]
     stack = column * rf_height + (column - 1) * gap
     bottom = part_y + (part_height - stack) / 2
+    # A file's own M6 straps reach M7 only where a top strap crosses the file, and the M7 straps alternate
+    # VDD and VSS at half their pitch. With a file narrower than the pitch, both columns are moved along by the
+    # least amount that puts a strap of each net over each file, at least a micron inside it.
+    def column_x(centre, side):
+        return snap(centre - halo / 2 - rf_width if side == 0 else centre + halo / 2, SITE_WIDTH)
+
+    def crossed(x):
+        straps = settings["pdn_m7_pitch"] / 2
+        first = settings["pdn_m7_offset"] + math.ceil((x + 1.0 - settings["pdn_m7_offset"]) / straps) * straps
+        return first + straps <= x + rf_width - 1.0
+
+    shifts = sorted((step * SITE_WIDTH for step in range(-50, 51)), key=lambda shift: (abs(shift), shift))
+    shift = next((shift for shift in shifts if crossed(column_x(centre + shift, 0)) and crossed(column_x(centre + shift, 1))), None)
+    if shift is None:
+        sys.exit("floorplan: no place for the register files that puts an M7 strap of each net over each file")
+    centre += shift
+    print(f"floorplan: register files moved by {shift:+.3f} um, so that M7 straps of both nets cross each file")
     for index, macro in enumerate(regfiles):
         side, row = divmod(index, column)
-        x = snap(centre - halo / 2 - rf_width if side == 0 else centre + halo / 2, SITE_WIDTH)
+        x = column_x(centre, side)
         y = snap(bottom + row * (rf_height + gap), 2.16)
         plan.add(f"place_macro -macro_name {{{macro['name']}}} -location {{{x:.3f} {y:.3f}}} "
                  f"-orientation {'R0' if side == 0 else 'MY'} -exact")
