@@ -95,7 +95,10 @@ free bitmaps with a first-free search for each of the 16 banks, binding and
 busy counters), the deferral buffer's lookup by cell identifier, the
 request queues, and a second candidate for every port. The partition is
 below its estimate because its lanes and banks need registers and
-multiplexers but little control.
+multiplexers but little control. The sign-off's size check allows the top
+1.5 times the plan's 35,000 cells, buffers and ties aside. The a0 top of
+commit 1f4d09b counts 59,026 there, so it misses that bar (listed in
+``signoff/pending``).
 
 For b0, the partition RTL of commit 50d2bf0, which has 8 registers more than
 a0, synthesizes to 15,185 cells. The b0 top of commit 4964559 synthesizes to
