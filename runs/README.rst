@@ -309,6 +309,39 @@ dash means the stage was not reached.
      - 1,426 gcell edges over the adjusted capacity, none over the tracks
      - 0
      - 538.7 x 143.1 um, 58.2% utilization
+   * - :doc:`signoff-a0-closure`
+     - 3ba3952
+     - slice
+     - region widened to 125.712 um, final and whole sign-off (IR drop failed)
+     - +36.9 ps (sign-off +41.9 ps)
+     - 0
+     - +9.6 ps
+     - 327, 1,138, 0
+     - not read
+     - 0
+     - 558.6 x 143.1 um, 48.4% utilization
+   * - :doc:`signoff-a0-closure`
+     - 01aea44
+     - bank_group
+     - final and whole sign-off, SIGNOFF PASS
+     - +23.0 ps (sign-off +25.4 ps)
+     - 0
+     - +10.5 ps
+     - 2,719, 795, 0
+     - not read
+     - 0
+     - 105.1 x 135.8 um, 44.6% utilization
+   * - :doc:`signoff-a0-closure`
+     - 01aea44
+     - slice
+     - register files under M7 straps of both nets, final and whole sign-off, SIGNOFF OPEN
+     - +31.6 ps (sign-off +34.8 ps)
+     - 0
+     - +9.6 ps
+     - 936, 321, 91
+     - not read
+     - 0
+     - 558.6 x 143.1 um, 49.7% utilization
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

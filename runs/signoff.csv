@@ -17,20 +17,22 @@ bank_group-a0,setup_slack_ns,0.025366
 bank_group-a0,synth_cells,15348
 bank_group-a0,timed_endpoints,30655
 bank_group-a0,wire_length_um,414386
-slice-a0,bench_contention_cycles,2762
+slice-a0,bench_contention_cycles,3303
 slice-a0,bench_dequeue_latency_cycles,11
-slice-a0,bench_read_beats_per_kcycle,3668
-slice-a0,bench_write_beats_per_kcycle,3738
-slice-a0,cell_area_um2,5699.86
-slice-a0,core_area_um2,77088.5
-slice-a0,die_area_um2,77088.5
+slice-a0,bench_read_beats_per_kcycle,3694
+slice-a0,bench_worst_read_beats_per_kcycle,3492
+slice-a0,bench_worst_write_beats_per_kcycle,3814
+slice-a0,bench_write_beats_per_kcycle,3893
+slice-a0,cell_area_um2,8374.52
+slice-a0,core_area_um2,79932.2
+slice-a0,die_area_um2,79932.2
 slice-a0,excepted_endpoints,662
 slice-a0,exceptions,15
-slice-a0,hold_slack_ns,0.00992
+slice-a0,hold_slack_ns,0.009389
 slice-a0,max_delays_ns,1
 slice-a0,period_ns,1
-slice-a0,power_mw,136.766
-slice-a0,setup_slack_ns,0.069795
-slice-a0,synth_cells,36062
-slice-a0,timed_endpoints,42655
-slice-a0,wire_length_um,532739
+slice-a0,power_mw,150.404
+slice-a0,setup_slack_ns,0.034773
+slice-a0,synth_cells,59207
+slice-a0,timed_endpoints,47746
+slice-a0,wire_length_um,793346
