@@ -1312,6 +1312,53 @@ module pbuf_tb;
     $display("FIGURE worst_read_beats_per_kcycle %0d", spread_read < single_read ? spread_read : single_read);
   endtask
 
+  // Cells of port j that meet in its one bank with room, left in partition
+  // target once the probe's heads are read. The write port farthest from
+  // that partition sends a four-beat cell, and 3 to 8 cycles later each
+  // other write port in turn sends a dropped one-beat packet and a one-beat
+  // cell. The one-beat cell then finds the bank still busy with the first
+  // cell's rows, as the oldest cell or as the one behind the drop, and must
+  // take it with a longer wait. Every cell is read back after the sweep.
+  task automatic busy_bank_sweep(input int j, input int target, input logic [15:0] awake);
+    int far;
+    int first_offset = 3;
+    int last_offset = 8;
+    int cases;
+    far = (target < 2) ? 3 : 0;
+    measure_latency = 1'b0;
+    wait_awake(awake, 100);
+    cases = 0;
+    for (int writer = 0; writer < port_count; writer++) begin
+      if (writer == far)
+        continue;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        @(negedge clk);
+        ingress_now(far, 64'h1 << (j + 4), 4, 4, 1);
+        wait_cycles(offset);
+        in_rotate[writer] = 1'b1;
+        in_last_queue[writer] = j + 8;
+        ingress_now(writer, 64'h1 << (j + 8) | 64'h1 << 63, 1, 1, 2);
+        wait_ingress(200);
+        in_rotate[writer] = 1'b0;
+        wait_cycles(12);
+        cases++;
+      end
+    end
+
+    // read back
+    @(negedge clk);
+    script_wait[j] = 1'b0;
+    script_spacing[j] = 0;
+    for (int k = 0; k < cases; k++) begin
+      dequeue_now(j, j + 4);
+      dequeue_now(j, j + 8);
+    end
+    wait_responses(3000);
+    script_wait[j] = 1'b1;
+    script_spacing[j] = 6;
+    measure_latency = 1'b1;
+  endtask
+
   // One probe of the latency run. Port j and the ports between it and
   // partition j + distance fill their home partitions with the heads of
   // their queues. A second cell of queue j then finds no bank bound to port
@@ -1352,6 +1399,7 @@ module pbuf_tb;
       if (latency_last[j] > latency_table[j][j])
         latency_table[j][j] = latency_last[j];
     end
+    busy_bank_sweep(j, target, expected & ~(16'h000F << (4 * j)));
     dequeue(j, j);
     wait_responses(500);
     latency_table[j][target] = latency_last[j];
