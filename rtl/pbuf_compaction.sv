@@ -135,11 +135,24 @@ module pbuf_compaction
     end
   end
 
-  // One egress port is searched a cycle, in turn.
+  // The search moves to the next egress port only in a cycle in which a move
+  // may start. Traffic that repeats every multiple of four cycles would
+  // otherwise leave its idle cycles on one port's choice for good.
+  logic start_allowed;
+
+  assign start_allowed = cfg_enable
+                      && !move_active
+                      && patch_empty
+                      && (quiet == 3'(QUIET_CYCLES))
+                      && !requests_waiting
+                      && !drain_pending
+                      && !waking_valid
+                      && !link_in_flight;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_port <= '0;
-    end else begin
+    end else if (start_allowed) begin
       search_port <= search_port + 2'd1;
     end
   end
@@ -249,16 +262,9 @@ module pbuf_compaction
 
   // move start, the last decision of a cycle
   assign move_start = COMPACTION
-                   && cfg_enable
+                   && start_allowed
                    && choice_ready
-                   && !move_active
-                   && patch_empty
-                   && (since_start >= cfg_interval)
-                   && (quiet == 3'(QUIET_CYCLES))
-                   && !requests_waiting
-                   && !drain_pending
-                   && !waking_valid
-                   && !link_in_flight;
+                   && (since_start >= cfg_interval);
 
   // move record, whose fields are the choice's in the start cycle
   logic record_local;
@@ -308,18 +314,26 @@ module pbuf_compaction
   assign copied = move_active && (copy_count == 4'd0);
 
   // A dequeue of the source reads the cell from its old slot, and the move is
-  // then abandoned.
+  // then abandoned. A dequeue in the abandon's own cycle counts too, because
+  // the slot of a moving cell is freed only by the move's end.
+  logic source_dequeue_now;
+
+  always_comb begin
+    source_dequeue_now = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      if (move_active && dequeue_valid[r] && (dequeue_cell[r] == record_source)) begin
+        source_dequeue_now = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_dequeued <= 1'b0;
     end else if (move_start) begin
       source_dequeued <= 1'b0;
-    end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (move_active && dequeue_valid[r] && (dequeue_cell[r] == record_source)) begin
-          source_dequeued <= 1'b1;
-        end
-      end
+    end else if (source_dequeue_now) begin
+      source_dequeued <= 1'b1;
     end
   end
 
@@ -336,7 +350,7 @@ module pbuf_compaction
   assign timed_out = (relink_wait == 7'(RELINK_TIME));
   assign relink_request = copied && !source_dequeued && !timed_out;
   assign abandon = copied && (source_dequeued || timed_out);
-  assign abandon_source = source_dequeued;
+  assign abandon_source = source_dequeued || source_dequeue_now;
 
   // Placement takes the source bank last until it is empty or another source
   // is chosen.

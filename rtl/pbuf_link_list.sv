@@ -17,11 +17,16 @@ module pbuf_link_list
   input  logic [1:0] read_valid,
   input  logic [1:0][9:0] read_cell,
   output logic [1:0][31:0] read_entry,
+  input  logic [3:0] write_possible,
   input  logic patch_valid,
   input  logic [9:0] patch_cell,
   input  logic [31:0] patch_mask,
   input  logic [31:0] patch_entry,
-  output logic patch_taken
+  output logic patch_taken,
+  output logic [3:0] entry_written,
+  output logic [3:0][6:0] written_row,
+  output logic [3:0] written_upper,
+  output logic [3:0][31:0] written_entry
 );
 
   logic [3:0] macro_write;
@@ -38,15 +43,11 @@ module pbuf_link_list
   logic [3:0] macro_read;
   logic [3:0][6:0] macro_read_row;
 
-  // A patch goes to its macro when no enqueue writes there.
+  // A patch goes to its macro when no waiting cell request could write
+  // there, which is known before the grants.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      logic hit;
-      hit = 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        hit = hit || (write_valid[i] && (link_macro(write_cell[i]) == 2'(m)));
-      end
-      patch_hit[m] = COMPACTION && patch_valid && (link_macro(patch_cell) == 2'(m)) && !hit;
+      patch_hit[m] = COMPACTION && patch_valid && (link_macro(patch_cell) == 2'(m)) && !write_possible[m];
     end
     patch_taken = |patch_hit;
   end
@@ -126,17 +127,35 @@ module pbuf_link_list
 
   // field mask of a patch, all ones for an enqueue's whole entry
   if (COMPACTION) begin : g_patch_mask
+    logic [3:0] macro_patch;
+
     always_ff @(posedge clk) begin
       for (int m = 0; m < 4; m++) begin
         macro_field_mask[m] <= patch_hit[m] ? patch_mask : '1;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_patch <= '0;
+      end else begin
+        macro_patch <= patch_hit;
+      end
+    end
+
+    // enqueue writes as they reach the macros, for the held copy of a move
+    assign entry_written = macro_write & ~macro_patch;
   end else begin : g_no_patch_mask
     logic unused_patch;
 
     assign macro_field_mask = '1;
+    assign entry_written = '0;
     assign unused_patch = ^{patch_mask};
   end
+
+  assign written_row = macro_write_row;
+  assign written_upper = macro_write_upper;
+  assign written_entry = macro_write_entry;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     pbuf_regfile u_macro (

@@ -20,6 +20,7 @@ module pbuf_queue_manager
   input  logic rst_n,
 
   input  logic [3:0] enqueue_take,
+  input  logic [3:0] enqueue_waiting,
   input  logic [3:0][5:0] enqueue_queue,
   input  logic [3:0][NUM_QUEUES-1:0] enqueue_select,
   input  logic [3:0][9:0] enqueue_cell,
@@ -51,6 +52,7 @@ module pbuf_queue_manager
   input  logic [4:0] relink_entry,
   input  logic [1:0] dequeue_cell_valid,
   input  logic [1:0][9:0] dequeue_cell,
+  input  logic [NUM_QUEUES-1:0] queue_requested,
   output logic relink_taken,
   output logic [5:0] relink_queue,
   output logic patch_empty,
@@ -101,6 +103,11 @@ module pbuf_queue_manager
   logic [31:0] patch_mask;
   logic [31:0] patch_entry;
   logic patch_taken;
+  logic [3:0] write_possible;
+  logic [3:0] entry_written;
+  logic [3:0][6:0] written_row;
+  logic [3:0] written_upper;
+  logic [3:0][31:0] written_entry;
 
   // relink of this cycle, per queue
   logic [NUM_QUEUES-1:0] relink_head;
@@ -181,6 +188,14 @@ module pbuf_queue_manager
       port_link_write[i] = |(enqueue_select[i] & holding);
       port_link_macro[i] = link_macro(port_tail[i]);
       write_word[i] = {3'd0, enqueue_cell[i], enqueue_beats_m1[i], enqueue_eop[i], enqueue_queue[i], port_back[i]};
+    end
+    for (int m = 0; m < 4; m++) begin
+      write_possible[m] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (enqueue_waiting[i] && port_link_write[i] && (port_link_macro[i] == 2'(m))) begin
+          write_possible[m] = 1'b1;
+        end
+      end
     end
   end
 
@@ -273,6 +288,7 @@ module pbuf_queue_manager
     .clk(clk),
     .rst_n(rst_n),
     .write_valid(enqueue_take & port_link_write),
+    .write_possible(write_possible),
     .write_cell(port_tail),
     .write_entry(write_word),
     .read_valid(link_read_valid),
@@ -282,7 +298,11 @@ module pbuf_queue_manager
     .patch_cell(patch_cell),
     .patch_mask(patch_mask),
     .patch_entry(patch_entry),
-    .patch_taken(patch_taken)
+    .patch_taken(patch_taken),
+    .entry_written(entry_written),
+    .written_row(written_row),
+    .written_upper(written_upper),
+    .written_entry(written_entry)
   );
 
   // link read pipeline
@@ -508,40 +528,41 @@ module pbuf_queue_manager
     logic move_read_first;
     logic move_read_second;
     logic [31:0] held_word;
-    logic held_written;
+    logic held_snoop;
+    logic held_snoop_last;
+    logic [1:0] source_macro;
 
     assign link_read_valid = {read_link[1], read_link[0] || move_start};
     assign link_read_cell = {read_cell[1], move_start ? move_source : read_cell[0]};
+
+    // An enqueue that writes the source's entry also writes the held copy,
+    // taken from the macro write a cycle after the enqueue so that the late
+    // grant stays off these registers. Its word takes the place of the read
+    // data, which the macro returns in the cycle of the earliest such write.
+    assign source_macro = link_macro(move_source);
+    assign held_snoop = move_active
+                     && entry_written[source_macro]
+                     && (written_row[source_macro] == move_source[9:3])
+                     && (written_upper[source_macro] == move_source[2]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         move_read_first <= 1'b0;
         move_read_second <= 1'b0;
-        held_written <= 1'b0;
+        held_snoop_last <= 1'b0;
       end else begin
         move_read_first <= move_start;
         move_read_second <= move_read_first;
-        if (move_start) begin
-          held_written <= 1'b0;
-        end
-        for (int i = 0; i < 4; i++) begin
-          if (move_active && enqueue_take[i] && port_link_write[i] && (port_tail[i] == move_source)) begin
-            held_written <= 1'b1;
-          end
-        end
+        held_snoop_last <= held_snoop;
       end
     end
 
-    // An enqueue that writes the source's entry also writes the held copy,
-    // and its word takes the place of the read data.
     always_ff @(posedge clk) begin
-      if (move_read_second && !held_written) begin
+      if (move_read_second) begin
         held_word <= read_word_raw[0];
       end
-      for (int i = 0; i < 4; i++) begin
-        if (move_active && enqueue_take[i] && port_link_write[i] && (port_tail[i] == move_source)) begin
-          held_word <= write_word[i];
-        end
+      if (held_snoop) begin
+        held_word <= written_entry[source_macro];
       end
     end
 
@@ -557,6 +578,32 @@ module pbuf_queue_manager
         held_line[q] = (held_word[15:10] == 6'(q));
       end
       relink_select <= (|tail_hit) ? tail_hit : held_line;
+    end
+
+    // The relink is decided from registered state only, so that it stays out
+    // of the cone of this cycle's grants and dequeues. It waits while a
+    // request for its queue is the oldest of any port, because only such a
+    // request can be taken in the relink's cycle, and for a cycle after an
+    // enqueue or dequeue of the queue.
+    logic [NUM_QUEUES-1:0] enqueued_last;
+    logic [NUM_QUEUES-1:0] dequeued_last;
+    logic [1:0] dequeue_last_valid;
+    logic [1:0][9:0] dequeue_last_cell;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enqueued_last <= '0;
+        dequeued_last <= '0;
+        dequeue_last_valid <= '0;
+      end else begin
+        enqueued_last <= enq;
+        dequeued_last <= deq;
+        dequeue_last_valid <= dequeue_cell_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      dequeue_last_cell <= dequeue_cell;
     end
 
     logic [10:0] select_count;
@@ -591,9 +638,11 @@ module pbuf_queue_manager
         end
       end
 
-      // An enqueue or a dequeue of the queue now, or a link read of its
-      // dequeue in the two cycles before, holds the relink back.
-      select_busy = |(relink_select & (enq | deq | link_reading | ret));
+      // The queue select lags the held copy by a cycle, so the relink also
+      // waits in the cycle after the held copy was written.
+      select_busy = (|(relink_select & (queue_requested | enqueued_last | dequeued_last | link_reading | ret)))
+                 || held_snoop
+                 || held_snoop_last;
 
       held_next = held_word[28:19];
       held_back = held_word[9:0];
@@ -651,8 +700,11 @@ module pbuf_queue_manager
 
     assign patch_empty = !(|patch_waiting);
 
-    // A dequeue of a cell drops its patch, so that a patch never lands on a
-    // slot that was freed and taken again.
+    // A dequeue of a cell drops its patch a cycle later, so that a patch
+    // never lands on a slot that was freed and taken again. The freed slot
+    // is granted two cycles after the dequeue at the earliest, and its entry
+    // is written only when that cell gets a successor, so a patch that lands
+    // in the cycle after the dequeue meets no live entry.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         patch_waiting <= '0;
@@ -665,7 +717,7 @@ module pbuf_queue_manager
           logic dropped;
           dropped = 1'b0;
           for (int r = 0; r < 2; r++) begin
-            dropped = dropped || (dequeue_cell_valid[r] && (dequeue_cell[r] == patch_cells[p]));
+            dropped = dropped || (dequeue_last_valid[r] && (dequeue_last_cell[r] == patch_cells[p]));
           end
           if ((patch_offered[p] && patch_taken) || dropped) begin
             patch_waiting[p] <= 1'b0;
@@ -817,7 +869,8 @@ module pbuf_queue_manager
     assign link_in_flight = 1'b0;
     assign held_banks = '0;
     assign unused_move = ^{move_start, move_active, move_source, relink_request, relink_target, relink_deferred,
-                           relink_entry, dequeue_cell_valid, dequeue_cell, patch_taken};
+                           relink_entry, dequeue_cell_valid, dequeue_cell, queue_requested, enqueue_waiting,
+                           patch_taken};
   end
 
   // The checks start once reset has reached this unit. Gate-level runs start every flop at a random value,

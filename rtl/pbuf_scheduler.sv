@@ -246,6 +246,7 @@ module pbuf_scheduler #(
   logic [1:0] move_release_valid;
   logic [1:0][9:0] move_release_cell;
   logic [15:0] move_line;
+  logic [NUM_QUEUES-1:0] queue_requested;
   logic [1:0] alloc_valid;
   logic [1:0][3:0] alloc_bank;
   logic [1:0][15:0] alloc_line;
@@ -511,6 +512,7 @@ module pbuf_scheduler #(
     .clk(clk),
     .rst_n(rst_n),
     .enqueue_take(cell_take & ~port_drop),
+    .enqueue_waiting(cell_head_valid),
     .enqueue_queue(cell_queue),
     .enqueue_select(cell_select),
     .enqueue_cell(port_cell_id),
@@ -541,6 +543,7 @@ module pbuf_scheduler #(
     .relink_entry(move_entry),
     .dequeue_cell_valid(dequeue_valid),
     .dequeue_cell(dequeue_cell),
+    .queue_requested(queue_requested),
     .relink_taken(relink_taken),
     .relink_queue(relink_queue),
     .patch_empty(patch_empty),
@@ -772,14 +775,29 @@ module pbuf_scheduler #(
     end
 
     // The banks of a move start, and the source bank at the relink, void the
-    // candidates formed from them.
+    // candidates formed from them. The target bank counts as granted at the
+    // move start also for a move through the deferral buffer, because the
+    // target slot is still the bank's registered first free slot then.
     always_comb begin
       move_line = '0;
       if (move_start || relink_taken) begin
         move_line[move_source[9:6]] = 1'b1;
       end
-      if (move_start && move_local) begin
+      if (move_start) begin
         move_line[move_target[9:6]] = 1'b1;
+      end
+    end
+
+    // queues with a request that can be taken now
+    always_comb begin
+      queue_requested = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (cell_head_valid[k]) begin
+          queue_requested = queue_requested | cell_select[k];
+        end
+        if (dq_head_valid[k]) begin
+          queue_requested = queue_requested | dq_select[k];
+        end
       end
     end
 
@@ -801,6 +819,7 @@ module pbuf_scheduler #(
     assign move_release_valid = '0;
     assign move_release_cell = '0;
     assign move_line = '0;
+    assign queue_requested = '0;
     assign status_moving = 1'b0;
     assign event_moved = 1'b0;
     assign event_abandoned = 1'b0;

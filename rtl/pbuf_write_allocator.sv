@@ -240,7 +240,6 @@ module pbuf_write_allocator #(
         logic [15:0] prefer_third;
         logic [15:0] later;
         logic [15:0] kept;
-        logic [15:0] kept_now;
         logic [15:0] kept_later;
         logic [15:0] pick;
         logic [15:0][3:0] later_send_wait;
@@ -265,7 +264,6 @@ module pbuf_write_allocator #(
           prefer_second[b] = base[b] && (binding[b] == 4'd0) && empty[b] && !kept[b];
           prefer_third[b] = base[b] && binding[b][p] && head_banks[p][b] && !kept[b];
           later[b] = static_candidate[b] && pending_fits[b] && !granted_last[b] && !exclude[b] && !avoid[b] && !kept[b];
-          kept_now[b] = base[b] && static_candidate[b] && kept[b];
           kept_later[b] = static_candidate[b] && pending_fits[b] && !granted_last[b] && !exclude[b] && !avoid[b] && kept[b];
         end
 
@@ -299,8 +297,6 @@ module pbuf_write_allocator #(
           pick = first_line_from(prefer_third, p);
         end else if (|later) begin
           pick = first_line_from(later, p);
-        end else if (|kept_now) begin
-          pick = kept_now;
         end else if (|kept_later) begin
           pick = kept_later;
         end else if (defer_target) begin
@@ -311,8 +307,7 @@ module pbuf_write_allocator #(
           pick = '0;
         end
 
-        pick_later = !((|prefer_first) || (|prefer_second) || (|prefer_third))
-                  && ((|later) || (!(|kept_now) && (|kept_later)));
+        pick_later = !((|prefer_first) || (|prefer_second) || (|prefer_third)) && ((|later) || (|kept_later));
         next_line[o][i] = pick;
         next_bank[o][i] = '0;
         next_slot[o][i] = '0;
