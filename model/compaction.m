@@ -65,11 +65,19 @@ type
     token: boolean;
     dequeued: boolean;
     held: link_entry_t;
+    -- an enqueue's write of the source entry, not yet in the held copy
+    held_pending: boolean;
   end;
 
 var
-  -- allocator
+  -- allocator. After the start of a move through the deferral buffer, the
+  -- target bank's registered first free slot still shows the target slot
+  -- until it settles, and placement skips the bank meanwhile when the take
+  -- is marked as a grant. Grants keep to the two-cycle rule of the pipeline
+  -- model and are not modelled so.
   used: array [cell_t] of boolean;
+  shown: array [bank_t] of cell_t;
+  marked: array [bank_t] of boolean;
 
   -- queue registers
   head: array [queue_t] of cell_t;
@@ -236,6 +244,15 @@ begin
   return true;
 end;
 
+-- the slot that placement reads for a bank
+function placed_slot(b: bank_t; c: cell_t): boolean;
+begin
+  if !isundefined(shown[b]) then
+    return shown[b] = c;
+  end;
+  return lowest_free(b, c);
+end;
+
 function pending(c: cell_t): boolean;
 begin
   for b: bank_t do
@@ -297,6 +314,8 @@ begin
     used[c] := false;
     drop_patch(c);
   end;
+  undefine shown;
+  for b: bank_t do marked[b] := false; end;
   for q: queue_t do
     count[q] := 0;
     loading[q] := false;
@@ -305,14 +324,18 @@ begin
   for b: bank_t do channel[b].length := 0; end;
 end;
 
--- grant and link in one top decision
+-- grant and link in one top decision, into the bank's registered first
+-- free slot, which placement skips while it is stale
 ruleset q: queue_t; b: bank_t; c: cell_t do
   rule "grant"
-    lowest_free(b, c) & room(c)
+    !marked[b] & placed_slot(b, c) & room(c)
   ==>
   var
     e: link_entry_t;
   begin
+    if used[c] then
+      error "grant takes a slot that is already taken";
+    end;
     used[c] := true;
     if isundefined(token[c]) then token[c] := true; else token[c] := !token[c]; end;
 
@@ -332,9 +355,9 @@ ruleset q: queue_t; b: bank_t; c: cell_t do
       e.queue := q;
       if count[q] >= 2 then e.back := before_tail[q]; end;
       link[tail[q]] := e;
-      -- the held copy of a moving tail follows the write
+      -- the held copy of a moving tail follows the write a step later
       if move.state != IDLE then
-        if move.source = tail[q] then move.held := e; end;
+        if move.source = tail[q] then move.held_pending := true; end;
       end;
       before_tail[q] := tail[q];
     end;
@@ -349,10 +372,29 @@ ruleset q: queue_t; b: bank_t; c: cell_t do
   end;
 end;
 
--- dequeue decision at the queue manager
-ruleset q: queue_t do
+-- A copied move is abandoned when its source was dequeued, and may be
+-- abandoned at any time after the copy (the time-out). A dequeue of the
+-- source in the abandon's own step counts.
+procedure abandon_move(source_dequeued: boolean);
+begin
+  if move.dequeued | source_dequeued then
+    free_cell(move.source);
+  end;
+  free_cell(move.target);
+  if move.path = DEFERRAL then
+    undefine entry;
+    entry.valid := false;
+  end;
+  undefine move;
+  move.state := IDLE;
+end;
+
+-- dequeue decision at the queue manager, also in the step of a time-out
+-- of a move of the head
+ruleset q: queue_t; timeout: boolean do
   rule "dequeue"
-    count[q] > 0 & !loading[q] & (head_deferred[q] | room(head[q]))
+    count[q] > 0 & !loading[q] & (head_deferred[q] | room(head[q])) &
+    (!timeout | (move.state = COPIED & move.source = head[q]))
   ==>
   var
     h: cell_t;
@@ -403,14 +445,17 @@ ruleset q: queue_t do
     end;
     count[q] := count[q] - 1;
 
-    -- The slot of a cell under move stays taken until the relink, which
-    -- then abandons the move, so the copy cannot pick up a new cell.
+    -- The slot of a cell under move stays taken until the move ends, so
+    -- the copy cannot pick up a new cell.
     if move.state != IDLE & move.source = h then
       move.dequeued := true;
       undefine link[h];
       drop_patch(h);
     else
       free_cell(h);
+    end;
+    if timeout then
+      abandon_move(true);
     end;
     tidy();
   end;
@@ -427,6 +472,26 @@ ruleset q: queue_t do
     loading[q] := false;
     undefine load_value[q];
   end;
+end;
+
+-- the registered first free slot of a bank catches up with its slots
+ruleset b: bank_t do
+  rule "first free slot settles"
+    !isundefined(shown[b])
+  ==>
+  begin
+    undefine shown[b];
+    marked[b] := false;
+  end;
+end;
+
+-- an enqueue's write of the source entry reaches the held copy
+rule "held copy update"
+  move.state != IDLE & move.held_pending
+==>
+begin
+  move.held := link[move.source];
+  move.held_pending := false;
 end;
 
 -- a relink write reaches its macro
@@ -517,17 +582,28 @@ end;
 -- inside the partition or through the deferral buffer
 ruleset c: cell_t; b: bank_t; t: cell_t; path: move_path_t do
   rule "move start"
-    move.state = IDLE & used[c] & listed(c) & lowest_free(b, t) & bank_of(c) != b &
+    move.state = IDLE & used[c] & listed(c) & bank_of(c) != b &
+    !marked[b] & placed_slot(b, t) &
     !(entry.valid & entry.cell = c) &
     (path = LOCAL ? (room(c) & room(t)) : (DEFERRAL_MOVES & !entry.valid & room(c)))
   ==>
   begin
+    if used[t] then
+      error "move takes a slot that is already taken";
+    end;
+    -- The target slot counts as a grant for placement. The bank busy
+    -- counters keep grants off a local move's target bank.
     used[t] := true;
+    if path = DEFERRAL then
+      shown[b] := t;
+      marked[b] := true;
+    end;
     move.state := COPYING;
     move.path := path;
     move.source := c;
     move.target := t;
     move.dequeued := false;
+    move.held_pending := false;
     undefine move.token;
 
     -- held copy of the source entry, read through the waiting patches
@@ -551,7 +627,8 @@ end;
 -- b0 relink: one queue-manager operation on the registers of now and the
 -- held copy, with its entry writes left as patches
 rule "relink"
-  move.state = COPIED & !move.dequeued & no_patch() & !loading[move_queue()]
+  move.state = COPIED & !move.dequeued & !move.held_pending & no_patch() &
+  !loading[move_queue()]
 ==>
 var
   q: queue_t;
@@ -634,22 +711,11 @@ begin
   tidy();
 end;
 
--- A copied move is abandoned when its source was dequeued, and may be
--- abandoned at any time after the copy (the time-out).
 rule "abandon"
   move.state = COPIED
 ==>
 begin
-  if move.dequeued then
-    free_cell(move.source);
-  end;
-  free_cell(move.target);
-  if move.path = DEFERRAL then
-    undefine entry;
-    entry.valid := false;
-  end;
-  undefine move;
-  move.state := IDLE;
+  abandon_move(false);
   tidy();
 end;
 
@@ -660,7 +726,8 @@ invariant "every cell is free, in one queue, or held by the move"
   forall c: cell_t do
     used[c] =
       (listed(c) |
-       (move.state != IDLE & (move.target = c | (move.source = c & move.dequeued))))
+       (move.state != IDLE &
+        (move.target = c | (move.source = c & move.dequeued))))
   end;
 
 invariant "no cell is listed twice"
@@ -696,7 +763,7 @@ invariant "deferral places of head and next cell are exact"
   end;
 
 invariant "the held copy follows the source entry"
-  move.state = IDLE | move.dequeued |
+  move.state = IDLE | move.dequeued | move.held_pending |
   (forall q: queue_t do forall i: cell_t do
     (i < count[q] & expected[q][i] = move.source) ->
       ((i + 1 < count[q] -> (move.held.next = expected[q][i + 1] & move.held.queue = q)) &
