@@ -110,14 +110,25 @@ at the start, and the write waits in its bank's channel for the read. The
 relink is one step on the registers and the held copy of that step, and
 its entry writes become patches that reach the entries in any later step.
 Link reads see the patches. A move may also be abandoned in any step after
-its copy, which covers the time-out.
+its copy, which covers the time-out, and a dequeue of a copied move's source
+may fall in the same step as its time-out.
+
+Three lags of the RTL are kept as steps of their own. The held copy takes an
+enqueue's write of the source's entry in a later step, and the relink waits
+until it has. After the start of a move through the deferral buffer, the
+target bank's registered first free slot still names the target slot until
+a later step, and placement reads that register. The move start marks the
+bank as granted meanwhile, as a grant does, so placement skips it. Grants
+themselves keep to the two-cycle rule that the pipeline model checks, and
+their own lag is left out here to keep the run short.
 
 Beyond the four properties, the model checks that the registers and the
 link entries name the reference queue (every entry but the tail's holds its
 next cell and queue, back pointers from the third cell to the one before
 the tail, the tail's predecessor register), that the deferral places of the
 head and next registers are exact, that the held copy equals the source
-entry, and that a patch waits only on a listed cell.
+entry once its last write has reached it, and that a patch waits only on a
+listed cell. Placement taking a slot that is already taken is an error.
 
 The model runs at two sizes. The first has two queues, four cells in two
 banks of two slots, one deferral entry and one move, so a move meets a
@@ -127,7 +138,11 @@ queue, five cells in banks of three and two slots, and local moves only.
 Both have a channel of one command a bank, so a bank gets its next command
 once the previous one is done. With channels of two, the first size had passed
 3.7 million states after 90 s with 280,000 still queued, and the second 17
-million after five minutes. Both leave out all timing (the idle-slot rules, bookings and
+million after five minutes. With the first free slot register lagging after
+every grant as well, and a separate step for the move record to see a
+dequeue of its source, the first size explored 7.9 million states and had
+not proved its liveness property after five minutes, so both were cut as
+described above. Both leave out all timing (the idle-slot rules, bookings and
 wait counts), the drain lane, ingress deferrals, two decisions a cycle, the
 link macros' ports, the choice of source and target, and packets.
 
@@ -301,6 +316,21 @@ The pipeline model at two enqueues and two dequeues a cycle forced these.
     another queue is granted into the same slot in the cycle after the
     dequeue. Both responses carry their own data.
 
+The review of b0's compaction (findings F1 to F3 of :doc:`design_review`)
+added three lags of the RTL to the compaction model and forced these.
+
+17. The take of a move's target slot counts as a grant of the target bank
+    for placement, also for a move through the deferral buffer. Otherwise a
+    grant reads the stale first free slot and takes the target slot again
+    (fault F1).
+18. The relink waits until an enqueue's write of the source's entry has
+    reached the held copy. In the RTL that is two cycles after the enqueue,
+    one for the macro write register and one for the queue select that
+    follows the held copy (fault F2).
+19. A dequeue of the source in the step of the time-out counts for the
+    abandon, which frees the source slot. Otherwise the slot stays taken
+    with no queue and no move holding it (fault F3).
+
 Seeded faults
 -------------
 
@@ -364,7 +394,8 @@ with the present one.
        the lane has delivered the cell.
 
 The faults of the compaction model were put in the same way, C3 in the deep
-run and the others in the first. Cells are c0 to c4. Each trace is also a
+run and the others in the first. F1 to F3 were put into the model of the
+present RTL. Cells are c0 to c4. Each trace is also a
 testbench case, given in the last column at the ports, with compaction
 enabled and thresholds that make the named bank the source.
 
@@ -416,6 +447,30 @@ enabled and thresholds that make the named bank the source.
      - A one-cell queue in P2 moved to another partition and dequeued right
        after the move, before the drain. The response is the cell, read from
        the deferral buffer.
+   * - F1, a move through the deferral buffer does not mark its target bank
+       as granted
+     - grant takes a slot that is already taken
+     - Grant c0 and c2 to q1. Move c2 to c1 through the deferral buffer. The
+       register of bank 0 still names c1, and a grant of q0 into bank 0
+       takes c1 again.
+     - A move from P1 into P0, with a cell of another queue of port 0 sent
+       at 0 to 11 cycles after the anchor, so that its grant falls around
+       the move start. Every queue drains in order.
+   * - F2, the relink does not wait for the held copy
+     - relink finds no queue for the source
+     - q1 holds c0 alone. Move c0 to c2 through the deferral buffer and copy
+       it. Grant c1 to q1, which writes c0's entry, and relink before the
+       held copy has it. c0 is no longer the tail and its held copy names
+       no queue.
+     - A one-cell queue moved from P1 to P0, with a second cell of the queue
+       arriving at 0 to 15 cycles after the anchor, so that its enqueue
+       falls during the copy and just before the relink.
+   * - F3, an abandon misses a dequeue of the source in its own step
+     - a cell is neither free, listed nor held by the move
+     - q1 holds c0 and c2. Move c0 to c3 through the deferral buffer and copy
+       it. Dequeue q1 (c0) in the step of the time-out. The abandon frees
+       c3 but not c0.
+     - none: no testbench case reaches a time-out
 
 Runs
 ----
@@ -431,22 +486,22 @@ Runs
    * - queue_messages
      - 991,557
      - 3,316,706
-     - 33 s
+     - 22 s
      - no error
    * - queue_pipeline
      - 335,688
      - 1,337,405
-     - 108 s
+     - 89 s
      - no error
    * - compaction
-     - 1,337,941
-     - 4,660,992
-     - 100 s
+     - 2,830,837
+     - 11,194,420
+     - 180 s
      - no error
    * - compaction_deep
-     - 1,019,506
-     - 3,361,889
-     - 64 s
+     - 1,086,568
+     - 3,688,375
+     - 60 s
      - no error
 
 Most of the pipeline model's time goes to proving the liveness property.

@@ -446,16 +446,18 @@ ruleset q: queue_t; timeout: boolean do
     count[q] := count[q] - 1;
 
     -- The slot of a cell under move stays taken until the move ends, so
-    -- the copy cannot pick up a new cell.
+    -- the copy cannot pick up a new cell. An abandon in the same step sees
+    -- the dequeue as it happens.
     if move.state != IDLE & move.source = h then
-      move.dequeued := true;
       undefine link[h];
       drop_patch(h);
+      if timeout then
+        abandon_move(true);
+      else
+        move.dequeued := true;
+      end;
     else
       free_cell(h);
-    end;
-    if timeout then
-      abandon_move(true);
     end;
     tidy();
   end;
