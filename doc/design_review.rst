@@ -7,6 +7,7 @@ six more cases (C1 to C6), and writing the specification found one (D1).
 The change to full rate (two write grants and two dequeues a cycle) was
 reviewed by a reviewer who had no part in it and was given only the
 requirements and the changed specification, and its findings are E1 to E11.
+The compaction change of b0 was reviewed the same way, findings F1 to F9.
 Each row gives the failing case, its severity, the fix in the design and
 the test or run that covers it. Bench runs are named by their plusargs
 (see :doc:`verification`). A row marked open names what is missing.
@@ -348,3 +349,84 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Text corrected. Only ``wi_in[2]`` is tied low there, and ``ri_out[2]``
        is left unconnected.
      - text only
+   * - F1
+     - A move through the deferral buffer takes its target slot in M, but
+       placement reads registered first free slots, which still name that
+       slot in M+1 and M+2, and the target bank is not kept out of the
+       grants. A grant in M+1 takes the same slot twice.
+     - serious
+     - The take of the target slot counts as a grant of the target bank for
+       every move, so placement skips the bank for two cycles (the rule
+       after a grant).
+     - test=compaction (grant into the target bank, offsets 0 to 11),
+       assertion on a grant into a move's target, compaction model (seeded
+       fault F1)
+   * - F2
+     - The held copy is written a cycle after an enqueue that writes the
+       source's entry, and the relink excludes only an enqueue in its own
+       cycle. A relink in the cycle after the enqueue copies the stale entry,
+       and the new cell becomes unreachable.
+     - serious
+     - The relink waits a cycle after an enqueue or dequeue of its queue, and
+       two cycles after the held copy was written, because its queue select
+       lags the held copy by a cycle.
+     - test=compaction (new tail during the copy, offsets 0 to 15),
+       compaction model (seeded fault F2)
+   * - F3
+     - A dequeue of the source in the cycle of a time-out is not seen by the
+       abandon, which then leaves the source slot taken with no owner. A
+       dequeue in the relink's cycle or the one before could have the relink
+       patch a list that no longer holds the source.
+     - serious
+     - The abandon counts a dequeue of the source in its own cycle and frees
+       the slot. The relink waits while a request for its queue is the
+       oldest of a port, so no dequeue of the queue falls in its cycle, and
+       a dequeue in the cycle before is seen from the move record.
+     - compaction model (seeded fault F3). Open: no testbench case reaches a
+       time-out, because the relink is held off only by a request that is
+       not served for 64 cycles.
+   * - F4
+     - The rule that keeps moves off every bank with a head or a next cell
+       means that the leftover cells of a queue that is not served never
+       compact, and their banks stay awake.
+     - serious
+     - None. A head in a move's bank waits three cycles (source) or five
+       (target), which breaks the latency limit for far banks. The
+       specification states the limit and the budget that a per-bank check
+       would need (Revision b0, What compaction leaves).
+     - open: the limitation stands in the specification
+   * - F5
+     - The top region was too small for the b0 top.
+     - serious
+     - The region is widened to 125.712 um (floorplan document, section Top).
+     - floorplan check of the routed b0 top
+   * - F6
+     - A move needs a quiet slice, and a source slot is freed only in a cycle
+       without a waiting dequeue request, so under steady traffic an emptied
+       bank may never sleep.
+     - minor
+     - None. The specification says that compaction saves power at light
+       load only.
+     - test=compaction (steady traffic with idle gaps)
+   * - F7
+     - A cell moved through the deferral buffer and read from its entry can
+       leave ``rd<j>`` idle for up to five cycles, which the interface stated
+       only for cells deferred behind a wake.
+     - minor
+     - None in the design. The interface and the specification state it.
+     - text only
+   * - F8
+     - What ``STATUS[1]``, ``DEFERRED_CELLS`` and ``STATUS[3]`` show during a
+       move was not stated.
+     - minor
+     - The interface states it: ``STATUS[1]`` is set while a move between
+       partitions holds its entry, ``DEFERRED_CELLS`` never counts moves.
+     - test=compaction (``STATUS[3]`` during moves). ``STATUS[1]`` during a
+       move is not checked.
+   * - F9
+     - Which value counts for a register write that lands during the choice
+       in M-2 to M was not stated.
+     - minor
+     - Each value counts from the stage that reads it, and the order of the
+       write and the one move chosen meanwhile is free.
+     - test=compaction (register writes around a move)

@@ -217,7 +217,14 @@ wait one cycle for its bank, so a latency of 11 can become 12, and the
 limit of 12 holds.
 
 The registers show the moves. ``STATUS[3]`` is set while a move is under
-way, one cycle behind the move like the other status bits. A move takes its
+way, one cycle behind the move like the other status bits. A move between
+partitions holds a deferral entry from its start, so ``STATUS[1]`` is set
+from then on and stays set until the moved cell has been drained or read
+from the entry, or the move is abandoned. A move inside a partition leaves
+it alone. ``DEFERRED_CELLS`` counts only cells that placement sends
+through the deferral buffer, never moves. A moved cell read from the
+deferral buffer can leave ``rd<j>`` idle for up to five cycles before the
+next cell, as a cell deferred behind a wake can. A move takes its
 target slot at its start, so ``FREE_CELLS`` reads one less during the move.
 When the move ends, its source slot is freed, or for an abandoned move its
 target slot. A dequeue of the moving cell does not free the cell's slot, so
@@ -281,7 +288,10 @@ Requests that meet
    * - register write to ``COMPACT_CONTROL``, ``COMPACT_SOURCE_MAX``,
        ``COMPACT_TARGET_MIN`` or ``COMPACT_INTERVAL`` during a move (b0)
      - the move under way finishes, and the value applies from the next move
-       start
+       start. A move chosen in the two cycles before the write lands may
+       still start under the old ``COMPACT_SOURCE_MAX`` or
+       ``COMPACT_TARGET_MIN``, so the order of the write and that one move
+       is free
 
 Register port
 -------------

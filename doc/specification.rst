@@ -1147,13 +1147,23 @@ grants and the drain. It is taken in cycle M when all of these hold:
   when the deferral write port fits at 4 and a deferral entry is free.
 * The drain lane fits at 2.
 
-The choice takes three cycles. One egress port is searched a cycle, in
-turn. The source bank of the searched port is chosen in M-2, the target
-bank, the source cell and the target slot in M-1, and the move is decided
-in M. Busy counters only fall in the quiet cycles, so bookings that fit
-when a bank is chosen still fit in M. The source cell is the lowest taken
-slot of the source bank, and the target slot is the target bank's first
-free slot, which the move takes at once.
+The choice takes three cycles. The source bank of the searched port is
+chosen in M-2, the target bank, the source cell and the target slot in M-1,
+and the move is decided in M. Busy counters only fall in the quiet cycles,
+so bookings that fit when a bank is chosen still fit in M. The source cell
+is the lowest taken slot of the source bank, and the target slot is the
+target bank's first free slot, which the move takes at once.
+
+The search moves on to the next egress port only in a cycle that meets the
+first two conditions and the quiet rule above, so every port gets its turn
+whatever the traffic. With a search that moved every cycle, traffic that
+repeats every 32 cycles left its one usable cycle on the same port for
+good.
+
+The take of the target slot counts as a grant of the target bank, for a
+move through the deferral buffer as for a local one. Placement reads
+registered first free slots, which still name the taken slot for two
+cycles, so it skips the bank in M+1 and M+2 as it does after a grant.
 
 Until the source bank is empty or another source is chosen, write placement
 takes it only after the three classes of `Write placement`_ and after a bank
@@ -1162,10 +1172,13 @@ the deferral buffer and the any-bank fallback. New cells so do not refill
 it while another bank can take them.
 
 At the move start the queue manager reads the source's link entry in M+1
-(no dequeue of M needs the read port) and keeps it as the held copy. Every
-enqueue that writes the source's entry from M on, which happens when the
-source is its queue's tail, also writes the held copy, and such a write
-takes the place of the read data. The held copy so always equals the
+(no dequeue of M needs the read port) and keeps it as the held copy. An
+enqueue that writes the source's entry, which happens when the source is
+its queue's tail, also writes the held copy. The held copy takes the entry
+from the link macro's write register, one cycle after the enqueue, so the
+late grant stays off its registers. Such a write takes the place of the
+read data, which the macro returns in M+2, the cycle of the earliest such
+write. From the cycle after each write on, the held copy equals the
 source's entry.
 
 Relink
@@ -1187,9 +1200,21 @@ their predecessors are in registers, and the tail's predecessor has its own
 register.
 
 The relink is taken in cycle R once the copy is complete (from
-``M + 8 + o(k)`` for a local move, or once the deferral entry is ready), when no enqueue or dequeue of the
-queue is decided in R, no dequeue of the queue in R-1 or R-2 made a link
-read (the next register is then being loaded), and no relink patch waits.
+``M + 8 + o(k)`` for a local move, or once the deferral entry is ready). It
+is decided from registered state only, so that it stays out of the cone of
+R's grants and dequeues, whose decisions come late in the cycle. It waits
+while any of these holds:
+
+* a cell request or a dequeue request for the queue is the oldest of its
+  port in R. Only such a request can be taken in R, so no enqueue or
+  dequeue of the queue falls in R,
+* the queue was enqueued or dequeued in R-1,
+* a dequeue of the queue in R-1 or R-2 made a link read (the next register
+  is then being loaded),
+* the held copy was written in R or R-1 (the queue select below lags it by
+  a cycle),
+* a relink patch waits, or the source was dequeued in R-1 or earlier.
+
 The queue is selected one cycle ahead, in R-1. It is the queue whose tail
 is the source, or else the queue that the held copy names. With c the
 source and t the target:
@@ -1233,11 +1258,16 @@ The up to three entry writes wait in a patch buffer of three entries (the
 cell, the fields and the value). They are written one at a time and in
 order: the predecessor's next field, then the target's whole entry, then
 the successor's back pointer. Each is written in the first cycle from R+1
-in which its macro has no enqueue write. A link read takes the waiting
-fields of its cell that match when the read is made, and applies them to
-the entry that the macro returns two cycles later, so a patch written
-meanwhile counts once. A dequeue of a cell drops that cell's patch, so a
-patch never lands on a slot that was freed and taken again. An enqueue never
+in which no port's oldest cell request could write its macro, which is
+known from the request queues and the tail registers before the grants. A
+link read takes the waiting fields of its cell that match when the read is
+made, and applies them to the entry that the macro returns two cycles
+later, so a patch written meanwhile counts once. A dequeue of a cell drops
+that cell's patch one cycle later, from the registered dequeue, so a patch
+never lands on a slot that was freed and taken again. A patch written in
+the cycle after its cell's dequeue meets no live entry, because the freed
+slot is granted again two cycles after the dequeue at the earliest and its
+entry is written only when that new cell gets a successor. An enqueue never
 meets a patch, because patches are only for cells that have a successor. A
 move through the deferral buffer turns its entry into a waiting entry of t
 at the relink.
@@ -1254,7 +1284,8 @@ next cell at each relink.
 
 A move is abandoned once its copy is complete, when its source was dequeued
 during the move, or when its relink has not been taken 64 cycles after
-that. It waits for the copy because the copy still writes the target slot,
+that. A dequeue of the source in the abandon's own cycle counts as one
+during the move, so the abandon frees the source slot then too. It waits for the copy because the copy still writes the target slot,
 which must not be granted again before then. The abandon frees the
 deferral entry at once. It frees the target slot, and the source slot when
 the source was dequeued, in the first cycle after it in which no dequeue
@@ -1282,10 +1313,15 @@ What a move meets
    * - a dequeue of the queue that reads a link entry
      - the relink waits two cycles, until the next register is loaded
    * - an enqueue behind the source (the source was the tail)
-     - the enqueue's entry write also goes into the held copy, and the relink
-       finds the source with a successor
-   * - an enqueue or dequeue of the queue in the relink's cycle
-     - the relink waits a cycle
+     - the enqueue's entry write also goes into the held copy a cycle later,
+       the relink waits two cycles after the enqueue, and it finds the
+       source with a successor
+   * - a request for the queue that is the oldest of its port
+     - the relink waits until it has been taken, and one cycle more
+   * - a dequeue of the source in the cycle of a time-out
+     - the move is abandoned and both slots are freed
+   * - a grant in M+1 or M+2 into the target bank
+     - none: placement skips the bank as after a grant
    * - a drain
      - no source holds a deferred cell; drains wait for the drain lane while
        a move uses it (drains serve only cells placed behind a wake)
@@ -1301,7 +1337,12 @@ What a move meets
        deferral into a waking bank and the any-bank fallback; the move's
        bank bookings are seen by placement like any others
    * - a register write to ``COMPACT_*``
-     - the move under way finishes; the value counts from the next move start
+     - the move under way finishes. Each value counts from the stage of the
+       choice that reads it: ``COMPACT_SOURCE_MAX`` at the source choice
+       (M-2), ``COMPACT_TARGET_MIN`` at the target choice (M-1), and
+       ``COMPACT_CONTROL`` and ``COMPACT_INTERVAL`` at the start (M). A
+       write that lands in M-1 or M therefore leaves a move in M chosen
+       under the old limits, and the next choice uses the new ones
    * - a core reset
      - the move, the patch buffer, the held copy and the registers are
        cleared with everything else, in the partitions and the top in the
@@ -1324,6 +1365,37 @@ cycle. The worst dequeue latency without contention is 11, so the limit of 12
 holds. A new cell that placement finds no other bank for may wait up to
 four cycles for a move's bank, which its assembly buffer covers. At full
 rate requests always wait at the top, so no move starts.
+
+What compaction leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+Compaction works only in an idle slice, and three limits follow from the
+rules above. We keep them because lifting them would cost port behaviour.
+
+A bank that holds the head or the next cell of any queue is never a source
+or a target. A queue that is not dequeued keeps its first two cells where
+they are, so its banks stay awake for as long as it waits, however few
+cells they hold. A per-bank check in place of the blanket rule would have
+to hold the latency limit for a head in a move's bank. A dequeue decided in
+M+1 reads the source bank from ``M + 6 + o(k)``, three cycles late, and the
+target bank of a local move from ``M + 8 + o(k)``, five cycles late. With
+the latency of ``6 + o(j) + o(k) + hops(k, j)``, a head in the source bank
+fits the limit of 12 only for ``o(j) + o(k) + hops(k, j)`` of 3 or less,
+which holds for every source bank in Pj but not for P0 reading P3. The
+relink of a head and of a next cell is in the design and in the
+compaction model, but no testbench case starts such a move, so b0 keeps
+the blanket rule.
+
+A move needs six quiet cycles with no request waiting, and a freed source
+slot waits for a cycle with no dequeue request at the top. Under steady
+traffic without such gaps no move starts, and an emptied bank sleeps only
+once its last slot has been freed. Compaction therefore saves power at
+light load only.
+
+A cell moved through the deferral buffer is read directly from its entry
+until the drain has written it into the target bank. As for a cell
+deferred behind a wake, ``rd<j>`` can then be idle for up to five cycles
+before the next cell (see :doc:`interface`).
 
 Logic added
 ~~~~~~~~~~~
