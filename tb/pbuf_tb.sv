@@ -3124,9 +3124,17 @@ module pbuf_tb;
     abandoned = value;
   endtask
 
-  // Light traffic with idle slots on every port. Every 32 cycles write port
-  // j sends one 4-beat cell for queue j + 4, at step 8j, and egress port j
-  // asks for it 20 cycles later, so no two ports act in the same cycle.
+  // Light traffic with idle slots on every port. Every 48 cycles write port
+  // j sends one 4-beat cell for queue j + 4 at step j, and egress port j asks
+  // for it 12 cycles later, so no two ports act in the same cycle. The cells
+  // land in the leftover banks, and a head there keeps moves off its bank, so
+  // every cell is read again before the quiet part of the period. With
+  // traffic spread over the whole period, some port's cell always sat in its
+  // move's source or target bank in the cycles that were quiet enough.
+  localparam int STEADY_PERIOD = 48;
+  localparam int STEADY_STEP = 1;
+  localparam int STEADY_READ = 12;
+
   task automatic steady_traffic(input int periods);
     int start;
     int written [4];
@@ -3135,15 +3143,15 @@ module pbuf_tb;
     start = cycle;
     for (int j = 0; j < port_count; j++)
       written[j] = 0;
-    for (int t = 0; t < 32 * periods; t++) begin
+    for (int t = 0; t < STEADY_PERIOD * periods; t++) begin
       wait_until(start + t);
-      step = t % 32;
+      step = t % STEADY_PERIOD;
       for (int j = 0; j < port_count; j++) begin
-        if (step == 8 * j) begin
+        if (step == STEADY_STEP * j) begin
           ingress_now(j, 64'h1 << (j + 4), 4, 4, 1);
           written[j]++;
         end
-        if (step == (8 * j + 20) % 32 && t >= 8 * j + 20)
+        if (step == STEADY_STEP * j + STEADY_READ)
           dequeue_now(j, j + 4);
       end
     end
@@ -3247,7 +3255,7 @@ module pbuf_tb;
     fork
       steady_traffic(periods + settle_periods);
       begin
-        wait_cycles(32 * settle_periods);
+        wait_cycles(STEADY_PERIOD * settle_periods);
         awake_window(span, figure_on, awake_on);
       end
     join
@@ -3376,20 +3384,31 @@ module pbuf_tb;
   endfunction
 
   // STATUS and FREE_CELLS read in turn while moves may run. FREE_CELLS may
-  // read one less during a move, and counts the move bit seen set.
+  // read one less during a move, and counts the move bit seen set. A cell
+  // whose request is still unanswered may already have left FREE_CELLS.
   task automatic watch_moves(input int span, inout int seen);
     logic [31:0] value;
     int start;
-    int free;
+    int held_before;
+    int held_after;
+    int unanswered;
+    int low;
+    int high;
     start = cycle;
-    free = 1024 - cells_held();
     while (cycle - start < span) begin
       register_read(STATUS, value);
       if (value[3])
         seen++;
+      held_before = cells_held();
+      unanswered = 0;
+      for (int p = 0; p < port_count; p++)
+        unanswered += outstanding(p);
       register_read(FREE_CELLS, value);
-      if (value[10:0] != free && value[10:0] != free - 1)
-        fail($sformatf("FREE_CELLS reads %0d during moves, expected %0d or one less", value[10:0], free));
+      held_after = cells_held();
+      low = 1024 - ((held_before > held_after) ? held_before : held_after) - 1;
+      high = 1024 - ((held_before < held_after) ? held_before : held_after) + unanswered;
+      if (value[10:0] < low || value[10:0] > high)
+        fail($sformatf("FREE_CELLS reads %0d during moves, expected %0d to %0d", value[10:0], low, high));
     end
   endtask
 
@@ -3420,6 +3439,7 @@ module pbuf_tb;
   localparam int CASE_TAIL_ENQUEUE = 3;
   localparam int CASE_PATCH_DROPPED = 4;
   localparam int CASE_TWO_MOVES = 5;
+  localparam int CASE_TARGET_GRANT = 6;
 
   int move_bit_seen = 0;
 
@@ -3465,6 +3485,15 @@ module pbuf_tb;
         wait_responses(300);
         for (int p = 1; p < 3; p++)
           empty_queue(p, 4 + p);
+      end
+      // A cell of G from the port's own write port reaches placement around
+      // the move start, when T's registered first free slot is the target.
+      CASE_TARGET_GRANT: begin
+        wait_until(anchor + offset);
+        ingress_now(port, 64'h1 << (port + 4), beats, beats, 1);
+        wait_ingress(200);
+        wait_cycles(40);
+        empty_queue(port, port + 4);
       end
       CASE_TWO_MOVES: begin
         if (offset >= 0) begin
@@ -3669,7 +3698,7 @@ module pbuf_tb;
     int abandoned;
     int moved_total;
     int abandoned_total;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 160000;
     power_on();
     read_revision();
     compaction_under_traffic();
@@ -3690,14 +3719,17 @@ module pbuf_tb;
     if (move_bit_seen == 0)
       fail("STATUS never showed a move under way while cells moved");
     for (int layout = 0; layout < 2; layout++) begin
-      move_sweep(layout, CASE_SOURCE_DEQUEUED, 2, 13, "three reads of the queue against its move", moved_total,
+      move_sweep(layout, CASE_SOURCE_DEQUEUED, 2, 23, "three reads of the queue against its move", moved_total,
                  abandoned_total);
       if (abandoned_total == 0)
         fail("no move was abandoned, though the reads reached the source before its relink");
     end
     move_sweep(0, CASE_RELINK_LOADING, 4, 15, "a read of the head just before the relink", moved_total,
                abandoned_total);
-    move_sweep(1, CASE_TAIL_ENQUEUE, 0, 11, "a new tail cell during the copy", moved_total, abandoned_total);
+    move_sweep(1, CASE_TAIL_ENQUEUE, 0, 15, "a new tail cell during the copy and just before the relink", moved_total,
+               abandoned_total);
+    move_sweep(1, CASE_TARGET_GRANT, 0, 11, "a grant into the target bank right after the move start", moved_total,
+               abandoned_total);
     move_sweep(1, CASE_PATCH_DROPPED, 6, 15, "reads of the head and next cell right after the relink",
                moved_total, abandoned_total);
     register_change_sweep();
