@@ -496,12 +496,12 @@ Runs
    * - compaction
      - 2,830,837
      - 11,194,420
-     - 180 s
+     - 184 s
      - no error
    * - compaction_deep
      - 1,086,568
      - 3,688,375
-     - 60 s
+     - 62 s
      - no error
 
 Most of the pipeline model's time goes to proving the liveness property.

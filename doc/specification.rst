@@ -1461,7 +1461,10 @@ Size
 The partition RTL is the same at commits 50d2bf0 and 4964559. Its b0
 netlist has 8 registers and 14 um2 of cells more than a0's, in 167 fewer
 cells. Compaction therefore comes to about 11,400 cells, nearly all at the
-top, which is 9.6% of the a0 slice against the plan's 8%.
+top, which is 9.6% of the a0 slice against the plan's 8%. With the
+relink decided from registered state (commit b544bf6) the b0 top comes to
+68,920 cells with 7,879 registers, against the placed partition's timing
+view, and the partition is unchanged at 15,185.
 
 Utilization is counted as in the floorplan (standard-cell area over the core
 area that the banks leave, 8,145 um2). The routed a0 partition, with its

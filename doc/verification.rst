@@ -637,9 +637,15 @@ Queue j + 4 is then read empty, which leaves queue j's 18 cells in three
 banks: its head and next cell with six more in bank 4j, eight in bank
 4j + 1 and two in bank 4j + 2. The twelve banks stay awake in a0 as long as
 queue j waits. The traffic that follows is the same in both windows. Every
-32 cycles write port j sends one four-beat cell for queue j + 4 at step 8j,
-and egress port j asks for it 20 cycles later, so no two ports act in the
-same cycle and idle slots remain between them.
+48 cycles write port j sends one four-beat cell for queue j + 4 at step j,
+and egress port j asks for it 12 cycles later, so no two ports act in the
+same cycle and the second half of each period is idle. Each of these cells
+is placed in one of port j's three banks and is a head there until it is
+read, which keeps moves off that bank, so the cells are read before the
+idle part. With the traffic spread over a 32-cycle period (steps of 8j, the
+read 20 cycles later), the cells of ports 2 and 3 sat in their move's
+target bank, or for port 3 in its source bank, in every cycle quiet enough
+for a move, and those banks never emptied.
 
 The first window runs with compaction off. Then ``COMPACT_SOURCE_MAX`` is
 set to 8, ``COMPACT_TARGET_MIN`` to 4, ``COMPACT_INTERVAL`` to 16 and
@@ -722,7 +728,7 @@ S asleep after every case.
        ``FREE_CELLS`` at most one less in the reads taken meanwhile
      - C3
    * - reads against the move, both layouts
-     - three requests for Q back to back, at 2 to 13
+     - three requests for Q back to back, at 2 to 17
      - over each sweep some moves completed and some abandoned
      - C5 (P1 to P0)
    * - a read just before the relink, P3
@@ -730,9 +736,15 @@ S asleep after every case.
      -
      - C2
    * - a new tail during the copy, P1 to P0
-     - a cell of Q from write port 0 at 0 to 11
+     - a cell of Q from write port 0 at 0 to 15, so that its enqueue falls
+       during the copy and in the cycle before the relink
      -
-     - C1
+     - C1, F2
+   * - a grant into the target bank, P1 to P0
+     - a cell of G from write port 0 at 0 to 11, granted around the move
+       start into T, whose registered first free slot is the target
+     - no slot granted twice (assertion on a grant into a move's target)
+     - F1
    * - reads after the relink, P1 to P0
      - requests for X and Y at 6 to 15, while write ports 1 and 2 send
        three cells each for queues 5 and 6 from three cycles earlier
@@ -776,6 +788,24 @@ reset value, ``CELLS_MOVED`` and ``MOVES_ABANDONED`` at 0, ``FREE_CELLS`` at
 with ``COMPACT_SOURCE_MAX`` written but not ``COMPACT_CONTROL``. No cell may
 move for 300 cycles, and once ``COMPACT_CONTROL`` is written the cell must
 move and bank S must sleep.
+
+What the compaction run leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These are known weaknesses of the run, and each stays listed until a case
+covers it:
+
+* No case reaches a relink time-out, so an abandon that meets a dequeue of
+  the source in its own cycle (finding F3) is checked only by the
+  compaction model.
+* ``STATUS[1]`` and ``DEFERRED_CELLS`` are not read during a move through
+  the deferral buffer (finding F8).
+* The idle cycles that ``rd<j>`` can show after a moved cell read from the
+  deferral buffer (finding F7) are not measured.
+* No move of a head or a next cell is started, because the specification
+  never starts one, so those rows of the relink are reached only by moves
+  of later cells that become the head or the next cell during the move.
+* The moves of the steady traffic are all inside a partition.
 
 Reference model
 ---------------
@@ -822,22 +852,52 @@ A full build takes about 100 seconds on four threads. The eleven runs
 together take about 15 seconds on RTL and simulate about 152,000 ``clk``
 cycles, none more than 28,000 (the latency run, with the one-cell and
 deferral runs close behind). The sign-off command repeats them on
-netlists, so they are kept that short. The compaction run of b0 is planned
-at about 46,000 cycles (69 directed cases of about 380 cycles, as measured
-for a case on the a0 RTL, and the steady traffic, register and reset
-parts). On a0 it stops at its revision check after 3,413 cycles, with
-``FIGURE awake_bank_cycles_per_kcycle_off`` 12,000 and a worst latency of 8
-in the window. Its one run on the b0 RTL of commit a654daa failed in the
-first phase: with compaction on, ``BANK_AWAKE`` read 7773 at cycle 6,737
-where 3333 is expected, so only P0's emptied bank went to sleep
-(``awake_bank_cycles_per_kcycle`` 11,000 against 12,000 off). A traced run in
-a copy showed the expectation wrong against the specification: the steady
-traffic repeats every 32 cycles, so the one cycle in each period that meets
-a move's quiet and idle rules always finds the same search port (the
-search turns every cycle over four ports), and that port's target holds a
-next cell. With a period of 33 cycles the banks of P0 and P1 emptied, and
-those of P2 and P3 still did not, which is not yet traced. The run's later
-phases have not run on b0. The miss stands in ``signoff/pending``.
+netlists, so they are kept that short. The compaction run of b0
+takes about 97,000 cycles. On a0 it stops at its revision check after the
+window with compaction off, which was not run again with the new traffic.
+On the b0 RTL of commit b544bf6 it passes, with these figures:
+
+.. list-table:: Compaction run on b0
+   :header-rows: 1
+
+   * - part
+     - result
+   * - steady traffic, compaction off
+     - ``BANK_AWAKE`` 7777, 12,000 awake bank-cycles per 1,000 cycles, worst
+       latency 8
+   * - steady traffic, compaction on
+     - ``BANK_AWAKE`` 3333, 8,000 awake bank-cycles per 1,000 cycles, worst
+       latency 8, 8 cells moved, none abandoned
+   * - moves of a next cell and its successors, offsets 2 to 9
+     - 1 moved
+   * - three reads against the move, P3, offsets 2 to 23
+     - 4 moved, 8 abandoned
+   * - three reads against the move, P1 to P0, offsets 2 to 23
+     - 4 moved, 8 abandoned
+   * - a read of the head just before the relink, offsets 4 to 15
+     - 4 moved
+   * - a new tail during the copy, offsets 0 to 15
+     - 20 moved
+   * - a grant into the target bank, offsets 0 to 11
+     - 12 moved
+   * - reads right after the relink, offsets 6 to 15
+     - 3 moved
+   * - register writes around a move
+     - 13 before the move, 1 during or after it
+   * - register port reset and core reset in mid-move
+     - passed
+
+Its first run on b0 (commit a654daa) failed in the steady traffic, with
+``BANK_AWAKE`` 7773. Two causes were traced. The compaction search turned
+every cycle over the four ports, so the one usable cycle of a 32-cycle
+period always searched the same port. The search now turns only in a
+usable cycle (*Sobral-PBUF specification*, Revision b0). Then the cells of
+the traffic itself were heads in the move's target bank of ports 2 and 3,
+or in port 3's source bank, in every usable cycle, which the specification
+forbids, so the traffic was moved to the first quarter of a 48-cycle
+period. The reads against the move abandon every move up to an offset of
+about 13, because the relink waits while a request for its queue is
+waiting, so that sweep runs to 23 to see moves complete.
 
 Loops in the run sequences that call timed tasks have bounds held in
 variables, because a constant bound lets the simulator unroll them and the
