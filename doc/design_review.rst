@@ -358,9 +358,11 @@ the test or run that covers it. Bench runs are named by their plusargs
      - The take of the target slot counts as a grant of the target bank for
        every move, so placement skips the bank for two cycles (the rule
        after a grant).
-     - test=compaction (grant into the target bank, offsets 0 to 11),
-       assertion on a grant into a move's target, compaction model (seeded
-       fault F1)
+     - compaction model (seeded fault F1). Open at the ports: the sweep of
+       test=compaction (grant into the target bank, offsets 0 to 11) also
+       passes with the fix taken out, because a move starts only when no
+       cell request waits, so placement holds no candidate for M+1. The
+       fix guards a case that the idle rule already excludes.
    * - F2
      - The held copy is written a cycle after an enqueue that writes the
        source's entry, and the relink excludes only an enqueue in its own

@@ -806,6 +806,11 @@ covers it:
   never starts one, so those rows of the relink are reached only by moves
   of later cells that become the head or the next cell during the move.
 * The moves of the steady traffic are all inside a partition.
+* The sweep of a grant into the target bank (finding F1) also passed on a
+  copy of the RTL without the fix. A move starts only when no cell request
+  waits, so no grant candidate exists for M+1 and the case is out of reach
+  from the ports. The sweep stays in as a check of placement around a move
+  start, and the compaction model covers the fix.
 
 Reference model
 ---------------
