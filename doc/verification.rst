@@ -34,8 +34,8 @@ the traffic manager and the scoreboard see an edge is fixed:
 against ``clk`` moves through the whole period during a run. ``clk`` takes
 its period from ``+period_ns``. Every run seeds the random generator from
 its test name and ``+seed`` (1 unless given), so a run repeats exactly.
-A watchdog stops a run after 40,000 ``clk`` cycles (60,000 in the compaction
-run).
+A watchdog stops a run after 40,000 ``clk`` cycles (160,000 in the
+compaction run, whose sweeps were widened for findings F1 and F2).
 
 Scoreboard
 ~~~~~~~~~~
@@ -1503,8 +1503,11 @@ testbench takes the reading given here.
        compaction run requires only that some read during moves sees it.
    * - "During a move its target slot is taken, so ``FREE_CELLS`` reads one
        less until the move ends"
-     - Either value is accepted while moves may run, and the exact count
-       at rest.
+     - While moves may run, a read is accepted from one less than the
+       free count of the cells that the testbench holds before and after it,
+       up to that count plus the dequeue requests still unanswered, whose
+       cells may already be freed. The exact count is required at rest. The
+       two-less case after a dequeue of the moving cell is not required.
    * - "a move starts only when no request waits at the top"
      - A request for another slice's queue waits at the top like any other,
        so polls of queue 63 hold moves off.

@@ -342,12 +342,16 @@ def top_plan(facts, settings, plan):
     def column_x(centre, side):
         return snap(centre - halo / 2 - rf_width if side == 0 else centre + halo / 2, SITE_WIDTH)
 
-    def crossed(x):
-        straps = settings["pdn_m7_pitch"] / 2
-        first = settings["pdn_m7_offset"] + math.ceil((x + 1.0 - settings["pdn_m7_offset"]) / straps) * straps
-        return first + straps <= x + rf_width - 1.0
+    straps = settings["pdn_m7_pitch"] / 2
+    inside = 1.0
 
-    shifts = sorted((step * SITE_WIDTH for step in range(-50, 51)), key=lambda shift: (abs(shift), shift))
+    def crossed(x):
+        first = settings["pdn_m7_offset"] + math.ceil((x + inside - settings["pdn_m7_offset"]) / straps) * straps
+        return first + straps <= x + rf_width - inside
+
+    # half a strap spacing either way reaches every position of the files against the straps
+    reach = math.ceil(straps / 2 / SITE_WIDTH)
+    shifts = sorted((step * SITE_WIDTH for step in range(-reach, reach + 1)), key=lambda shift: (abs(shift), shift))
     shift = next((shift for shift in shifts if crossed(column_x(centre + shift, 0)) and crossed(column_x(centre + shift, 1))), None)
     if shift is None:
         sys.exit("floorplan: no place for the register files that puts an M7 strap of each net over each file")
