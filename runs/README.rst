@@ -342,6 +342,28 @@ dash means the stage was not reached.
      - not read
      - 0
      - 558.6 x 143.1 um, 49.7% utilization
+   * - :doc:`layout-b0-top`
+     - 1f4d09b (b0)
+     - slice
+     - final, timing missed
+     - -144.3 ps
+     - -161,745 ps
+     - +10.1 ps
+     - not counted
+     - not read
+     - not read
+     - 558.6 x 143.1 um, 57.2% utilization
+   * - :doc:`layout-b0-top`
+     - b544bf6 (b0)
+     - slice
+     - relink from registered state, final, timing missed
+     - -351.2 ps
+     - -292,140 ps
+     - +7.5 ps
+     - not counted
+     - not read
+     - not read
+     - 558.6 x 143.1 um, utilization not measured
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
