@@ -385,6 +385,34 @@ shifted value inverted.
 The two reset synchronizers' flops reset asynchronously and have no scan
 twin in the kit, so they stay off the chains.
 
+Clock tree and thresholds
+-------------------------
+
+The top's tree reaches the four partitions' ``clk`` pins in three stages,
+about 130 ps at SS, and each partition's own tree then takes another 300 to
+400 ps (its view's clock tree paths). The top's registers hang ten stages
+deep on the other side of the root. In the a0 top the tree builder left
+them 86 ps ahead of the partitions' registers at SS and 25 ps ahead at FF,
+so the top's chain ends on the scan ports sat 69 ps from the clock's mean
+at SS. The partitions' trees shrink more from SS to FF than the top's, so
+no single delay balances both corners. After the tree is built, the clock
+tree stage puts delay cells (``BUFx6f``) ahead of each branch that holds
+top registers and no partition, one at a time, until the gaps at SS and FF
+are nearest equal and opposite. The stage prints the gaps it measured, and
+in the a0 top five cells took them from -85.6 and -24.9 ps to -17.7 and
++13.2 ps. The b0 top came out of the builder at +6.4 and +17.5 ps and got
+none.
+
+Timing repair takes super-low threshold cells freely, and the a0 top came
+out of routing with 28.1% of its cells in SLVT, over the 28% limit, though
+most of those cells sit on paths with far more slack than they need. The
+final stage turns each SLVT cell off the clock tree into its LVT twin wherever the worst
+path through it keeps 25 ps of setup slack at SS, taking the cells with
+the most slack first. The twins have the same outline and pins, so no wire
+changes, and the slower cells only add hold slack. The 25 ps leave room for
+flat timing of the slice, which read up to 11 ps less than the top alone.
+The partitions stay as routed, at 5.6% SLVT in a0 and 8.7% in b0.
+
 Checks
 ------
 

@@ -43,6 +43,133 @@ if {[info exists bank_clock_pin]} {
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
+# partition balance
+# The builder reaches the partitions' clk pins in three stages and their own trees then take 300 to 400 ps at SS
+# (their views' clock tree paths), while the top's registers hang ten stages deep. It leaves those registers
+# 80 to 90 ps ahead of the partitions' at SS and about 20 ps ahead at FF. The gap shrinks faster than the
+# tree from SS to FF, so no delay closes it at both corners. Delay cells go in ahead of each branch that holds
+# top registers and no partition, until the gaps at SS and FF are nearest equal and opposite. They are legalized
+# with the stage's repairs: legalizing them here, right after the port buffers, pushed P1's read data buffers
+# 60 um along the crowded south strip and missed timing by 359 ps.
+if {[info exists cts_partition_balance] && $cts_partition_balance} {
+  proc clock_tree_path {corner slew} {
+    set file [open $::env(FLOW_PARTITION_VIEWS)/${::fp_partition}_$corner.lib]
+    set text [read $file]
+    close $file
+    set middle 0
+    foreach kind {min max} {
+      regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"" \
+        $text -> template values
+      regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"" \
+        $text -> index
+      set index [split $index ,]
+      set values [split $values ,]
+      set delay [lindex $values end]
+      for {set i 1} {$i < [llength $index]} {incr i} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        if {$slew <= $x1} {
+          set y0 [lindex $values [expr {$i - 1}]]
+          set y1 [lindex $values $i]
+          set delay [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+          break
+        }
+      }
+      set middle [expr {$middle + $delay / 2.0}]
+    }
+    return $middle
+  }
+
+  # registers and partitions below a clock net, and the nets that branch off to registers alone
+  proc clock_sinks {net} {
+    set registers {}
+    set partitions {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+          lassign [clock_sinks [$output getNet]] below_registers below_partitions below_branches
+          lappend registers {*}$below_registers
+          lappend partitions {*}$below_partitions
+          if {[llength $below_partitions] == 0} {
+            lappend branches $iterm
+          } else {
+            lappend branches {*}$below_branches
+          }
+        }
+      } elseif {[$master getName] eq $::fp_partition} {
+        lappend partitions $iterm
+      } elseif {![$master isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    return [list $registers $partitions $branches]
+  }
+
+  proc mean_arrival {iterms property} {
+    set sum 0.0
+    foreach iterm $iterms {
+      set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+  }
+
+  # top registers against the partitions' registers, late at SS and early at FF, with the derates of the SDC
+  proc partition_gaps {registers partitions} {
+    set partition_ss 0.0
+    set partition_ff 0.0
+    foreach iterm $partitions {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set partition_ss [expr {$partition_ss + [get_property $pin arrival_max_rise] \
+        + 1.05 * [clock_tree_path ss [get_property $pin slew_max_rise]]}]
+      set partition_ff [expr {$partition_ff + [get_property $pin arrival_min_rise] \
+        + 0.95 * [clock_tree_path ff [get_property $pin slew_min_rise]]}]
+    }
+    set count [llength $partitions]
+    return [list [expr {[mean_arrival $registers arrival_max_rise] - $partition_ss / $count}] \
+      [expr {[mean_arrival $registers arrival_min_rise] - $partition_ff / $count}]]
+  }
+
+  lassign [clock_sinks [[$block findBTerm clk] getNet]] balance_registers balance_partitions balance_branches
+  estimate_parasitics -placement
+  lassign [partition_gaps $balance_registers $balance_partitions] gap_ss gap_ff
+  puts "cts: top registers against the partitions' at SS [format %.1f $gap_ss] ps, at FF [format %.1f $gap_ff] ps,\
+    [llength $balance_branches] branches without a partition"
+  set delay_count 0
+  while {$gap_ss + $gap_ff < 0 && $delay_count < $cts_balance_cells_max} {
+    incr delay_count
+    foreach branch $balance_branches {
+      set load [$branch getInst]
+      insert_buffer -buffer_cell $cts_balance_cell -load_pins [get_pins [$load getName]/[[$branch getMTerm] getName]] \
+        -buffer_name clkbalance_${delay_count} -net_name clknet_balance_${delay_count}
+      [$branch getNet] setSigType CLOCK
+    }
+    estimate_parasitics -placement
+    lassign [partition_gaps $balance_registers $balance_partitions] next_ss next_ff
+    puts "cts: $delay_count delay cells, at SS [format %.1f $next_ss] ps, at FF [format %.1f $next_ff] ps"
+    if {abs($next_ss + $next_ff) > abs($gap_ss + $gap_ff)} {
+      foreach branch $balance_branches {
+        set buffer [[[$branch getNet] getFirstOutput] getInst]
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [$branch getNet]
+        $branch disconnect
+        $branch connect $input_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+      }
+      incr delay_count -1
+      break
+    }
+    set gap_ss $next_ss
+    set gap_ff $next_ff
+  }
+  puts "cts: partition balance with $delay_count delay cells on each branch"
+}
+
 # scan chains in clock tree order
 # The chains were stitched by location before the tree existed, so three links in four joined flops on different
 # leaf nets. Such a link shares little clock path, the 5% derates on the rest cost about 25 ps of hold at FF,

@@ -5,6 +5,14 @@ source $::env(FLOW_ROOT)/flow/load_corners.tcl
 set rules $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 
+# threshold recovery, where the level asks for it
+if {[info exists vt_recover_floor]} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  read_constraints
+  extract_parasitics -for_timing -ext_model_file $rules
+  source $::env(FLOW_ROOT)/flow/vt_recover.tcl
+}
+
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect

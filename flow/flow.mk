@@ -159,6 +159,7 @@ sdc-check-case: $(NETLIST_bank_group)
 # partition from the clock tree to routing and the final database
 ROUTE_STAGES := cts route_global route_detail final
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl))
+stage_extra_final += $(FLOW_DIR)/vt_recover.tcl
 $(eval $(call layout_stage,bank_group,cts,place_detail))
 $(eval $(call layout_stage,bank_group,route_global,cts))
 $(eval $(call layout_stage,bank_group,route_detail,route_global))
@@ -206,6 +207,7 @@ runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW
 SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
 SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
+stage_extra_final += $(FLOW_DIR)/vt_recover.tcl
 $(eval $(call layout_stage,slice,cts,place_detail))
 $(eval $(call layout_stage,slice,route_global,cts))
 $(eval $(call layout_stage,slice,route_detail,route_global))

@@ -69,6 +69,10 @@ set route_layer_max M7
 # clock tree
 # clock pins of macros and partitions, whose arrival the stage prints
 set cts_report_pins {u_group*/clk *u_macro/?clk}
+# delay cells ahead of the top's registers, so that they meet the partitions' registers (cts.tcl)
+set cts_partition_balance 1
+set cts_balance_cell BUFx6f_ASAP7_75t_SL
+set cts_balance_cells_max 8
 
 # global route
 # timed as extraction will, like the partitions' views
@@ -76,5 +80,11 @@ set global_route_by_rules 1
 
 # detailed route
 set droute_time_limit 1800
+
+# final
+# Timing repair leaves the top near the SLVT bar (28.1% of its cells in the a0 layout of 01aea44), with over
+# 30 ps of setup slack on every path. Recovery keeps 25 ps, since flat timing of the slice read up to 11 ps less
+# than the top alone.
+set vt_recover_floor 25
 set routed_repair_rounds 2
 

@@ -1,0 +1,60 @@
+# Threshold recovery on the routed database
+# Each super-low threshold cell off the clock tree becomes its low threshold twin where the worst path through
+# it keeps vt_recover_floor of setup slack at SS, taking the cells with the most slack first. The twins have the
+# same outline and pins, so no wire changes. Slower cells only add hold slack.
+
+set db [ord::get_db]
+set recover_candidates {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master_name]} {
+    continue
+  }
+  set on_clock 0
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {!$on_clock} {
+    lappend recover_candidates [list $worst $inst]
+  }
+}
+
+set recovered 0
+foreach candidate [lsort -real -decreasing -index 0 $recover_candidates] {
+  lassign $candidate slack inst
+  if {$slack < $vt_recover_floor} {
+    break
+  }
+  set master [$inst getMaster]
+  set twin [$db findMaster [regsub {_SL$} [$master getName] {_L}]]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $twin
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst < $vt_recover_floor} {
+    $inst swapMaster $master
+  } else {
+    incr recovered
+  }
+}
+puts "vt_recover: $recovered of [llength $recover_candidates] super-low threshold cells off the clock tree made low\
+  threshold, setup wns [sta::worst_slack -max], hold wns [sta::worst_slack -min]"
