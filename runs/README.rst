@@ -364,6 +364,28 @@ dash means the stage was not reached.
      - not read
      - not read
      - 558.6 x 143.1 um, utilization not measured
+   * - :doc:`top-balance-and-thresholds`
+     - f3055de (a0)
+     - slice
+     - final, clock tree balanced to the partitions, SLVT recovered
+     - +23.8 ps
+     - 0
+     - +10.0 ps
+     - 394 / 1,560 / 35
+     - none left
+     - 0
+     - 558.6 x 143.1 um, 49.5% utilization
+   * - :doc:`top-balance-and-thresholds`
+     - f3055de (b0)
+     - slice
+     - final, SLVT recovered
+     - +6.3 ps
+     - 0
+     - +9.6 ps
+     - 741 / 1,614 / 45
+     - none left
+     - 0
+     - 558.6 x 143.1 um, 57.9% utilization
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
