@@ -3384,8 +3384,9 @@ module pbuf_tb;
     wait_responses(300);
   endtask
 
-  // One G cell, X and Y, the rest of G, then the source cells of Q
-  task automatic refill_layout(input int layout, input int sources, input int beats);
+  // One G cell, X and Y, the rest of G, then the source cells of Q. Filler
+  // cells of queue j + 12 go into S ahead of the source cells.
+  task automatic refill_layout(input int layout, input int sources, input int beats, input int fillers = 0);
     int port;
     port = layout_port[layout];
     @(negedge clk);
@@ -3393,6 +3394,10 @@ module pbuf_tb;
     in_plan_lengths[port] = '{1, 4, 4};
     for (int n = 1; n < target_room; n++) begin
       in_plan_queues[port].push_back(port + 4);
+      in_plan_lengths[port].push_back(1);
+    end
+    for (int n = 0; n < fillers; n++) begin
+      in_plan_queues[port].push_back(port + 12);
       in_plan_lengths[port].push_back(1);
     end
     for (int n = 0; n < sources; n++) begin
@@ -3741,6 +3746,40 @@ module pbuf_tb;
     close_case(layout);
   endtask
 
+  // A source cell above slot 31. Filler cells of queue j + 12 take S's
+  // slots 0 to 31 ahead of Q's third cell and are read again before T is
+  // freed, so the move reads S's slot 32 with every lower slot free.
+  task automatic far_source_move(input int layout);
+    int port;
+    int queue;
+    int fillers = 32;
+    int anchor;
+    int moved_before;
+    int abandoned_before;
+    int moved;
+    int abandoned;
+    port = layout_port[layout];
+    queue = port + 8;
+    note($sformatf("a move out of slot %0d of bank %0d", fillers, layout_source[layout]));
+    refill_layout(layout, 1, 4, fillers);
+    @(negedge clk);
+    for (int n = 0; n < fillers; n++)
+      dequeue_now(port, port + 12);
+    wait_responses(2000);
+    wait_cycles(20);
+    move_counts(moved_before, abandoned_before);
+    release_target(layout, anchor);
+    wait_cycles(160);
+    move_counts(moved, abandoned);
+    if (moved - moved_before != 1 || abandoned != abandoned_before)
+      fail($sformatf("%0d moved and %0d abandoned for one source cell in slot %0d", moved - moved_before,
+                     abandoned - abandoned_before, fillers));
+    register_expect(BANK_AWAKE, built_banks, 32'hFFFF, "BANK_AWAKE once the cell above slot 31 has moved");
+    register_expect(FREE_CELLS, 1024 - cells_held(), 32'h7FF, "FREE_CELLS after a move from above slot 31");
+    register_expect(QUEUE_CELLS + queue, 3, 32'h7FF, "QUEUE_CELLS of the moved cell's queue");
+    close_case(layout);
+  endtask
+
   task automatic run_compaction();
     int moved;
     int abandoned;
@@ -3780,6 +3819,7 @@ module pbuf_tb;
                abandoned_total);
     move_sweep(1, CASE_PATCH_DROPPED, 6, 15, "reads of the head and next cell right after the relink",
                moved_total, abandoned_total);
+    far_source_move(0);
     register_change_sweep();
     register_reset_moves();
     register_write(COMPACT_CONTROL, 0);
