@@ -3780,6 +3780,77 @@ module pbuf_tb;
     close_case(layout);
   endtask
 
+  // A drain into P3 that becomes ready as a local move in P3 starts. Port 2
+  // first fills banks 8 to 11 with queue 6, so its next cell wakes bank 15
+  // and waits in the deferral buffer. T is freed while the bank wakes, so
+  // the move waits only for the wake and starts in the cycle in which it
+  // ends, a cycle or two before the drain could. Both cells must come back
+  // intact. The compaction search turns only in cycles in which a move may
+  // start, so the cell is sent at eight offsets from a poll, which stops the
+  // search at every port in turn.
+  task automatic drain_after_move_sweep(input int layout);
+    int port;
+    int fill = 256;
+    int anchor;
+    int polled;
+    int moved_before;
+    int abandoned_before;
+    int moved;
+    int abandoned;
+    int deferred;
+    logic [15:0] layout_only;
+    logic [31:0] deferred_before;
+    logic [31:0] deferred_after;
+    port = layout_port[layout];
+    deferred = 0;
+    note("drains into P3 against local moves in P3");
+    ingress(2, 64'h1 << 6, 1, 1, fill);
+    wait_ingress(3000);
+    wait_cycles(40);
+    layout_only = built_banks;
+    built_banks = built_banks | 16'h0F00;
+    wait_awake(built_banks, 40);
+    for (int offset = 0; offset < 8; offset++) begin
+      refill_layout(layout, 1, 4);
+      register_write(WAKE_DELAY, 40);
+      register_read(DEFERRED_CELLS, deferred_before);
+      move_counts(moved_before, abandoned_before);
+      polled = accepted_requests[1];
+      dequeue(1, 63);
+      while (accepted_requests[1] == polled)
+        @(negedge clk);
+      wait_until(last_accept[1] + 12 + offset);
+      ingress_now(2, 64'h1 << 2, 4, 4, 1);
+      wait_ingress(200);
+      wait_cycles(8);
+      release_target(layout, anchor);
+      wait_cycles(120);
+      move_counts(moved, abandoned);
+      register_read(DEFERRED_CELLS, deferred_after);
+      if (deferred_after != deferred_before)
+        deferred++;
+      if (trace)
+        note($sformatf("offset %0d: %0d moved, %0d deferred", offset, moved - moved_before,
+                       deferred_after - deferred_before));
+      if (moved - moved_before != 1 || abandoned != abandoned_before)
+        fail($sformatf("%0d moved and %0d abandoned with a drain into P3 at offset %0d", moved - moved_before,
+                       abandoned - abandoned_before, offset));
+      dequeue(2, 2);
+      wait_responses(300);
+      register_write(WAKE_DELAY, 1);
+      close_case(layout);
+    end
+    note($sformatf("port 2's cell deferred in %0d of 8 cases", deferred));
+    if (deferred == 0)
+      fail("port 2's cell was never deferred, so no drain met a move");
+    @(negedge clk);
+    for (int n = 0; n < fill; n++)
+      dequeue_now(2, 6);
+    wait_responses(3000);
+    built_banks = layout_only;
+    wait_awake(built_banks, 40);
+  endtask
+
   task automatic run_compaction();
     int moved;
     int abandoned;
@@ -3820,6 +3891,7 @@ module pbuf_tb;
     move_sweep(1, CASE_PATCH_DROPPED, 6, 15, "reads of the head and next cell right after the relink",
                moved_total, abandoned_total);
     far_source_move(0);
+    drain_after_move_sweep(0);
     register_change_sweep();
     register_reset_moves();
     register_write(COMPACT_CONTROL, 0);
