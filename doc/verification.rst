@@ -750,6 +750,31 @@ S asleep after every case.
        three cells each for queues 5 and 6 from three cycles earlier
      -
      - C4
+   * - a source cell above slot 31, P3
+     - 32 cells of queue 15 fill S ahead of Q's source cell and are read
+       empty before T is freed, so the cell sits in slot 32 with every lower
+       slot free
+     - as for the plain move
+     -
+   * - a drain into P3 at a move start, P3
+     - write port 2 first fills banks 8 to 11 with 256 cells of queue 6.
+       Its next cell, for queue 2, wakes bank 15 with ``WAKE_DELAY`` 40 and
+       waits in the deferral buffer, and T is freed while the bank wakes.
+       The cell is sent 12 to 19 cycles after a poll on port 1, one case
+       each
+     - one cell moved in every case, both cells intact, the cell for queue
+       2 deferred in at least one case
+     -
+
+The last case aims at the drain lane, which a move inside a partition
+shares with the drains into it. The move waits only for the wake, so it
+starts in the cycle in which the wake ends, and the drain of the deferred
+cell becomes ready a cycle or two later and must wait for the move's beats.
+The compaction search turns to the next egress port only in a cycle in
+which a move may start, so the search stops at whichever port it reached
+when the cell's request arrives. The eight send offsets stop it at each
+port in turn, and in the cases that stop it at port 3 the move and the
+drain meet.
 
 The scoreboard checks every response of every case, every sweep must move
 at least one cell, and no case may count more moves and abandoned moves
@@ -1326,64 +1351,75 @@ top's share had been 3.94% and 4.08%, and the sums 4.83% and 4.98%.
 Mutant survivors
 ----------------
 
-The sign-off mutant check leaves the survivors below, which no test can
-catch. Some change no output in any state that the slice can reach, which
-the check's proof did not settle within its time on a design of this size.
-The others change nothing that the interface defines at the ports. Each was
-traced through the RTL to its last use. Any other survivor is answered with
-a sharper test.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, for each revision apart, because b0's compaction logic
+changes the draw. The survivors below are the ones that no test can catch.
+Some change no output in any state that the slice can reach, which the
+check's proof did not settle within its time on a design of this size. The
+others change nothing that the interface defines at the ports. Each was
+traced through the RTL to its last use, and any other survivor is answered
+with a sharper test.
 
-On commit ade5125 the check caught 24 of the 30 mutants of its draw over
-all modules and 17 of 20 in control logic. Of the six survivors over all
-modules, the drain of the deferred cell in entry 22 (its bank line naming
-bank b - 8 for banks 8 to 15) is now caught by the drain check of the E2
-case (see `Review cases`_). The other five are in the table, so with this
-draw the testbench reaches 25 of 30, one short of the bar of 26.
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - revision
+     - all modules
+     - control logic
+     - commit
+   * - a0
+     - 25 of 30, one more proved equivalent
+     - 17 of 20
+     - 23a5c96
+   * - b0
+     - 27 of 30, one more proved equivalent
+     - 17 of 20
+     - 23a5c96
+
+a0 stays one short of the bar of 26, because all five of its survivors
+over all modules are in the table. b0 stood at 26 of 30 and 16 of 20 on
+commit 338013e. It had two survivors that a port can show, one over all
+modules and one in control logic, and the last two directed cases of the
+compaction run now catch them (see `Compaction`_). In the first, the
+move's source slot had bit 4 forced high in the step for slot 26, so a
+cell in slots 32 to 47 with every lower slot free was moved from 16 slots
+higher. In the second, a move start booked the drain lane for one cycle
+instead of five, so a drain that became ready just after the start wrote
+the move's beats into the drained cell.
+
+The draw of ade5125 also held the decoded line of queue 0 in port 2's
+request queue, the recent-dequeue bit of queue 10 and the valid bit of the
+``INNER1`` write lane. Neither revision draws them now, so their rows are
+gone.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 12 58
 
    * - place and change
+     - number
      - why the ports cannot show it
-   * - Request queue of egress port 2 at the top, the decoded line of queue 0
-       for a waiting oldest entry compares against 1
-     - Queues 0 and 1 belong to other ports, so a request for either gets
-       an empty response. Every use of the decoded line is masked with port
-       2's own queues or needs a read outcome, which such a request never
-       has, and its fit is the empty response's either way. The request
-       still gets its empty response at the same time.
-   * - Register port reset synchronizer, first flop stuck at 1
-     - Assertion stays asynchronous, and the port leaves reset one
-       ``reg_clk`` edge earlier. The interface only requires an access in
-       the first ``reg_clk`` cycle after the release to be taken.
-   * - Deferral buffer, read enable of one macro stuck at 1
-     - The macro reads in idle cycles too. Its output reaches the read and
-       drain lanes only with their valid bit, and lane data registers load
-       only with valid, so only power changes. The RTL states the gating
-       rule as an assertion in the deferral buffer (the read enable is high
-       exactly in the four rows of a drain or direct read), and the mutant
-       check reads the RTL without its assertions.
-   * - Write allocator, one candidate's head bit of bank 2 stuck at 1 in the
-       class of bound banks with heads
-     - The bit only reaches the third class of the placement preferences,
-       the first class has a head bit of its own. It adds bank 2 to the
-       third class only when the bank is bound to the port and holds none
-       of its heads, and such a bank is in the first class too. The third
-       class is looked at only when the first is empty, so the pick, its
-       send wait and the found flag never change.
    * - Dequeue scheduler, bypass flag of port 2's oldest request, the flag
        gathered over queues 0 to 9 cleared in queue 10's term
+     - a0 2, b0 1
      - The request select is a decoded queue number, one-hot or zero. When
        it selects queue 10, no earlier term has set the flag, so it is 0
        already.
+   * - Register port reset synchronizer, first flop stuck at 1
+     - a0 15, b0 15
+     - Assertion stays asynchronous, and the port leaves reset one
+       ``reg_clk`` edge earlier. The interface only requires an access in
+       the first ``reg_clk`` cycle after the release to be taken.
    * - Dequeue scheduler, bypass flag of port 0's oldest request set
        whenever it asks for queue 1
+     - a0 28, b0 29
      - Queue 1 belongs to port 1, so the request gets an empty response and
        makes no link read. The flag only chooses which link macro the
        pairing check compares, and that compare counts only when both
        dequeues make a link read, so no pairing changes.
    * - Queue manager, the queue compare of the drain clearing of the next
        register stuck at 1
+     - a0 104, b0 105
      - A drain of entry e then also clears the deferred flag of another
        queue's next register that names e. A valid next register holds a
        deferred flag only while its cell waits in that entry, and an entry
@@ -1392,6 +1428,7 @@ draw the testbench reaches 25 of 30, one short of the bar of 26.
        invalid, and every load of the register writes the flag anew.
    * - Write allocator, the search miss counter of a port counts on past 2
        instead of holding there
+     - a0 102, b0 102
      - After three missed searches in a row a cell may start a wake on
        demand or take any awake bank. The counter then runs through 3, 0
        and 1 instead of holding, so a cell that cannot act at once (a wake
@@ -1400,32 +1437,28 @@ draw the testbench reaches 25 of 30, one short of the bar of 26.
        placement, so only the length of a wait changes.
    * - Write allocator, reset value of the write lane counter of port 3 set
        to 4
+     - a0 99, b0 99
      - The counter only feeds the send wait of the port's next grant, which
        for the outer port 3 is 0 while the counter is 4 or less (offset
        ``3 + o(3)`` = 4). The wait stays 0 through the count down, and no
        grant changes.
-   * - Dequeue scheduler, the recent-dequeue bit of queue 10 left out of
-       the oldest request's wait selection
-     - The selection only picks the candidate's wait for a request that is
-       taken. A request for queue 10 in the cycle after a dequeue that left
-       two cells or more in it is never taken while the queue holds a cell,
-       because every way to fit checks the queue's own recent bit, and for
-       an empty queue the empty response ignores the wait. The one-cycle
-       wait itself is checked on every queue in the one-cell run, and the
-       dequeue two cycles later from the link macro's output in the case of
-       model finding 14.
-   * - Partition write lanes, valid bit of the lane register for sources
-       one hop inward (``INNER1``) stuck at 1
-     - No bank reads a write lane's valid bit. The lane leaves the
-       partition only outward, on ``wo_out[1]``, which the top leaves
-       unconnected at P0 and P3. From P1 and P2 the stuck bit enables the
-       clock gate of the ``INNER2`` data register of P0 or P3 in every
-       cycle. That register copies the ``INNER1`` data register, which
-       changes only when a beat is loaded, so it holds the same beat one
-       cycle later as in the RTL. The two differ only in stale data, before
-       the first beat and after a core reset that clears the valid bit of a
-       beat just loaded, and every later write from the lane follows its
-       own beats through both registers.
+   * - Deferral buffer, read enable of one macro stuck at 1
+     - a0 20
+     - The macro reads in idle cycles too. Its output reaches the read and
+       drain lanes only with their valid bit, and lane data registers load
+       only with valid, so only power changes. The RTL states the gating
+       rule as an assertion in the deferral buffer (the read enable is high
+       exactly in the four rows of a drain or direct read), and the mutant
+       check reads the RTL without its assertions.
+   * - Write allocator, one candidate's head bit of bank 2 stuck at 1 in the
+       class of bound banks with heads
+     - a0 0
+     - The bit only reaches the third class of the placement preferences,
+       the first class has a head bit of its own. It adds bank 2 to the
+       third class only when the bank is bound to the port and holds none
+       of its heads, and such a bank is in the first class too. The third
+       class is looked at only when the first is empty, so the pick, its
+       send wait and the found flag never change.
 
 Assumptions
 -----------
