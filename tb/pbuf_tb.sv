@@ -3384,8 +3384,9 @@ module pbuf_tb;
     wait_responses(300);
   endtask
 
-  // One G cell, X and Y, the rest of G, then the source cells of Q
-  task automatic refill_layout(input int layout, input int sources, input int beats);
+  // One G cell, X and Y, the rest of G, then the source cells of Q. Filler
+  // cells of queue j + 12 go into S ahead of the source cells.
+  task automatic refill_layout(input int layout, input int sources, input int beats, input int fillers = 0);
     int port;
     port = layout_port[layout];
     @(negedge clk);
@@ -3393,6 +3394,10 @@ module pbuf_tb;
     in_plan_lengths[port] = '{1, 4, 4};
     for (int n = 1; n < target_room; n++) begin
       in_plan_queues[port].push_back(port + 4);
+      in_plan_lengths[port].push_back(1);
+    end
+    for (int n = 0; n < fillers; n++) begin
+      in_plan_queues[port].push_back(port + 12);
       in_plan_lengths[port].push_back(1);
     end
     for (int n = 0; n < sources; n++) begin
@@ -3741,6 +3746,111 @@ module pbuf_tb;
     close_case(layout);
   endtask
 
+  // A source cell above slot 31. Filler cells of queue j + 12 take S's
+  // slots 0 to 31 ahead of Q's third cell and are read again before T is
+  // freed, so the move reads S's slot 32 with every lower slot free.
+  task automatic far_source_move(input int layout);
+    int port;
+    int queue;
+    int fillers = 32;
+    int anchor;
+    int moved_before;
+    int abandoned_before;
+    int moved;
+    int abandoned;
+    port = layout_port[layout];
+    queue = port + 8;
+    note($sformatf("a move out of slot %0d of bank %0d", fillers, layout_source[layout]));
+    refill_layout(layout, 1, 4, fillers);
+    @(negedge clk);
+    for (int n = 0; n < fillers; n++)
+      dequeue_now(port, port + 12);
+    wait_responses(2000);
+    wait_cycles(20);
+    move_counts(moved_before, abandoned_before);
+    release_target(layout, anchor);
+    wait_cycles(160);
+    move_counts(moved, abandoned);
+    if (moved - moved_before != 1 || abandoned != abandoned_before)
+      fail($sformatf("%0d moved and %0d abandoned for one source cell in slot %0d", moved - moved_before,
+                     abandoned - abandoned_before, fillers));
+    register_expect(BANK_AWAKE, built_banks, 32'hFFFF, "BANK_AWAKE once the cell above slot 31 has moved");
+    register_expect(FREE_CELLS, 1024 - cells_held(), 32'h7FF, "FREE_CELLS after a move from above slot 31");
+    register_expect(QUEUE_CELLS + queue, 3, 32'h7FF, "QUEUE_CELLS of the moved cell's queue");
+    close_case(layout);
+  endtask
+
+  // A drain into P3 that becomes ready as a local move in P3 starts. Port 2
+  // first fills banks 8 to 11 with queue 6, so its next cell wakes bank 15
+  // and waits in the deferral buffer. T is freed while the bank wakes, so
+  // the move waits only for the wake and starts in the cycle in which it
+  // ends, a cycle or two before the drain could. Both cells must come back
+  // intact. The compaction search turns only in cycles in which a move may
+  // start, so the cell is sent at eight offsets from a poll, which stops the
+  // search at every port in turn.
+  task automatic drain_after_move_sweep(input int layout);
+    int port;
+    int fill = 256;
+    int anchor;
+    int polled;
+    int moved_before;
+    int abandoned_before;
+    int moved;
+    int abandoned;
+    int deferred;
+    logic [15:0] layout_only;
+    logic [31:0] deferred_before;
+    logic [31:0] deferred_after;
+    port = layout_port[layout];
+    deferred = 0;
+    note("drains into P3 against local moves in P3");
+    ingress(2, 64'h1 << 6, 1, 1, fill);
+    wait_ingress(3000);
+    wait_cycles(40);
+    layout_only = built_banks;
+    built_banks = built_banks | 16'h0F00;
+    wait_awake(built_banks, 40);
+    for (int offset = 0; offset < 8; offset++) begin
+      refill_layout(layout, 1, 4);
+      register_write(WAKE_DELAY, 40);
+      register_read(DEFERRED_CELLS, deferred_before);
+      move_counts(moved_before, abandoned_before);
+      polled = accepted_requests[1];
+      dequeue(1, 63);
+      while (accepted_requests[1] == polled)
+        @(negedge clk);
+      wait_until(last_accept[1] + 12 + offset);
+      ingress_now(2, 64'h1 << 2, 4, 4, 1);
+      wait_ingress(200);
+      wait_cycles(8);
+      release_target(layout, anchor);
+      wait_cycles(120);
+      move_counts(moved, abandoned);
+      register_read(DEFERRED_CELLS, deferred_after);
+      if (deferred_after != deferred_before)
+        deferred++;
+      if (trace)
+        note($sformatf("offset %0d: %0d moved, %0d deferred", offset, moved - moved_before,
+                       deferred_after - deferred_before));
+      if (moved - moved_before != 1 || abandoned != abandoned_before)
+        fail($sformatf("%0d moved and %0d abandoned with a drain into P3 at offset %0d", moved - moved_before,
+                       abandoned - abandoned_before, offset));
+      dequeue(2, 2);
+      wait_responses(300);
+      register_write(WAKE_DELAY, 1);
+      close_case(layout);
+    end
+    note($sformatf("port 2's cell deferred in %0d of 8 cases", deferred));
+    if (deferred == 0)
+      fail("port 2's cell was never deferred, so no drain met a move");
+    @(negedge clk);
+    for (int n = 0; n < fill; n++)
+      dequeue_now(2, 6);
+    wait_responses(3000);
+    built_banks = layout_only;
+    wait_awake(built_banks, 40);
+  endtask
+
   task automatic run_compaction();
     int moved;
     int abandoned;
@@ -3780,6 +3890,8 @@ module pbuf_tb;
                abandoned_total);
     move_sweep(1, CASE_PATCH_DROPPED, 6, 15, "reads of the head and next cell right after the relink",
                moved_total, abandoned_total);
+    far_source_move(0);
+    drain_after_move_sweep(0);
     register_change_sweep();
     register_reset_moves();
     register_write(COMPACT_CONTROL, 0);
