@@ -9,13 +9,19 @@ flat timing and simulation across the hierarchy. This page tells what the
 block expects from its surroundings. Port behaviour is specified in
 :doc:`interface`.
 
+Two revisions are handed over. a0 has no occupancy compaction, and b0 adds
+it with four more registers on the register port. Both have the same
+outline, pins and macro placement at both levels, which ``make
+revision-identity`` checks on their layouts, so a chip floorplan made for
+one takes the other. The views of release 1.0 are those that its run of
+``make signoff`` built (run record *Release 1.0*).
+
 Views
 -----
 
-``make views`` writes the views of both levels into
-``build/views/<rev>/slice/`` and ``build/views/<rev>/bank_group/``. The
-revision is ``a0`` unless ``REV=b0`` is given, and only names the folder, so
-each revision's views come from the layouts built from its own checkout.
+``make views`` writes the views of both levels into ``views/a0/slice/`` and
+``views/a0/bank_group/`` under ``build/``. With ``REV=b0`` it builds b0's
+layouts in ``build/b0/`` and writes ``build/b0/views/b0/``.
 Every view but the constraints comes from the routed database of its level,
 and none is kept in the repository. The partition's abstract, timing views
 and SPEF are the ones that ``make bank_group-final`` writes for the top's own
@@ -182,26 +188,35 @@ The chip supplies two clocks, asynchronous to each other.
      - 100 MHz
 
 The block was closed with 30 ps of setup and 8 ps of hold uncertainty on
-both clocks. It builds its own clock trees and balances them to the
-partitions' insertion delay, so the chip sees one insertion delay at each
-clock pin. The timing views give it for any input slew. With an ideal edge
-the a0 views read:
+both clocks. It builds its own clock trees and balances the top's registers
+against the partitions' (floorplan document, section Clock tree and
+thresholds), so the chip sees one insertion delay at each clock pin. The
+timing views give it for any input slew. With an ideal edge the views of
+the release run read:
 
-.. list-table:: Clock insertion delay of the a0 views, early to late
+.. list-table:: Clock insertion delay, early to late
    :header-rows: 1
 
    * - corner
-     - ``clk``
-     - ``reg_clk``
+     - ``clk``, a0
+     - ``reg_clk``, a0
+     - ``clk``, b0
+     - ``reg_clk``, b0
    * - SS
-     - 323 to 393 ps
-     - 133 to 148 ps
+     - 388 to 449 ps
+     - 106 to 112 ps
+     - 381 to 438 ps
+     - 111 to 117 ps
    * - TT
-     - 237 to 298 ps
-     - 105 to 116 ps
+     - 290 to 326 ps
+     - 86 to 90 ps
+     - 272 to 332 ps
+     - 89 to 94 ps
    * - FF
-     - 188 to 248 ps
-     - 90 to 99 ps
+     - 224 to 275 ps
+     - 75 to 79 ps
+     - 210 to 274 ps
+     - 77 to 82 ps
 
 Both resets are asserted asynchronously and released through one
 synchronizer in their own domain. How long each must be held is given in
@@ -212,37 +227,51 @@ Scan
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``, shifted at
 100 MHz with ``scan_en`` high. Each chain stays in one clock domain. Chains 0
-to 15 pass through the partitions and have no flop of the top on them.
+to 15 pass through the partitions and have no flop of the top on them. The
+lengths below are those of the layouts at commit f3055de, which the scan
+shift simulation printed.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops
+     - flops, a0
+     - flops, b0
      - where
    * - 4k, for k = 0 to 3
      - ``clk``
-     - 1,296
+     - 1,314
+     - 1,316
      - partition ``u_group<k>``, its chain 0
    * - 4k+1 to 4k+3
      - ``clk``
-     - 1,297
+     - 1,315
+     - 1,317
      - partition ``u_group<k>``, its chains 1 to 3
    * - 16
      - ``clk``
-     - 2,014
+     - 2,357
+     - 2,597
      - top
-   * - 17, 18
+   * - 17
      - ``clk``
-     - 2,015
+     - 2,358
+     - 2,597
+     - top
+   * - 18
+     - ``clk``
+     - 2,358
+     - 2,598
      - top
    * - 19
      - ``reg_clk``
      - 83
+     - 83
      - top, register port
 
-A full load takes 2,015 shift cycles, about 20 us at 100 MHz. The chains run
+A full load takes 2,358 shift cycles in a0 and 2,598 in b0, about 24 and
+26 us at 100 MHz. The chains run
 through the flops' inverting outputs, so a chain with an odd number of flops
 gives out its input inverted. Clock gates take ``scan_en`` on their test
 enable. The four reset synchronizer flops are on no chain, because the kit
@@ -269,11 +298,12 @@ data.
 What was not checked
 --------------------
 
-The views have not been used in a chip floorplan, route or timing run. For
-a0 we read them back once: pin names agree between the abstract, each
-corner's timing view and the netlist (1,233 signal pins for the slice and
-3,201 for the partition), and the slice's netlist and SPEF load together
-with every driven net that has a load annotated.
+The views have not been used in a chip floorplan, route or timing run. The
+a0 views of an earlier commit were read back once: pin names agreed between
+the abstract, each corner's timing view and the netlist (1,233 signal pins
+for the slice and 3,201 for the partition), and the slice's netlist and
+SPEF loaded together with every driven net that has a load annotated. That
+read-back was not repeated on the views of release 1.0 or on b0's.
 
 The timing views have not been compared with flat timing of the slice. They
 are written in the functional mode, so the shift timing of the scan ports is
