@@ -406,11 +406,14 @@ none.
 Timing repair takes super-low threshold cells freely, and the a0 top came
 out of routing with 28.1% of its cells in SLVT, over the 28% limit, though
 most of those cells sit on paths with far more slack than they need. The
-final stage turns each SLVT cell off the clock tree into its LVT twin wherever the worst
-path through it keeps 25 ps of setup slack at SS, taking the cells with
-the most slack first. The twins have the same outline and pins, so no wire
-changes, and the slower cells only add hold slack. The 25 ps leave room for
-flat timing of the slice, which read up to 11 ps less than the top alone.
+final stage turns each SLVT cell off the clock tree into its LVT twin
+wherever the worst path through it keeps 25 ps of setup slack at SS and the
+slew on its net stays within 290 ps, taking the cells with the most slack
+first. The twins have the same outline and pins, so no wire changes, and
+the slower cells only add hold slack. The 25 ps leave room for flat timing
+of the slice, which read up to 11 ps less than the top alone. The slew
+bound came after release 1.0, in which six pins of the b0 top ended at
+345 ps of slew at SS against the libraries' 320 ps.
 The partitions stay as routed, at 5.6% SLVT in a0 and 8.7% in b0.
 
 Checks

@@ -1,7 +1,8 @@
 # Threshold recovery on the routed database
 # Each super-low threshold cell off the clock tree becomes its low threshold twin where the worst path through
-# it keeps vt_recover_floor of setup slack at SS, taking the cells with the most slack first. The twins have the
-# same outline and pins, so no wire changes. Slower cells only add hold slack.
+# it keeps vt_recover_floor of setup slack at SS and its net's slew stays within vt_recover_max_slew, taking the
+# cells with the most slack first. The twins have the same outline and pins, so no wire changes. Slower cells only
+# add hold slack.
 
 set db [ord::get_db]
 set recover_candidates {}
@@ -42,15 +43,29 @@ foreach candidate [lsort -real -decreasing -index 0 $recover_candidates] {
   }
   $inst swapMaster $twin
   set worst 1e9
+  set slowest 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $slowest} {
+          set slowest $slew
+        }
       }
     }
   }
-  if {$worst < $vt_recover_floor} {
+  if {$worst < $vt_recover_floor || $slowest > $vt_recover_max_slew} {
     $inst swapMaster $master
   } else {
     incr recovered

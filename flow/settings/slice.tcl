@@ -86,5 +86,8 @@ set droute_time_limit 1800
 # 30 ps of setup slack on every path. Recovery keeps 25 ps, since flat timing of the slice read up to 11 ps less
 # than the top alone.
 set vt_recover_floor 25
+# The twins drive weaker edges: without a bound, six pins of the b0 top ended at 345 ps of slew at SS against the
+# libraries' 320 ps. 290 ps leaves what extraction at sign-off added to the router's own figures.
+set vt_recover_max_slew 290
 set routed_repair_rounds 2
 
