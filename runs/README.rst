@@ -386,6 +386,17 @@ dash means the stage was not reached.
      - none left
      - 0
      - 558.6 x 143.1 um, 57.9% utilization
+   * - :doc:`release-1.0`
+     - d9dc291 (a0, b0)
+     - bank_group, slice
+     - whole sign-off of both revisions from a clean clone
+     - a0 +25.4 / +27.7 ps; b0 +33.7 / +5.4 ps (partition / top, sign-off)
+     - 0
+     - a0 +10.3 / +9.4 ps; b0 +8.1 / +9.3 ps
+     - as in :doc:`top-balance-and-thresholds`
+     - none left
+     - 0 router violations
+     - 558.6 x 143.1 um
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
