@@ -28,7 +28,7 @@ compaction cases and documents.
      - SIGNOFF FAIL: 27 passed; failed: ir (VDD 1.022%, at most 1%)
    * - slice ``pbuf_slice``
      - SIGNOFF OPEN: 26 passed; open: mutants, size, goals
-     - not finished at this commit: electrical failed (6 pins over the slew limit at SS), size open
+     - SIGNOFF FAIL: 25 passed; failed: electrical, levels; open: size, goals
    * - partition, sign-off slack
      - +25.4 ps setup, +10.3 ps hold
      - +33.7 ps setup, +8.1 ps hold
@@ -46,7 +46,7 @@ compaction cases and documents.
      - partition 1.02% VDD, 1.00% VSS; top 1.17% and 1.38%
    * - power of the slice
      - 150.0 mW
-     - not yet read
+     - 153.3 mW
    * - project checks
      - floorplan checks, SLVT share, channels, four-state reset, scan shift
        of both levels, flat timing, port clocks and IR drop passed
@@ -93,6 +93,13 @@ electrical check alone (``--only electrical``) then found one pin over,
 not touch. Whether each of the six drivers had been swapped was not
 checked one by one. That pin and the partition's IR drop stand in
 ``signoff/pending``; neither has a fix yet.
+
+The top's ``levels`` check fails because it reads the partition's FAIL,
+and its constraint audits took 100 minutes, as a0's did:
+
+.. code-block:: text
+
+   SIGNOFF FAIL slice-b0 (not signed off): 25 passed; failed: electrical, levels; open: size, goals
 
 b0's mutants pass both bars (27 of 30 over all modules), its bench passes
 16 of 16 runs with the same throughput and latency figures as a0, and the
