@@ -37,22 +37,32 @@ compaction cases and documents.
      - +5.4 ps setup, +9.3 ps hold
    * - flat timing of the slice
      - +23.8 ps setup at SS, +10.0 ps hold at FF
-     - not yet run
+     - +6.1 ps setup at SS, +7.9 ps hold at FF
    * - port clocks, worst skew
      - 18.7 ps (scan, SS)
-     - not yet run
+     - 28.4 ps (scan, FF)
    * - static IR drop, summed
      - 1.98% VDD, 1.90% VSS
-     - partition 1.02% VDD, 1.00% VSS; top 1.17% and 1.38%
+     - 2.19% VDD, 2.38% VSS (partition 1.02% and 1.00%, top 1.17% and 1.38%)
    * - power of the slice
      - 150.0 mW
      - 153.3 mW
    * - project checks
      - floorplan checks, SLVT share, channels, four-state reset, scan shift
        of both levels, flat timing, port clocks and IR drop passed
-     - floorplan check of the partition passed; the rest not yet run
+     - all passed but the floorplan check of the top (utilization 57.9%
+       against 55%); revision identity passed at both levels (outline,
+       1,235 and 3,209 pins, 10 and 4 macros)
 
-The run started at 19:32.
+Wall time: 259 minutes, from 19:32 to 23:51. The target failed on three
+b0 steps:
+
+.. code-block:: text
+
+   signoff: failed: b0:signoff-bank_group b0:signoff-slice b0:floorplan-check-slice-routed
+
+``SIGNOFF_RECORD=--record`` wrote ``runs/signoff.csv``, which is copied
+here from the clone.
 
 The sign-off reports of a0 end:
 
