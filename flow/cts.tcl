@@ -52,18 +52,27 @@ clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_s
 # with the stage's repairs: legalizing them here, right after the port buffers, pushed P1's read data buffers
 # 60 um along the crowded south strip and missed timing by 359 ps.
 if {[info exists cts_partition_balance] && $cts_partition_balance} {
-  proc clock_tree_path {corner slew} {
+  # the partitions' insertion delay from their views, each corner's tables read once
+  proc clock_tree_tables {corner} {
     set file [open $::env(FLOW_PARTITION_VIEWS)/${::fp_partition}_$corner.lib]
     set text [read $file]
     close $file
-    set middle 0
+    set tables {}
     foreach kind {min max} {
       regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"" \
         $text -> template values
       regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"" \
         $text -> index
-      set index [split $index ,]
-      set values [split $values ,]
+      lappend tables [list [split $index ,] [split $values ,]]
+    }
+    return $tables
+  }
+  set clock_tree_tables [dict create ss [clock_tree_tables ss] ff [clock_tree_tables ff]]
+
+  proc clock_tree_path {corner slew} {
+    set middle 0
+    foreach table [dict get $::clock_tree_tables $corner] {
+      lassign $table index values
       set delay [lindex $values end]
       for {set i 1} {$i < [llength $index]} {incr i} {
         set x0 [lindex $index [expr {$i - 1}]]
@@ -79,6 +88,13 @@ if {[info exists cts_partition_balance] && $cts_partition_balance} {
     }
     return $middle
   }
+
+  # the constraints' derates, which the timer puts on the views' insertion delay too
+  set sdc_file [open $::env(FLOW_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  regexp -line {^set_timing_derate -early ([0-9.]+)$} $sdc_text -> derate_early
+  regexp -line {^set_timing_derate -late ([0-9.]+)$} $sdc_text -> derate_late
 
   # registers and partitions below a clock net, and the nets that branch off to registers alone
   proc clock_sinks {net} {
@@ -125,9 +141,9 @@ if {[info exists cts_partition_balance] && $cts_partition_balance} {
     foreach iterm $partitions {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set partition_ss [expr {$partition_ss + [get_property $pin arrival_max_rise] \
-        + 1.05 * [clock_tree_path ss [get_property $pin slew_max_rise]]}]
+        + $::derate_late * [clock_tree_path ss [get_property $pin slew_max_rise]]}]
       set partition_ff [expr {$partition_ff + [get_property $pin arrival_min_rise] \
-        + 0.95 * [clock_tree_path ff [get_property $pin slew_min_rise]]}]
+        + $::derate_early * [clock_tree_path ff [get_property $pin slew_min_rise]]}]
     }
     set count [llength $partitions]
     return [list [expr {[mean_arrival $registers arrival_max_rise] - $partition_ss / $count}] \

@@ -4,20 +4,9 @@
 # cells with the most slack first. The twins have the same outline and pins, so no wire changes. Slower cells only
 # add hold slack.
 
-set db [ord::get_db]
-set recover_candidates {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $master_name]} {
-    continue
-  }
-  set on_clock 0
+proc output_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
     if {[$iterm isOutputSignal]} {
       set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
       if {$slack ne "" && $slack < $worst} {
@@ -25,8 +14,24 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  return $worst
+}
+
+set db [ord::get_db]
+set recover_candidates {}
+foreach inst [$block getInsts] {
+  if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    continue
+  }
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
   if {!$on_clock} {
-    lappend recover_candidates [list $worst $inst]
+    lappend recover_candidates [list [output_slack $inst] $inst]
   }
 }
 
@@ -42,17 +47,9 @@ foreach candidate [lsort -real -decreasing -index 0 $recover_candidates] {
     continue
   }
   $inst swapMaster $twin
-  set worst 1e9
   set slowest 0
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-    if {[$iterm getNet] eq "NULL"} {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
@@ -65,7 +62,7 @@ foreach candidate [lsort -real -decreasing -index 0 $recover_candidates] {
       }
     }
   }
-  if {$worst < $vt_recover_floor || $slowest > $vt_recover_max_slew} {
+  if {[output_slack $inst] < $vt_recover_floor || $slowest > $vt_recover_max_slew} {
     $inst swapMaster $master
   } else {
     incr recovered

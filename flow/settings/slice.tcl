@@ -82,9 +82,9 @@ set global_route_by_rules 1
 set droute_time_limit 1800
 
 # final
-# Timing repair leaves the top near the SLVT bar (28.1% of its cells in the a0 layout of 01aea44), with over
-# 30 ps of setup slack on every path. Recovery keeps 25 ps, since flat timing of the slice read up to 11 ps less
-# than the top alone.
+# Timing repair leaves the top near the SLVT bar (28.1% of its cells in the a0 layout of 01aea44), most of them on
+# paths with far more slack than they need. Recovery keeps 25 ps, since flat timing of the slice read up to 11 ps
+# less than the top alone.
 set vt_recover_floor 25
 # The twins drive weaker edges: without a bound, six pins of the b0 top ended at 345 ps of slew at SS against the
 # libraries' 320 ps. 290 ps leaves what extraction at sign-off added to the router's own figures.
