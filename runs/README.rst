@@ -386,6 +386,17 @@ dash means the stage was not reached.
      - none left
      - 0
      - 558.6 x 143.1 um, 57.9% utilization
+   * - :doc:`top-balance-and-thresholds`
+     - uncommitted, before f3055de (a0)
+     - slice
+     - final, delay cells legalized as they went in (failed)
+     - -359.0 ps
+     - -628 ps
+     - +9.4 ps
+     - not counted
+     - none left
+     - 0
+     - 558.6 x 143.1 um
    * - :doc:`release-1.0`
      - d9dc291 (a0, b0)
      - bank_group, slice
