@@ -13,6 +13,11 @@ if {[info exists vt_recover_floor]} {
   source $::env(FLOW_ROOT)/flow/vt_recover.tcl
 }
 
+# slew guard, where the level asks for it, after the recovery so that no recovery undoes it
+if {[info exists guard_slew_limit]} {
+  source $::env(FLOW_ROOT)/flow/slew_guard.tcl
+}
+
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect

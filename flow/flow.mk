@@ -8,6 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 pnr_command ?= $(error pnr_command, the router's command line, is not set)
 PYTHON ?= python3
 IMAGE_TOOL ?= openroad
+# the open timer that sign-off uses, which the final stage's slew guard asks
+STA_TOOL ?= openroad
 LAYOUT_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
 
 # inputs from synthesis and constraints
@@ -51,7 +53,7 @@ $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
 	@echo "layout: $(1) $(2)"
 	@cd $$(@D) && start=$$$$(date +%s%N) && \
 	  { env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \
-	    FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON="$(PYTHON)" \
+	    FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON="$(PYTHON)" FLOW_STA_TOOL=$(STA_TOOL) \
 	    FLOW_MACRO_LEFS="$$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
 	    $(if $(3),FLOW_INPUT=$(LAYOUT_BUILD)/$(1)/$(3).odb) \
 	    $$(call pnr_command,$(call stage_script,$(1),$(2)),$(2).log) > /dev/null 2>&1 || { tail -25 $(2).log; false; }; } && \
@@ -159,7 +161,7 @@ sdc-check-case: $(NETLIST_bank_group)
 # partition from the clock tree to routing and the final database
 ROUTE_STAGES := cts route_global route_detail final
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl))
-stage_extra_final += $(FLOW_DIR)/vt_recover.tcl
+stage_extra_final += $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/slew_guard.tcl $(FLOW_DIR)/slew_check.tcl
 $(eval $(call layout_stage,bank_group,cts,place_detail))
 $(eval $(call layout_stage,bank_group,route_global,cts))
 $(eval $(call layout_stage,bank_group,route_detail,route_global))
@@ -207,7 +209,7 @@ runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW
 SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
 SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
-stage_extra_final += $(FLOW_DIR)/vt_recover.tcl
+stage_extra_final += $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/slew_guard.tcl $(FLOW_DIR)/slew_check.tcl
 $(eval $(call layout_stage,slice,cts,place_detail))
 $(eval $(call layout_stage,slice,route_global,cts))
 $(eval $(call layout_stage,slice,route_detail,route_global))

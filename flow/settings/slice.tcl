@@ -89,5 +89,10 @@ set vt_recover_floor 25
 # The twins drive weaker edges: without a bound, six pins of the b0 top ended at 345 ps of slew at SS against the
 # libraries' 320 ps. 290 ps leaves what extraction at sign-off added to the router's own figures.
 set vt_recover_max_slew 290
+# Slew guard: the open timer's reading at SS on the stage's own extraction, 15 ps under sign-off's 320 ps. It read
+# 350 ps at rebuffer329/A of the b0 top of release 1.0, where sign-off read 333 and the router 285.
+set guard_slew_limit 305
+set guard_slack_floor 5
+set guard_rounds 3
 set routed_repair_rounds 2
 

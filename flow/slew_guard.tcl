@@ -1,0 +1,132 @@
+# Slew guard on the routed database
+# The router's own timer read the slew at the far load of a long branched net of the b0 top as 285 ps, where
+# sign-off's open timer read 333 ps against its limit of 320 (rebuffer329/A, release 1.0). So the open timer reads
+# the level at SS on this stage's own extraction (slew_check.tcl), and each cell that drives a net with a pin over
+# guard_slew_limit becomes its faster twin (RVT to LVT, LVT to SLVT), with the same outline and pins, so no wire
+# changes. A swap is taken back where it leaves the worst setup or hold slack of the level, or the hold slack of
+# the cell itself, under guard_slack_floor and lower than before. Up to guard_rounds rounds; the pins still over
+# at the end are listed in the log.
+
+set guard_dir $::env(FLOW_BUILD)/slew_guard
+file mkdir $guard_dir
+set guard_spef $guard_dir/routed.spef
+extract_parasitics -ext_model_file $rules
+write_spef $guard_spef
+read_spef $guard_spef
+
+# libraries of the slow corner, as the stage reads them
+set guard_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE INVBUF SEQ} {
+    lappend guard_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+  }
+}
+lappend guard_libs {*}$::env(FLOW_MACRO_LIBS)
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+  lappend guard_libs $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_ss.lib
+}
+set guard_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend guard_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend guard_lefs {*}$::env(FLOW_MACRO_LEFS)
+
+proc hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# one reading of the open timer, as a list of lines
+proc guard_read {round} {
+  set def $::guard_dir/round$round.def
+  set result $::guard_dir/round$round.txt
+  write_def $def
+  set inputs [open $::guard_dir/round$round.inputs.tcl w]
+  puts $inputs [list set libs $::guard_libs]
+  puts $inputs [list set lefs $::guard_lefs]
+  puts $inputs [list set def $def]
+  puts $inputs [list set spef $::guard_spef]
+  puts $inputs [list set sdc $::env(FLOW_SDC)]
+  puts $inputs [list set slew_limit $::guard_slew_limit]
+  puts $inputs [list set result $result]
+  close $inputs
+  file delete $result
+  set ::env(SLEW_GUARD_INPUTS) $::guard_dir/round$round.inputs.tcl
+  if {[catch {exec $::env(FLOW_STA_TOOL) -exit -no_init -no_splash -threads $::flow_threads \
+      $::env(FLOW_ROOT)/flow/slew_check.tcl > $::guard_dir/round$round.log 2>@1} message]} {
+    error "slew_guard: the open timer stopped in round $round ($::guard_dir/round$round.log): $message"
+  }
+  set file [open $result]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines end] ne "end"} {
+    error "slew_guard: $result has no end line"
+  }
+  return [lrange $lines 0 end-1]
+}
+
+set guard_swaps 0
+set guard_kept 0
+for {set round 1} {$round <= $guard_rounds} {incr round} {
+  set found [guard_read $round]
+  puts "slew_guard: round $round, [llength $found] pins over $guard_slew_limit ps"
+  set drivers {}
+  foreach line $found {
+    lassign $line kind pin slew driver
+    if {$kind ne "slew"} {
+      error "slew_guard: can't read '$line'"
+    }
+    puts "slew_guard:   $pin $slew ps, driven by [expr {$driver eq {} ? {a port} : $driver}]"
+    if {$driver ne "" && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  set swapped 0
+  foreach name $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "slew_guard: $name is not in the database"
+    }
+    set master [$inst getMaster]
+    set twin_name [regsub {_L$} [regsub {_R$} [$master getName] {_L}] {_SL}]
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin_name eq [$master getName] || [string match *_SL [$master getName]] || $twin eq "NULL"} {
+      puts "slew_guard:   $name ([$master getName]) has no faster twin"
+      continue
+    }
+    set before [list [sta::worst_slack -max] [sta::worst_slack -min] [hold_slack $inst]]
+    $inst swapMaster $twin
+    set after [list [sta::worst_slack -max] [sta::worst_slack -min] [hold_slack $inst]]
+    set worse 0
+    foreach was $before now $after {
+      if {$now < $guard_slack_floor && $now < $was} {
+        set worse 1
+      }
+    }
+    if {$worse} {
+      $inst swapMaster $master
+      incr guard_kept
+      puts "slew_guard:   $name kept as [$master getName]: setup, hold and own hold slack would go from $before to $after"
+    } else {
+      incr swapped
+      puts "slew_guard:   $name [$master getName] to [$twin getName]"
+    }
+  }
+  incr guard_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+if {$round > $guard_rounds} {
+  set found [guard_read $round]
+}
+puts "slew_guard: $guard_swaps cells made faster, $guard_kept kept for slack, [llength $found] pins over\
+  $guard_slew_limit ps at the end, setup wns [sta::worst_slack -max], hold wns [sta::worst_slack -min]"
