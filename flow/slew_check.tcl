@@ -46,11 +46,6 @@ foreach line [split $text \n] {
   if {$pin eq "NULL" || $pin eq ""} {
     error "slew_check: $name is not a pin of the level"
   }
-  # Pins held constant are left out, as sign-off leaves them out: the partition's tied bank inputs read 518 ps
-  # here, and its electrical check passed.
-  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-    continue
-  }
   puts $out [list slew $name $slew [driver_of $pin]]
 }
 

@@ -10,6 +10,24 @@
 set guard_dir $::env(FLOW_BUILD)/slew_guard
 file mkdir $guard_dir
 set guard_spef $guard_dir/routed.spef
+# The technology LEF gives the cuts no resistance, so extraction leaves the vias' resistance out, which sign-off
+# counts. They take the values of the platform's RC settings here (given there in kilohms).
+set rc_settings [open $platform_dir/setRC.tcl]
+set cut_layers 0
+foreach line [split [read $rc_settings] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} {
+      error "slew_guard: the RC settings name $via, which the technology lacks"
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr cut_layers
+  }
+}
+close $rc_settings
+if {$cut_layers == 0} {
+  error "slew_guard: no via resistance in $platform_dir/setRC.tcl"
+}
 extract_parasitics -ext_model_file $rules
 write_spef $guard_spef
 read_spef $guard_spef
