@@ -416,6 +416,16 @@ bound came after release 1.0, in which six pins of the b0 top ended at
 345 ps of slew at SS against the libraries' 320 ps.
 The partitions stay as routed, at 5.6% SLVT in a0 and 8.7% in b0.
 
+The router's own timer reads the slew at some far loads of long branched
+nets low: 285 ps at ``rebuffer329/A`` of the b0 top, where sign-off read
+333 ps. So after the recovery the top's final stage runs a slew guard:
+OpenROAD's timer, which sign-off runs, reads the routed top at SS on the
+stage's own extraction, and each cell that drives a net with a pin over
+305 ps becomes its faster threshold twin (RVT to LVT, LVT to SLVT), unless
+that leaves setup or hold slack under 5 ps. Up to three rounds; the pins
+still over are listed in the final stage's log
+(:doc:`../runs/edge-strips-and-slew-guard`).
+
 Checks
 ------
 
