@@ -408,6 +408,39 @@ dash means the stage was not reached.
      - none left
      - 0 router violations
      - 558.6 x 143.1 um
+   * - :doc:`edge-strips-and-slew-guard`
+     - 81384ea + inner strip pairs (a0)
+     - bank_group, slice
+     - sign-off of the partition; top to final
+     - partition +48.1 ps (sign-off); top +21.9 ps after detailed route
+     - 0
+     - partition +10.1 ps
+     - not counted
+     - none left
+     - 0
+     - 105.1 x 135.8 um, drop 0.56%
+   * - :doc:`edge-strips-and-slew-guard`
+     - 81384ea + inner strip pairs (b0)
+     - bank_group, slice
+     - sign-off of the partition (failed on port skew, 51.5 ps); top to detailed route (failed)
+     - partition +14.0 ps (sign-off); top -222.9 ps after detailed route
+     - top -102,490 ps
+     - partition +9.6 ps
+     - not counted
+     - top 7,351 after global route
+     - -
+     - 105.1 x 135.8 um, drop 0.55%
+   * - :doc:`edge-strips-and-slew-guard`
+     - 64f5a4c (b0)
+     - slice
+     - final with the slew guard; sign-off's electrical check alone
+     - +6.3 ps
+     - 0
+     - +9.6 ps
+     - as in :doc:`top-balance-and-thresholds`
+     - none left
+     - 0
+     - 558.6 x 143.1 um, worst slew 312.2 ps at SS
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

@@ -105,3 +105,16 @@ extraction gives the vias the platform's resistance first: the technology
 LEF gives them none, and sign-off counts them. A first version left out
 pins that the functional mode's case analysis holds constant, and with them
 ``rebuffer329/A``, which sign-off judges; 64f5a4c leaves out none.
+
+Result
+~~~~~~
+
+The b0 top rebuilt at 64f5a4c in the main build came out as before up to
+detailed routing (+6.35 ps setup, +9.61 ps hold in the router's timing).
+In the final stage the guard found 18 pins over 305 ps in its first round
+and 8 in its second, and made 9 drivers faster, ``rebuffer328`` among them
+(``BUFx5`` RVT to SLVT), with no swap taken back and no slack lost. The 8
+pins left are driven by SLVT cells already or are a register file's input.
+Sign-off's electrical check alone (``--only electrical``) then passed with
+13 of 13 items; its worst slew at SS is ``rebuffer329/A`` at 312.2 ps
+against 320 ps.
