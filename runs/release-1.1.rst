@@ -26,33 +26,33 @@ rows follow it. The partitions are built as in release 1.0.
      - SIGNOFF OPEN: 27 passed; open: ir (VDD 1.022%, at most 1%)
    * - slice ``pbuf_slice``
      - SIGNOFF OPEN: 26 passed; open: mutants, size, goals
-     - not known at this commit: b0's slice sign-off was still running
+     - SIGNOFF OPEN: 26 passed; open: size, levels (reads the partition's OPEN), goals
    * - partition, sign-off slack
      - +25.4 ps setup, +10.3 ps hold
      - +33.7 ps setup, +8.1 ps hold
    * - top, sign-off slack
      - +27.7 ps setup, +9.4 ps hold
-     - not known at this commit: b0's slice sign-off was still running
+     - +5.4 ps setup, +9.3 ps hold
    * - top, worst slew at SS
      - 289.3 ps (``rebuffer25906/A``), at most 320
      - 312.2 ps (``rebuffer329/A``), electrical 13 of 13 items passed
    * - flat timing of the slice
      - +23.8 ps setup at SS, +10.0 ps hold at FF
-     - not known at this commit: b0's slice sign-off was still running
+     - +6.1 ps setup at SS, +7.9 ps hold at FF
    * - port clocks, worst skew
      - 18.7 ps (scan, SS)
-     - not known at this commit: b0's slice sign-off was still running
+     - 28.4 ps (scan, FF)
    * - static IR drop, summed
      - 1.98% VDD, 1.90% VSS
-     - not known at this commit: b0's slice sign-off was still running
+     - 2.19% VDD, 2.38% VSS (partition 1.02% on VDD, listed)
    * - power of the slice
      - 150.0 mW
-     - not known at this commit: b0's slice sign-off was still running
+     - 153.3 mW
    * - project checks
      - floorplan checks, SLVT share (5.6%, 4.9%, 5.3%), channels, four-state
        reset, scan shift of both levels, flat timing, port clocks and IR drop
        passed
-     - not known at this commit: b0's slice sign-off was still running
+     - SLVT share, channels, four-state reset and scan shift of both levels passed; the floorplan check of the top failed on utilization (57.9% against 55%, listed); flat timing, port clocks and summed IR drop passed; revision identity passed at both levels (outline, 3,209 and 1,235 pins, 4 and 10 macros)
 
 The a0 results equal release 1.0's: the guard made two drivers of the a0
 top faster and left its figures as they were. The b0 partition is release
@@ -60,9 +60,24 @@ top faster and left its figures as they were. The b0 partition is release
 verdict is OPEN. The b0 top passed the slew limit that it failed in
 release 1.0.
 
-This record was written while the run was still judging the b0 slice
-(its timing and constraint checks, after 26 of its checks had passed with
-electrical among them), at 06:20. The b0 slice's verdict, b0's project
-checks, the revision identity check and the wall time are added when the
-run ends.
+Wall time: 288 minutes, from 02:39 to 07:27. The target failed on one
+step, the project's own floorplan check of the b0 top, whose utilization
+(57.9% against 55%) stands in ``signoff/pending`` as
+``floorplan_top_utilization_b0``:
 
+.. code-block:: text
+
+   SIGNOFF PASS bank_group-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN slice-a0 (not signed off): 26 passed; open: mutants, size, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN bank_group-b0 (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN slice-b0 (not signed off): 26 passed; open: size, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: failed: b0:floorplan-check-slice-routed
+
+The b0 top's ``levels`` check is open because it reads the partition's
+OPEN verdict. ``SIGNOFF_RECORD=--record`` wrote ``runs/signoff.csv``, which
+is copied here from the clone. The b0 slice's timing checks took 114
+minutes (``clocks`` ended at 6,862 s). What was not run or not checked is
+as in release 1.0: the DRC deck on a sample of windows, the stock blocks'
+markers not judged, the banks and register files as black boxes with
+typical-only views (power and IR drop are estimates), and the views built
+but not read back.

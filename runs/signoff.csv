@@ -70,7 +70,7 @@ slice-b0,exceptions,15
 slice-b0,hold_slack_ns,0.009325
 slice-b0,max_delays_ns,1
 slice-b0,period_ns,1
-slice-b0,power_mw,153.338
+slice-b0,power_mw,153.339
 slice-b0,setup_slack_ns,0.005415
 slice-b0,synth_cells,68910
 slice-b0,timed_endpoints,51449
