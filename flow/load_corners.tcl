@@ -5,21 +5,24 @@ set_thread_count $flow_threads
 
 # libraries
 source $::env(FLOW_ROOT)/flow/read_lefs.tcl
+# corner_libs(CORNER) keeps the files read at each corner
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
   set tag [string toupper $corner]
+  set corner_libs($corner) {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE INVBUF SEQ} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+      lappend corner_libs($corner) [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
     }
   }
   # the SRAMs have a typical view only, read at every corner
-  foreach lib $::env(FLOW_MACRO_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+  lappend corner_libs($corner) {*}$::env(FLOW_MACRO_LIBS)
   # the top reads the routed partition's own view of each corner
   if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
-    read_liberty -corner $corner $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_$corner.lib
+    lappend corner_libs($corner) $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_$corner.lib
+  }
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
   }
 }
 
@@ -47,6 +50,20 @@ proc read_constraints {} {
   }
 }
 read_constraints
+
+# the worst slack at a cell's outputs, max for setup or min for hold; 1e9 where none is timed
+proc output_slack {inst {side max}} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$side]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
 
 proc count_violations {report} {
   set file [open $report]

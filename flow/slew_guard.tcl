@@ -32,44 +32,14 @@ extract_parasitics -ext_model_file $rules
 write_spef $guard_spef
 read_spef $guard_spef
 
-# libraries of the slow corner, as the stage reads them
-set guard_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    lappend guard_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
-  }
-}
-lappend guard_libs {*}$::env(FLOW_MACRO_LIBS)
-if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
-  lappend guard_libs $::env(FLOW_PARTITION_VIEWS)/${fp_partition}_ss.lib
-}
-set guard_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  lappend guard_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-lappend guard_lefs {*}$::env(FLOW_MACRO_LEFS)
-
-proc hold_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
 # one reading of the open timer, as a list of lines
 proc guard_read {round} {
   set def $::guard_dir/round$round.def
   set result $::guard_dir/round$round.txt
   write_def $def
   set inputs [open $::guard_dir/round$round.inputs.tcl w]
-  puts $inputs [list set libs $::guard_libs]
-  puts $inputs [list set lefs $::guard_lefs]
+  puts $inputs [list set libs $::corner_libs(ss)]
+  puts $inputs [list set lefs $::lef_files]
   puts $inputs [list set def $def]
   puts $inputs [list set spef $::guard_spef]
   puts $inputs [list set sdc $::env(FLOW_SDC)]
@@ -120,9 +90,9 @@ for {set round 1} {$round <= $guard_rounds} {incr round} {
       puts "slew_guard:   $name ([$master getName]) has no faster twin"
       continue
     }
-    set before [list [sta::worst_slack -max] [sta::worst_slack -min] [hold_slack $inst]]
+    set before [list [sta::worst_slack -max] [sta::worst_slack -min] [output_slack $inst min]]
     $inst swapMaster $twin
-    set after [list [sta::worst_slack -max] [sta::worst_slack -min] [hold_slack $inst]]
+    set after [list [sta::worst_slack -max] [sta::worst_slack -min] [output_slack $inst min]]
     set worse 0
     foreach was $before now $after {
       if {$now < $guard_slack_floor && $now < $was} {

@@ -4,19 +4,6 @@
 # cells with the most slack first. The twins have the same outline and pins, so no wire changes. Slower cells only
 # add hold slack.
 
-proc output_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
 set db [ord::get_db]
 set recover_candidates {}
 foreach inst [$block getInsts] {
