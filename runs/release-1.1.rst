@@ -81,3 +81,20 @@ as in release 1.0: the DRC deck on a sample of windows, the stock blocks'
 markers not judged, the banks and register files as black boxes with
 typical-only views (power and IR drop are estimates), and the views built
 but not read back.
+
+After the run, 12a6f38 had the slew guard take the loaders' own library and
+LEF lists and a shared slack procedure, with no change of behaviour: both
+levels of both revisions, rebuilt from the floorplan in the main build,
+gave final DEFs equal to this run's, and the same guard and recovery logs.
+
+Weaknesses seen in this run, not failures of a check:
+
+* The b0 partition's VSS drop is 0.99957%, just under its 1% share.
+* Only the top's final stage gives the vias their resistance before
+  extracting. The other stages' extractions, the partitions' views among
+  them, leave it out, and sign-off counts it. The top's final database
+  keeps the resistances, so the top's views count them.
+* The guard's reading on its own extraction differs from sign-off's by tens
+  of ps on some nets, both ways. The a0 top's register file read enable
+  reads 371.7 ps there and passed sign-off, so the guard may make cells
+  faster that sign-off did not need.
