@@ -92,8 +92,9 @@ Weaknesses seen in this run, not failures of a check:
 * The b0 partition's VSS drop is 0.99957%, just under its 1% share.
 * Only the top's final stage gives the vias their resistance before
   extracting. The other stages' extractions, the partitions' views among
-  them, leave it out, and sign-off counts it. The top's final database
-  keeps the resistances, so the top's views count them.
+  them, leave it out, and sign-off counts it. The resistances are set in
+  the top's final database, from which the top's views are extracted;
+  whether those views count them was not checked.
 * The guard's reading on its own extraction differs from sign-off's by tens
   of ps on some nets, both ways. The a0 top's register file read enable
   reads 371.7 ps there and passed sign-off, so the guard may make cells
