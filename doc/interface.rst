@@ -463,4 +463,8 @@ A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) lowers
 not have been applied. Traffic on the data ports carries on unchanged, and
 registers keep their values. In b0 compaction carries on too, and a write
 to a compaction register that was under way may or may not be applied. The port takes a new access in the first
-``reg_clk`` cycle after ``reg_rst_n`` rises.
+``reg_clk`` cycle after ``reg_rst_n`` rises. Its reset is released through a
+two-flop synchronizer, so the port first samples ``reg_req`` at the third
+rising ``reg_clk`` edge after ``reg_rst_n`` rises: an access raised in the
+first ``reg_clk`` cycle after the release is acknowledged one ``reg_clk``
+cycle later than the same access raised outside a reset.

@@ -154,7 +154,12 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        rises, each followed by an access in the first ``reg_clk`` cycle
        after release. The abandoned write may or may not be applied, other
        registers must keep their values, and the traffic must carry on
-       unchanged to the final drain.
+       unchanged to the final drain. Last, three times, a read of ``ID``
+       raised in the first ``reg_clk`` cycle after a release must take one
+       ``reg_clk`` edge longer to be acknowledged than the reads just before
+       and after it, which the two-flop release of the port's reset gives; a
+       try counts only when those two reads took equally long, and at least
+       one must count.
      - R15, register port reset alone
    * - ``+test=wakes``
      - ``SPARE_COUNT`` 0 until every bank sleeps, then one cell written and
@@ -1368,16 +1373,24 @@ with a sharper test.
      - control logic
      - commit
    * - a0
-     - 25 of 30, one more proved equivalent
+     - 26 of 30, one more proved equivalent
      - 17 of 20
-     - 23a5c96
+     - this change's bench, on 12a6f38's RTL
    * - b0
-     - 27 of 30, one more proved equivalent
+     - 28 of 30, one more proved equivalent
      - 17 of 20
-     - 23a5c96
+     - this change's bench, on 12a6f38's RTL
 
-a0 stays one short of the bar of 26, because all five of its survivors
-over all modules are in the table. b0 stood at 26 of 30 and 16 of 20 on
+Both revisions pass both bars (85% over all modules, 70% in control
+logic). a0 stood at 25 of 30 on commit 23a5c96, one short of the bar of 26.
+Its survivor 15, the first flop of the register port's reset synchronizer
+stuck at 1, let the port leave reset one ``reg_clk`` edge early. The
+interface states the two-flop release as one ``reg_clk`` cycle more for an
+access raised in the first cycle after it, and the last case of
+``+test=reset_reg`` now checks that at the ports and catches the mutant in
+both revisions (b0's survivor 15 too, so b0 rose from 27 to 28). The
+mutant check was run alone (``make mutants``) for each revision on that
+bench. b0 stood at 26 of 30 and 16 of 20 on
 commit 338013e. It had two survivors that a port can show, one over all
 modules and one in control logic, and the last two directed cases of the
 compaction run now catch them (see `Compaction`_). In the first, the
@@ -1405,11 +1418,6 @@ gone.
      - The request select is a decoded queue number, one-hot or zero. When
        it selects queue 10, no earlier term has set the flag, so it is 0
        already.
-   * - Register port reset synchronizer, first flop stuck at 1
-     - a0 15, b0 15
-     - Assertion stays asynchronous, and the port leaves reset one
-       ``reg_clk`` edge earlier. The interface only requires an access in
-       the first ``reg_clk`` cycle after the release to be taken.
    * - Dequeue scheduler, bypass flag of port 0's oldest request set
        whenever it asks for queue 1
      - a0 28, b0 29

@@ -806,6 +806,8 @@ module pbuf_tb;
   bit host_busy = 1'b0;
   bit host_abandoned = 1'b0;
   int host_wait;
+  // reg_clk edges from reg_req rising to reg_ack seen, of the last access
+  int host_ack_wait;
   bit ack_previous = 1'b0;
   int host_served_after_release;
 
@@ -857,6 +859,7 @@ module pbuf_tb;
         host_rdata = reg_rdata;
         host_error = reg_error;
         host_served_after_release = cycles_since_release;
+        host_ack_wait = host_wait;
         reg_req <= 1'b0;
         if (trace)
           $display("TRACE %0d A %0d %03h %08h %08h %0d", cycle, host_write, host_addr, host_wdata, reg_rdata, reg_error);
@@ -1801,7 +1804,49 @@ module pbuf_tb;
     set_register_reset(1'b1);
     expect_id();
     wait_cycles(300);
+    reset_release_edges();
     finish_traffic();
+  endtask
+
+  // The register port leaves reset through a two-flop synchronizer: it first
+  // samples reg_req at the third reg_clk edge after reg_rst_n rises, one edge
+  // later than in normal operation. A read raised in the first reg_clk cycle
+  // after the release is therefore acknowledged one reg_clk edge later than the
+  // same read raised outside a reset. reg_clk runs 5.0025 ns against clk's
+  // 1 ns, so reads a few edges apart meet clk at nearly the same phase; a try
+  // counts only when the reads before and after the reset took equally long.
+  task automatic reset_release_edges();
+    int outside;
+    int following;
+    int released;
+    int counted = 0;
+    bit released_error;
+    logic [31:0] value;
+    note("register port reset release: the first access is seen one reg_clk edge late");
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      register_read(ID, value);
+      outside = host_ack_wait;
+      set_register_reset(1'b0);
+      repeat (4) @(posedge reg_clk);
+      register_start(1'b0, ID, '0);
+      set_register_reset(1'b1);
+      register_finish(value, released_error);
+      released = host_ack_wait;
+      if (released_error || (value !== 32'h504200A0 && value !== 32'h504200B0))
+        fail($sformatf("first read following a register port release gave %08h error %0d", value, released_error));
+      register_read(ID, value);
+      following = host_ack_wait;
+      note($sformatf("reads took %0d, %0d after the release and %0d reg_clk edges", outside, released, following));
+      if (outside == following) begin
+        counted++;
+        if (released != outside + 1)
+          fail($sformatf("the first read following a register port release took %0d reg_clk edges, %0d outside a reset",
+                         released, outside));
+      end
+      repeat (7 + attempt * 13) @(posedge reg_clk);
+    end
+    if (counted == 0)
+      fail("no try of the register port release met equal reads before and after it");
   endtask
 
   // Deferred cells and time to wake every bank, for one wake delay
