@@ -1375,11 +1375,11 @@ with a sharper test.
    * - a0
      - 26 of 30, one more proved equivalent
      - 17 of 20
-     - this change's bench, on 12a6f38's RTL
+     - 0b2e058
    * - b0
      - 28 of 30, one more proved equivalent
      - 17 of 20
-     - this change's bench, on 12a6f38's RTL
+     - 0b2e058
 
 Both revisions pass both bars (85% over all modules, 70% in control
 logic). a0 stood at 25 of 30 on commit 23a5c96, one short of the bar of 26.
