@@ -201,6 +201,21 @@ twenty M5 pairs start 0.033 um inside the core, so that the last VDD strap
 still lies in it, beside the east edge's port buffers. The banks' M4
 supply pins are fed by the M5 straps that cross them, three pairs a bank.
 
+One more M5 pair stands in the east edge strip, the 4 um between bank 3's
+halo (100.04 um) and the core's east edge, at 100.34 um. The pattern's pair
+there is at the strip's outer side (103.71 um) and the rails stop at the
+halo, so the port buffers and registers at the strip's inner side drew
+through nearly 4 um of rail: 1.022% of static drop on VDD in the b0
+partition of release 1.1, at a clock leaf buffer at (100.926, 85.05). The
+strip holds no M5 pin, so no pin moves. The pair is built late: the global
+route stage removes the supply nets' wiring once the cells are placed and
+the clock tree is built, and builds the whole grid again with it. Global
+placement routes as it places, so a pair built with the rest of the grid
+moved every cell and clock buffer of both partitions, and the b0 top on
+those views missed setup by over 200 ps. Built late, it leaves both
+partitions placed and their trees as before
+(:doc:`../runs/east-strip-late-pair`).
+
 Top
 ---
 

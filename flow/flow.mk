@@ -42,10 +42,13 @@ FORCE:
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
 stage_extra_floorplan := $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings/outline.tcl
 stage_extra_scan_stitch := $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/floorplan.py
+# inputs of one level's stage alone: the partition's grid, which its global route builds again with late pairs
+stage_extra_bank_group_pdn := $(FLOW_DIR)/bank_group/grid.tcl
+stage_extra_bank_group_route_global := $(FLOW_DIR)/bank_group/grid.tcl
 
 # level, stage, previous stage
 define layout_stage
-$(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/read_lefs.tcl \
+$(1)_$(2)_inputs := $(call stage_script,$(1),$(2)) $(stage_extra_$(2)) $(stage_extra_$(1)_$(2)) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/read_lefs.tcl \
   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/settings/common.tcl $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)) \
   $(if $(3),$(LAYOUT_BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1)))
 $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))

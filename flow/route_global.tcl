@@ -3,6 +3,12 @@
 set clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/load_corners.tcl
 
+# supply pairs that a level's grid gains once its cells are placed and its tree is built
+if {[info exists pdn_late_m5_offsets] && [llength $pdn_late_m5_offsets]} {
+  source $::env(FLOW_ROOT)/flow/$pdn_grid_script
+  partition_grid $pdn_late_m5_offsets
+}
+
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $cts_layer_min-$route_layer_max
 set_dont_use $place_dont_use
 set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment

@@ -43,6 +43,13 @@ set pdn_m5_pitch 5.4
 # Twenty pairs over the core's width, the outer ones at its edges. From 0.3 um the last VDD strap fell outside
 # the core, and the port buffers of the east edge drew through 5 um of rail: static drop 1.37% on VDD there.
 set pdn_m5_offset 0.033
+# One more pair in the east edge strip, 0.3 um east of bank 3's halo (100.04 um), at 100.34 um. The pattern's
+# pair stands at the strip's outer side (103.71 um), and the rails stop at the halo, so the port buffers and
+# registers at the strip's inner side drew through nearly 4 um of rail: static drop 1.022% on VDD there in b0.
+# The strip holds no M5 pin, so the pins keep their places. The pair comes at global routing (grid.tcl): built
+# with the rest of the grid before placement, it moved every cell and clock buffer of both partitions.
+set pdn_late_m5_offsets {99.26}
+set pdn_grid_script bank_group/grid.tcl
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 # Eight pairs spread evenly over the height, the outer ones 6.8 um from the core's edges. Six pairs at 21.6 um

@@ -94,5 +94,8 @@ set vt_recover_max_slew 290
 set guard_slew_limit 305
 set guard_slack_floor 5
 set guard_rounds 3
-set routed_repair_rounds 2
+# Three rounds, the router's own default and the partition's: with two, the b0 top on the partition views with the
+# east strip's late pair ended detailed routing at -4.9 ps, and the router reported that more rounds would close
+# it (RCX-0970).
+set routed_repair_rounds 3
 
