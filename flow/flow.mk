@@ -63,7 +63,7 @@ $(LAYOUT_BUILD)/$(1)/$(2).odb: $$(call stamps,$(1),$$($(1)_$(2)_inputs))
 	  echo "runtime $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" > $(2).time
 	@! grep -E '\[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0473\]' $$(@D)/$(2).log \
 	  || { echo "layout: $(1) $(2): a constraint matches nothing"; rm -f $$@; false; }
-	@grep -h '^stage \|^floorplan:\|^scan_\|^place_' $$(@D)/$(2).log || true; cat $$(@D)/$(2).time
+	@grep -h '^stage \|^floorplan:\|^scan_\|^place_\|^route_eco:' $$(@D)/$(2).log || true; cat $$(@D)/$(2).time
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(LAYOUT_BUILD)/$(1)/$(2).odb
 endef
@@ -211,19 +211,22 @@ runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW
 # top from the clock tree to routing and the final database, on the routed partition's views
 SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
 SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
-$(foreach stage,$(ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
+# The top has a routed ECO stage between detailed routing and the final stage (flow/route_eco.tcl).
+SLICE_ROUTE_STAGES := cts route_global route_detail route_eco final
+$(foreach stage,$(SLICE_ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
 stage_extra_final += $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/slew_guard.tcl $(FLOW_DIR)/slew_check.tcl
 $(eval $(call layout_stage,slice,cts,place_detail))
 $(eval $(call layout_stage,slice,route_global,cts))
 $(eval $(call layout_stage,slice,route_detail,route_global))
-$(eval $(call layout_stage,slice,final,route_detail))
-SLICE_ROUTE_TARGETS := $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/slice/$(stage).odb)
+$(eval $(call layout_stage,slice,route_eco,route_detail))
+$(eval $(call layout_stage,slice,final,route_eco))
+SLICE_ROUTE_TARGETS := $(foreach stage,$(SLICE_ROUTE_STAGES),$(LAYOUT_BUILD)/slice/$(stage).odb)
 $(SLICE_ROUTE_TARGETS): private MACRO_LEFS_slice := $(SLICE_VIEW_LEFS)
 $(SLICE_ROUTE_TARGETS): private MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 $(SLICE_ROUTE_TARGETS): private export FLOW_PARTITION_VIEWS := $(FINAL_VIEWS)
 $(SLICE_ROUTE_TARGETS): private export FLOW_ROUTER_SETTINGS := $(ROUTER_SETTINGS_slice)
 $(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(slice_$(stage)_inputs))),\
-  $(sort $(foreach stage,$(ROUTE_STAGES),$(slice_$(stage)_inputs)))),$(eval $(call content_stamp,slice,$(file))))
+  $(sort $(foreach stage,$(SLICE_ROUTE_STAGES),$(slice_$(stage)_inputs)))),$(eval $(call content_stamp,slice,$(file))))
 
 # GDS of the top: the cells and the routed partitions, with the register files and banks as black boxes
 SLICE_DIR := $(LAYOUT_BUILD)/slice
