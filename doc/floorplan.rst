@@ -214,7 +214,9 @@ placement routes as it places, so a pair built with the rest of the grid
 moved every cell and clock buffer of both partitions, and the b0 top on
 those views missed setup by over 200 ps. Built late, it leaves both
 partitions placed and their trees as before
-(:doc:`../runs/east-strip-late-pair`).
+(:doc:`../runs/east-strip-late-pair`). In release 1.2 the partition's drop
+is 0.459% on VDD and 0.460% on VSS for a0, and 0.474% and 0.462% for b0
+(:doc:`../runs/release-1.2`).
 
 Top
 ---

@@ -441,10 +441,55 @@ dash means the stage was not reached.
      - none left
      - 0
      - 558.6 x 143.1 um, worst slew 312.2 ps at SS
+   * - :doc:`east-strip-late-pair`
+     - uncommitted, before af2b626 (b0)
+     - bank_group, slice
+     - partition with the east pair in the grid stage; top to global route
+     - top -225 ps after global route
+     - -
+     - -
+     - not counted
+     - not counted
+     - -
+     - 105.1 x 135.8 um, drop 0.61%, port skew 45.3 ps
+   * - :doc:`east-strip-late-pair`
+     - af2b626 (a0, b0)
+     - bank_group
+     - whole sign-off of both partitions, in the main build
+     - a0 +23.0 ps, b0 +30.4 ps (sign-off)
+     - 0
+     - a0 +10.7 ps, b0 +9.8 ps
+     - not counted
+     - none left
+     - 0
+     - 105.1 x 135.8 um, drop 0.459% and 0.474%
+   * - :doc:`release-1.2`
+     - af2b626 (a0, b0)
+     - bank_group, slice
+     - whole sign-off of both revisions from a clean clone
+     - a0 +23.0 / +20.4 ps; b0 +30.4 / +4.0 ps (partition / top, sign-off)
+     - 0
+     - a0 +10.7 / +9.8 ps; b0 +9.8 / +9.1 ps
+     - not counted
+     - none left
+     - a0 top 1 (V4 cut spacing); others 0
+     - 558.6 x 143.1 um, top 49.0% (a0) and 58.3% (b0)
+   * - :doc:`top-route-eco`
+     - 1bc9474 (a0)
+     - slice
+     - routed ECO stage; sign-off of the checks that read the wires
+     - +20.4 ps (sign-off)
+     - 0
+     - +9.8 ps
+     - not counted
+     - none left
+     - 0
+     - 558.6 x 143.1 um
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),
 ``make runs/bank_group_route.png`` and ``make runs/slice_route.png`` the
-routed levels. Each is drawn full
+routed levels; those kept now are the a0 layouts of the main build at
+1bc9474 (:doc:`top-route-eco`). Each is drawn full
 size in the build folder and kept here at 1,600 pixels wide and 64 colours.
