@@ -477,7 +477,7 @@ dash means the stage was not reached.
    * - :doc:`top-route-eco`
      - 1bc9474 (a0)
      - slice
-     - routed ECO stage; sign-off of the checks that read the wires
+     - routed ECO stage; sign-off of every check that reads the wires (three partial runs)
      - +20.4 ps (sign-off)
      - 0
      - +9.8 ps
