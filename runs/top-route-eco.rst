@@ -83,13 +83,19 @@ Read in the main build at 1bc9474, a0 rebuilt from the RTL on 4 threads:
   ps setup at SS, +10.0 ps hold at FF, as in the release) and port clocks
   passed.
 
-These two partial runs judged again the checks that read the routed
-wires. The others (among them clocks, sdc, constrained and exceptions, which
-read the routed top too) were not run again: they stand as the release
-judged them on the same netlist, placement and clock tree, with the 31
-nets' old wires. No whole sign-off of the a0 top ran after the stage was
-added, so its verdict with the stage is not recorded. In the release's run the a0 top failed on routing alone, with
-size and goals open as listed.
+* Sign-off ``--only clocks,sdc,constrained,exceptions``: clocks 16 of 16,
+  sdc 23 of 23, constrained 19 of 19 and exceptions 3 of 3 passed (5,787 s
+  on 4 threads).
+* b0 rebuilt from the RTL at 1bc9474 in the main build: the stage logged
+  ``router violations before 0`` and kept the routed database (equal
+  file), and both levels' final DEFs equal the release run's.
+
+These three partial runs judged again every check of the a0 top that reads
+its routed wires. The others read the RTL, the bench, the netlist or the
+placement, which the stage leaves as they were, and stand as the release
+judged them. No whole sign-off of the a0 top ran after the stage was
+added, so its verdict with the stage is not recorded. In the release's run
+the a0 top failed on routing alone, with size and goals open as listed.
 
 Weaknesses
 ----------
