@@ -212,7 +212,7 @@ runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW
 SLICE_VIEW_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FINAL_VIEWS)/pbuf_bank_group.lef
 SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib)
 # The top has a routed ECO stage between detailed routing and the final stage (flow/route_eco.tcl).
-SLICE_ROUTE_STAGES := cts route_global route_detail route_eco final
+SLICE_ROUTE_STAGES := $(patsubst route_detail,route_detail route_eco,$(ROUTE_STAGES))
 $(foreach stage,$(SLICE_ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
 stage_extra_final += $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/slew_guard.tcl $(FLOW_DIR)/slew_check.tcl
 $(eval $(call layout_stage,slice,cts,place_detail))

@@ -23,8 +23,11 @@ proc violation_nets {report} {
   return [lsort -unique $nets]
 }
 
-set before_report $::env(FLOW_BUILD)/route_eco.before.drc.rpt
-detailed_route -check_only -output_drc $before_report
+# the report of the router's last check, which the detailed route stage writes beside its database
+set before_report [file rootname $::env(FLOW_INPUT)].drc.rpt
+if {![file exists $before_report]} {
+  error "route_eco: no router report $before_report"
+}
 set before [count_violations $before_report]
 set group [expr {[info exists route_eco_nets] ? $route_eco_nets : {}}]
 set hit {}

@@ -11,8 +11,8 @@ layouts at the end. As in releases 1.0 and 1.1, b0's build steps
 at 10:34, alongside a0's, and finished at 10:50; the run's own b0 build
 steps then found their inputs unchanged. The clone stayed at af2b626
 throughout. It stood where no locked copy of the specification's limits
-lies beside it, so the ``lock`` check of every run was not applicable
-("there is no ../shared/lock, so nothing was compared"); the lock
+lies beside it, so the ``lock`` check of every run was not applicable,
+as the sign-off command reported it: nothing was compared. The lock
 comparison of the sign-off command (``signoff lock``) passed in the main
 checkout at the same commit, and the ``lock`` check passed in the main
 checkout's ``make ci`` run at that commit.

@@ -59,8 +59,9 @@ The stage
 ---------
 
 ``flow/route_eco.tcl`` is a stage of the top between detailed routing and
-the final stage (1bc9474). It runs the router's check and, where a
-violation touches one of the column's 31 nets (``route_eco_nets`` in the
+the final stage (1bc9474). It reads the report of the router's last check
+in the detailed route stage and, where a violation there touches one of
+the column's 31 nets (``route_eco_nets`` in the
 top's settings), routes all 31 again together at seed 1
 (``route_eco_seed``). Otherwise it copies the routed database as it is:
 on the release's b0 top its output was equal byte for byte to its input.
@@ -70,6 +71,10 @@ Read in the main build at 1bc9474, a0 rebuilt from the RTL on 4 threads:
 * The a0 top's detailed route equals the release run's (equal DEF), and the
   stage logged ``router violations before 1``, ``31 nets routed again,
   seed 1`` and ``router violations after 0``; the final stage counted 0.
+* From the commit after 054ae1a the stage reads that report instead of
+  checking the routed database once more; the a0 top rebuilt with it gave
+  the same ECO and a final DEF equal byte for byte, and with the report
+  missing the stage stops with an error.
 * The top's netlist after the final stage equals the release run's, so the
   checks that read the netlist alone stand as the release judged them.
 * Sign-off ``--only routing,slack,electrical`` on this top: routing 5 of

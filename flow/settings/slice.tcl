@@ -103,8 +103,9 @@ set routed_repair_rounds 3
 # beside the grid's first M5 and M6 straps, and detailed routing of the a0 top at af2b626 left one V4 cut-spacing
 # violation there (reg_rdata[24] against reg_rdata[25]), which sign-off's routing check failed. Routing those two
 # nets again, alone or with a keep-out on V4, or with twelve of their neighbours, left one violation in the same
-# column at each seed tried; the column's 31 nets together left one at seed 0 and none at seed 1. The stage acts only where
-# the router's own check finds a violation on one of these nets, and keeps the routed database as it is otherwise.
+# column at each seed tried; the column's 31 nets together left one at seed 0 and none at seed 1. The stage acts
+# only where the router's last check of detailed routing reports a violation on one of these nets, and keeps the
+# routed database as it is otherwise.
 set route_eco_nets {}
 for {set i 7} {$i <= 31} {incr i} {
   lappend route_eco_nets "reg_rdata\[$i\]"
