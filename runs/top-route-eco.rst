@@ -71,7 +71,7 @@ Read in the main build at 1bc9474, a0 rebuilt from the RTL on 4 threads:
 * The a0 top's detailed route equals the release run's (equal DEF), and the
   stage logged ``router violations before 1``, ``31 nets routed again,
   seed 1`` and ``router violations after 0``; the final stage counted 0.
-* From the commit after 054ae1a the stage reads that report instead of
+* From cf3a660 the stage reads that report instead of
   checking the routed database once more; the a0 top rebuilt with it gave
   the same ECO and a final DEF equal byte for byte, and with the report
   missing the stage stops with an error.
