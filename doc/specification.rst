@@ -546,6 +546,13 @@ hold now. Ports whose lane falls idle without a decision go first, and
 otherwise the round robin starts from the port after the last one granted.
 A port whose candidate fails waits a cycle.
 
+A cell request counts as contention in each cycle in which it is its port's
+oldest and is not taken, from the cycle after it first stood before the
+candidate stage: from its second cycle as the oldest, or from its first when
+it was the cell behind a cell granted in the cycle before. Its first cycle
+otherwise only forms its candidate and is not counted, so a lone cell in an
+idle slice leaves ``CONTENTION`` unchanged.
+
 Beside the candidate of its oldest cell, each port gets one for the cell
 behind it, used when the oldest is granted in the same cycle. Its send wait
 follows the oldest cell's lane booking (one beat for a drop), it stays off

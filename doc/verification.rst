@@ -248,6 +248,10 @@ Every run ends with ``BENCH PASS``, or stops at the first mismatch with
        the slice must keep its value. The revision is read from ``ID``. In
        b0 the compaction registers are checked the same way, and in a0
        their addresses must set the error flag and ``STATUS[3]`` must read 0.
+       Last, with every bank awake, one-beat and then four-beat one-cell
+       packets, one port at a time, each followed by a lone dequeue, must
+       leave ``CONTENTION`` at 0, and two one-cell packets sent to one queue
+       in the same cycle must raise it.
      - register map
    * - ``+test=compaction`` (b0 only)
      - Light steady traffic over leftover cells, with compaction off and

@@ -539,7 +539,25 @@ module pbuf_write_allocator #(
     any_granted = |port_ok;
   end
 
-  assign waiting = request_valid & ~take;
+  // A cell request counts as waiting only once it has been before the
+  // candidate stage: in its first cycle at the allocator no candidate can be
+  // held for it yet, so that cycle is no wait for a taken resource. The
+  // oldest cell of a port was before the candidate stage when it was the
+  // oldest last cycle and not taken, or the second behind a cell taken last
+  // cycle.
+  logic [3:0] presented;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      presented <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        presented[i] <= take[i] ? second_valid[i] : request_valid[i];
+      end
+    end
+  end
+
+  assign waiting = request_valid & ~take & presented;
 
   // per-port command fields for the down buses
   always_comb begin

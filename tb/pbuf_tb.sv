@@ -3121,6 +3121,62 @@ module pbuf_tb;
     register_expect(MOVES_ABANDONED, 0, '1, "MOVES_ABANDONED after a write");
   endtask
 
+  // CONTENTION counts cycles in which a request waited for a taken resource
+  // (interface, Register map). In an idle slice with every bank awake a lone
+  // cell and a lone dequeue never wait, so they leave it unchanged; two ports
+  // that send a cell to one queue in the same cycle make one of them wait.
+  task automatic lone_cells_contention();
+    logic [31:0] value;
+    int queue;
+    int tries;
+    note("contention of lone cells in an idle slice");
+    register_write(SPARE_COUNT, 16);
+    wait_awake(16'hFFFF, 60);
+    tries = 0;
+    do begin
+      register_read(STATUS, value);
+      tries++;
+      if (tries > 60)
+        fail("STATUS[0] stays set with every bank awake");
+    end while (value[0]);
+    register_expect(CONTENTION, 0, '1, "CONTENTION in an idle slice");
+    for (int j = 0; j < port_count; j++) begin
+      tm_mode[j] = 2;
+      script_wait[j] = 1'b0;
+      script_spacing[j] = 0;
+    end
+    for (int beats = 1; beats <= 4; beats += 3) begin
+      for (int i = 0; i < port_count; i++) begin
+        queue = 4 * i + (i + 1) % 4;
+        ingress(i, 64'h1 << queue, beats, beats, 1);
+        wait_ingress(300);
+        wait_cycles(100);
+        register_expect(CONTENTION, 0, '1, $sformatf("CONTENTION after a lone %0d-beat cell on port %0d", beats, i));
+        dequeue(queue % 4, queue);
+        wait_responses(300);
+        wait_cycles(100);
+        register_expect(CONTENTION, 0, '1, $sformatf("CONTENTION after a lone dequeue on port %0d", queue % 4));
+      end
+    end
+    check_all_read();
+    note("contention of two cells for one queue");
+    queue = 6;
+    @(negedge clk);
+    ingress_now(0, 64'h1 << queue, 1, 1, 1);
+    ingress_now(3, 64'h1 << queue, 1, 1, 1);
+    wait_ingress(300);
+    wait_cycles(100);
+    register_read(CONTENTION, value);
+    if (value == 0)
+      fail("CONTENTION stays 0 after two cells for one queue in the same cycle");
+    for (int k = 0; k < 2; k++)
+      dequeue(queue % 4, queue);
+    wait_responses(300);
+    check_all_read();
+    idle_ports();
+    register_write(SPARE_COUNT, 2);
+  endtask
+
   task automatic run_registers();
     int foreign_queues [6] = '{NUM_QUEUES, NUM_QUEUES + 1, 31, 32, 63, 255};
     int b0_addresses [6] = '{COMPACT_CONTROL, COMPACT_SOURCE_MAX, COMPACT_TARGET_MIN, COMPACT_INTERVAL, CELLS_MOVED,
@@ -3199,6 +3255,7 @@ module pbuf_tb;
     for (int q = 0; q < queue_count; q++)
       register_expect(THRESHOLD + q, (q * 37 + 5) & 32'h7FF, 32'h7FF, "THRESHOLD after unmapped writes");
     register_expect(SPARE_COUNT, 0, 32'h1F, "SPARE_COUNT after unmapped writes");
+    lone_cells_contention();
   endtask
 
   // Compaction settings, all four registers
