@@ -10,10 +10,10 @@ are not repeated here.
 Floorplan figures
 -----------------
 
-The split rests on the floorplan of the plan (*Sobral-PBUF specification*,
-section *Partitions and positions*), and on the rule that every partition
-output comes straight from a register and every input reaches a register
-through at most one multiplexer.
+The split rests on the frozen outline (*Floorplan*, sections *Top* and
+*Outline at RTL freeze*), and on the rule that every partition output comes
+straight from a register and every input reaches a register through at most
+one multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,13 @@ through at most one multiplexer.
    * - item
      - size
    * - partition
-     - about 106 um wide, 118 um high
+     - 105.144 um wide, 135.810 um high
    * - channel between P0 and P1, and between P2 and P3
-     - at most 10 um
+     - 4.0 um, against a limit of 10 um
    * - top region between P1 and P2
-     - about 58 um wide
+     - 125.7 um wide (216.312 to 342.048 um)
    * - lane and bus registers
-     - near the middle of the partition, so about 53 um from its east and
+     - near the middle of the partition, so about 52.6 um from its east and
        west edges
    * - north strip above the partitions
      - about 5 um
@@ -40,10 +40,10 @@ Lanes and control buses
 A lane beat leaves a lane register in one partition and is taken by the lane
 register of the next one. In the worst case the beat crosses the top region
 (P1 to P2, with the top's direct-read multiplexer on the read lanes), so it
-travels about 53 + 58 + 53 = 164 um in one cycle. The up and down buses, the
-drain lane and the partition's reset follow the same pattern, with the top's
-entry and exit registers in place of the neighbour's. We split the cycle in
-three parts.
+travels about 52.6 + 125.7 + 52.6 = 231 um in one cycle. The up and down
+buses, the drain lane and the partition's reset follow the same pattern, with
+the top's entry and exit registers in place of the neighbour's. We split the
+cycle in three parts.
 
 .. list-table::
    :header-rows: 1
@@ -56,16 +56,16 @@ three parts.
      - sending partition
      - 350 ps
      - clock to output of the lane register (about 120 ps at SS in
-       synthesis), about 53 um of wire and a buffer
+       synthesis), about 52.6 um of wire and a buffer
    * - channel or top region
      - top
      - 250 ps
-     - up to 58 um of wire, one multiplexer, and the difference in clock
+     - up to 125.7 um of wire, one multiplexer, and the difference in clock
        arrival between the two partitions
    * - pin to register
      - receiving partition
      - 400 ps
-     - about 53 um of wire, one multiplexer and the setup time
+     - about 52.6 um of wire, one multiplexer and the setup time
 
 The partition's output delay is then 1,000 - 350 = 650 ps and its input delay
 1,000 - 400 = 600 ps. The 30 ps of setup uncertainty is taken from each
@@ -75,6 +75,13 @@ of its 320 ps before it must reach the edge, and P2 has 370 ps from its pin
 to the setup of its own register, of which the wire and multiplexer take about
 80 ps. We keep most of the slack inside the partitions because the top sees
 them only through their timing views.
+
+The top's share holds more than twice the wire of either partition's share,
+and we have no estimate of wire delay per micrometre to set against it. The
+crossings are timed whole, with extracted parasitics, in the flat timing of
+the slice, which in release 1.2 left at least +24.4 ps of setup at SS on
+every path of a0 and +0.5 ps on every path of b0 (run record
+*Release 1.2*).
 
 Own ports
 ---------

@@ -131,6 +131,9 @@ pin and every output is driven from a register.
      - clk, reg_clk
      - scan chains, chain 19 on ``reg_clk``
 
+A valid (``wr<i>_valid`` or ``dq<i>_valid``) may fall, and the fields that go
+with it change, in any cycle without a transfer.
+
 Write ports
 -----------
 
@@ -194,6 +197,15 @@ request (edge 1) to the edge that puts the first beat on ``rd<j>``. Without
 contention it is at most 11 for a cell in a bank and at most 8 for a cell
 still in the deferral buffer, and an empty response takes at most 7. The
 limit is 12.
+
+A cell can be dequeued a few edges after its last beat is taken on
+``wr<i>``. Let o(k) be 1 for the outer ports 0 and 3 and 0 for the inner
+ports 1 and 2. In an idle slice with every bank awake, a dequeue on
+``dq<j>`` accepted 3 + o(i) - o(j) edges or more after the edge that takes
+the cell's last beat gets the cell, and one accepted earlier may get an empty
+response. That is 2 to 4 edges, for example 4 for a cell written on ``wr0``
+and dequeued on ``dq1``. The bound holds without contention. A wake, a full
+buffer or a queue held by another port's packet makes the wait longer.
 
 For every packet length of four beats or more, the slice takes four beats a
 cycle on the write ports and returns four beats a cycle on the read ports
@@ -265,8 +277,9 @@ Requests that meet
        every other cycle at most. Requests of the port for other queues can
        be taken in consecutive cycles
    * - two ingress ports with cells for one queue
-     - the port whose packet started first keeps the queue until its end of
-       packet, the other waits
+     - the port whose first cell is placed first keeps the queue until its
+       end-of-packet cell is placed, and the others wait. Which port goes
+       first is free
    * - cells of several ingress ports in the same cycle
      - up to two cells of different ports and different queues are placed a
        cycle, in round robin. The others wait a cycle (contention). A port's
@@ -325,7 +338,8 @@ Register map
      - ``SPARE_COUNT``
      - RW
      - 2
-     - [4:0] empty banks kept awake, 0 to 16 (larger values read back as 16)
+     - [4:0] empty banks kept awake, 0 to 16 (any written value above 16,
+       counting all 32 bits, reads back as 16)
    * - 0x002
      - ``WAKE_DELAY``
      - RW
@@ -426,6 +440,7 @@ Register map
      - 0
      - [10:0] cells held by queue q
 
+Bits outside a register's field read 0.
 Counters are 32 bits, wrap at the top and are cleared only by a core reset.
 Every other address is unmapped. The fields and registers marked b0 exist
 only in b0. In a0 those addresses are unmapped and ``STATUS[3]`` reads 0.

@@ -988,14 +988,18 @@ Register file and register port
 -------------------------------
 
 The register file is in the ``clk`` domain. The register port is a
-four-phase handshake on ``reg_clk``. ``reg_req`` passes a two-flop
+four-phase handshake on ``reg_clk``. The port registers ``reg_req`` at the
+pin and raises a request level of its own, which passes a two-flop
 synchronizer into ``clk``. The register file takes the access on the rising
 edge of the synchronized request, reads or writes, and raises a done level,
-which passes a two-flop synchronizer back into ``reg_clk`` and becomes
-``reg_ack``. Address, write data and the write bit are stable from
-``reg_req`` rising to ``reg_ack`` falling, and read data and error are held
-from before done rises until the request falls. These are the qualified
-crossings. The register map is in :doc:`interface`.
+which passes a two-flop synchronizer back into ``reg_clk``. The port then
+lowers its request and raises ``reg_ack``. The port keeps registered copies
+of the address, write data and write bit, which load only while neither
+the registered ``reg_req`` nor the request is high. The copies are
+therefore stable from the request's rise until it falls, although the host
+may change its own signals once ``reg_ack`` has risen. Read data and error
+are held from before done rises until the request falls. These are the
+qualified crossings. The register map is in :doc:`interface`.
 
 Clocks, resets and modes
 ------------------------
