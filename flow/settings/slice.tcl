@@ -103,9 +103,8 @@ set routed_repair_rounds 3
 # beside the grid's first M5 and M6 straps, and detailed routing of the a0 top at af2b626 left one V4 cut-spacing
 # violation there (reg_rdata[24] against reg_rdata[25]), which sign-off's routing check failed. Routing those two
 # nets again, alone or with a keep-out on V4, or with twelve of their neighbours, left one violation in the same
-# column at each seed tried; the column's 31 nets together left one at seed 0 and none at seed 1. The stage acts
-# only where the router's last check of detailed routing reports a violation on one of these nets, and keeps the
-# routed database as it is otherwise.
+# column at each seed tried; the column's 31 nets together left one at seed 0 and none at seed 1. A violation on one
+# of these nets in the router's last check of detailed routing routes all of them again.
 set route_eco_nets {}
 for {set i 7} {$i <= 31} {incr i} {
   lappend route_eco_nets "reg_rdata\[$i\]"
@@ -115,3 +114,11 @@ foreach i {0 1 2 3} {
   lappend route_eco_nets "reg_wdata\[$i\]"
 }
 set route_eco_seed 1
+# Elsewhere the stage routes again every net of up to twelve pins whose pins span a window 1 um around a violation.
+# The b0 top at f210cde ended detailed routing with three M2 shorts in the 2.1 um strip south of P1 (x 166.8 to
+# 168.1 um), where the rd1 data nets run east and west between the partition's south pins and the output pins below
+# it, and global routing had left 32 tracks against 23 of adjusted capacity. Routing again only the nets of the
+# violations, or every net of the cells within 2 or 4 um, or the whole design at three seeds, left one to seven
+# shorts there; the 3,259 nets that span the window, routed again globally and then in detail, left none.
+set route_eco_margin 1.0
+set route_eco_pins 12
