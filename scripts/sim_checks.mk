@@ -72,3 +72,31 @@ scan-shift-slice-case:
 	  $(SIM_CHECKS_BUILD)/scan_slice_case/sim.log
 	@test $$(grep -c 'bits checked, [1-9][0-9]* mismatches$$' $(SIM_CHECKS_BUILD)/scan_slice_case/sim.log) -eq 2
 	@grep -q 'scan_shift: FAIL, ' $(SIM_CHECKS_BUILD)/scan_slice_case/sim.log
+
+# steady-state throughput of the testbench against three traffic managers, outside CI
+# Every workload meets every traffic manager under each seed, one run after another, and the table is
+# printed from the logs. A run that fails stays in the table, and the target then fails.
+THROUGHPUT_BUILD ?= $(REV_BUILD)/throughput
+THROUGHPUT_WORKLOADS ?= 1 2 3 4
+THROUGHPUT_MANAGERS ?= most round same
+THROUGHPUT_SEEDS ?= 1 2 3 4
+THROUGHPUT_TIMEOUT ?= 900
+THROUGHPUT_LOGS = $(foreach workload,$(THROUGHPUT_WORKLOADS),$(foreach manager,$(THROUGHPUT_MANAGERS),\
+  $(foreach seed,$(THROUGHPUT_SEEDS),$(THROUGHPUT_BUILD)/w$(workload)_$(manager)_s$(seed).log)))
+
+.PHONY: throughput
+throughput:
+	@mkdir -p $(THROUGHPUT_BUILD) && rm -f $(THROUGHPUT_BUILD)/w*_s*.log
+	@printf '%s\n' $(addprefix $(CURDIR)/,$(call sources,slice)) $(MACRO_MODELS) $(KIT_MODELS) $(CURDIR)/tb/pbuf_tb.sv \
+	  > $(THROUGHPUT_BUILD)/files.f
+	@for workload in $(THROUGHPUT_WORKLOADS); do \
+	  for manager in $(THROUGHPUT_MANAGERS); do \
+	    for seed in $(THROUGHPUT_SEEDS); do \
+	      log=$(THROUGHPUT_BUILD)/w$${workload}_$${manager}_s$${seed}.log; \
+	      echo "throughput $(REV): workload $$workload, $$manager, seed $$seed"; \
+	      timeout $(THROUGHPUT_TIMEOUT) $(call sim_command,$(THROUGHPUT_BUILD)/files.f,pbuf_tb,$$seed,$(call defines,slice)) \
+	        +test=throughput +workload=$$workload +tm=$$manager > $$log 2>&1 || echo "throughput $(REV): $$log failed"; \
+	    done; \
+	  done; \
+	done
+	$(PYTHON) $(SCRIPTS_DIR)/throughput_table.py $(THROUGHPUT_LOGS) | tee $(THROUGHPUT_BUILD)/table.txt

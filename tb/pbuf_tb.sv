@@ -6,8 +6,8 @@ module pbuf_tb;
   localparam int NUM_QUEUES = 16;
   localparam int QUEUES_PER_PORT = NUM_QUEUES / 4;
   localparam int QUEUE_CODES = 64;
-  localparam int MAX_CELLS = 32768;
-  localparam int MAX_PACKETS = 16384;
+  localparam int MAX_CELLS = 262144;
+  localparam int MAX_PACKETS = 131072;
   localparam int REQ_DEPTH = 512;
   localparam int SCRIPT_DEPTH = 1024;
   localparam int LATENCY_LIMIT = 12;
@@ -173,6 +173,7 @@ module pbuf_tb;
   bit in_multiple4 [4];
   int in_plan_queues [4][$];
   int in_plan_lengths [4][$];
+  int in_length_choices [4][$];
   int in_plan_index [4];
   int in_gap_percent [4];
   bit in_busy [4];
@@ -196,6 +197,17 @@ module pbuf_tb;
   int credits_given [4];
   int credits_used [4];
   int accepted_requests [4];
+
+  // Traffic managers of the throughput test, which ask only for cells complete
+  // for RIPE_CYCLES. The done counts of the last RIPE_HISTORY cycles are kept
+  // per queue.
+  localparam int TM_MOST = 4;
+  localparam int TM_ROUND = 5;
+  localparam int TM_SAME = 6;
+  localparam int RIPE_CYCLES = 20;
+  localparam int RIPE_HISTORY = 32;
+  int done_history [NUM_QUEUES][RIPE_HISTORY];
+  int ripe_cells [NUM_QUEUES];
 
   int script_queue [4][SCRIPT_DEPTH];
   int script_length [4];
@@ -238,6 +250,8 @@ module pbuf_tb;
   int window_write_beats;
   int window_read_beats;
   int window_cycles;
+  int window_request_idle [4];
+  int window_request_waits [4];
 
   // Reset tracking
   bit rst_previous = 1'b0;
@@ -365,7 +379,10 @@ module pbuf_tb;
       in_plan_index[port]++;
     end else begin
       queue = pick_bit(in_queue_mask[port], in_last_queue[port], in_rotate[port]);
-      beats = $urandom_range(in_length_max[port], in_length_min[port]);
+      if (in_length_choices[port].size() != 0)
+        beats = in_length_choices[port][$urandom_range(in_length_choices[port].size() - 1)];
+      else
+        beats = $urandom_range(in_length_max[port], in_length_min[port]);
       if (in_multiple4[port])
         beats = (beats + 3) / 4 * 4;
     end
@@ -481,7 +498,7 @@ module pbuf_tb;
             fail($sformatf("rd%0d: empty response for queue %0d accepted at %0d, but cell %0d was complete at %0d",
                            port, queue, accept_cycle, cell_id, cell_done[cell_id]));
         end
-        if (tm_mode[port] == 1 && queue_requested[queue] > 0)
+        if ((tm_mode[port] == 1 || tm_mode[port] >= TM_MOST) && queue_requested[queue] > 0)
           queue_requested[queue]--;
         drain_flag[queue] = 1'b0;
       end
@@ -533,6 +550,34 @@ module pbuf_tb;
       response_active[port] = 1'b0;
   endtask
 
+  // Steady-state traffic managers: the own queue with the most ripe cells not
+  // yet asked for, the own queues in turn, or the last queue again while it
+  // has such a cell. Ties go to the first queue after the last one asked for.
+  function automatic int steady_request(input int port);
+    int queue;
+    int cells;
+    int best;
+    int best_cells;
+    if (tm_mode[port] == TM_SAME) begin
+      queue = tm_rotor[port] * 4 + port;
+      if (ripe_cells[queue] - queue_requested[queue] > 0)
+        return queue;
+    end
+    best = -1;
+    best_cells = 0;
+    for (int k = 1; k <= QUEUES_PER_PORT; k++) begin
+      queue = ((tm_rotor[port] + k) % QUEUES_PER_PORT) * 4 + port;
+      cells = ripe_cells[queue] - queue_requested[queue];
+      if (tm_mode[port] == TM_ROUND && cells > 0)
+        return queue;
+      if (cells > best_cells) begin
+        best = queue;
+        best_cells = cells;
+      end
+    end
+    return best;
+  endfunction
+
   // Next dequeue request of the traffic manager, -1 for none
   function automatic int next_request(input int port);
     int queue;
@@ -562,6 +607,7 @@ module pbuf_tb;
         end
         return -1;
       end
+      TM_MOST, TM_ROUND, TM_SAME: return steady_request(port);
       default: return -1;
     endcase
   endfunction
@@ -663,9 +709,9 @@ module pbuf_tb;
           script_position[j]++;
           script_last[j] = cycle;
         end
-        if (tm_mode[j] == 1 || tm_mode[j] == 3)
+        if (tm_mode[j] == 1 || tm_mode[j] == 3 || tm_mode[j] >= TM_MOST)
           tm_rotor[j] = dq_queue[j] / 4;
-        if (tm_mode[j] == 1)
+        if (tm_mode[j] == 1 || tm_mode[j] >= TM_MOST)
           queue_requested[dq_queue[j]]++;
       end
     end
@@ -744,6 +790,16 @@ module pbuf_tb;
         drain_flag[q] = 1'b1;
     end
 
+    // ripe cells, at most the done count after a core reset
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      done_history[q][cycle % RIPE_HISTORY] = queue_done_cells[q];
+      ripe_cells[q] = 0;
+      if (cycle >= RIPE_CYCLES)
+        ripe_cells[q] = done_history[q][(cycle - RIPE_CYCLES) % RIPE_HISTORY];
+      if (ripe_cells[q] > queue_done_cells[q])
+        ripe_cells[q] = queue_done_cells[q];
+    end
+
     // dequeue driver
     for (int j = 0; j < 4; j++) begin
       accepted = dq_valid[j] && dq_ready[j] === 1'b1;
@@ -783,8 +839,15 @@ module pbuf_tb;
       end
     end
 
-    if (window_open)
+    if (window_open) begin
       window_cycles++;
+      for (int j = 0; j < 4; j++) begin
+        if (!dq_valid[j])
+          window_request_idle[j]++;
+        else if (dq_ready[j] !== 1'b1)
+          window_request_waits[j]++;
+      end
+    end
     rst_previous = rst_n;
     cycle <= cycle + 1;
   end
@@ -4004,6 +4067,208 @@ module pbuf_tb;
     check_counters(1'b1);
   endtask
 
+  // Oldest cell that is complete and not yet read, in cycles since its last
+  // beat was written
+  function automatic int oldest_cell_age();
+    int oldest;
+    int id;
+    oldest = 0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (read_packet[q] >= 0) begin
+        id = packet_first[read_packet[q]] + read_cell[q];
+        if (cell_done[id] >= 0 && cycle - cell_done[id] > oldest)
+          oldest = cycle - cell_done[id];
+      end
+      for (int p = 0; p < 4; p++) begin
+        id = list_head[q][p];
+        if (id >= 0 && cell_done[packet_first[id]] >= 0 && cycle - cell_done[packet_first[id]] > oldest)
+          oldest = cycle - cell_done[packet_first[id]];
+      end
+    end
+    return oldest;
+  endfunction
+
+  // Steady-state throughput against a traffic manager chosen by +tm, for the
+  // workload chosen by +workload. Write port i sends back to back from cycle
+  // 0, to the queues of egress port i (workloads 1 and 4) or to queues 4i to
+  // 4i+3 (2 and 3), in five-beat packets (1 and 2) or in eight lengths drawn
+  // in equal shares (3 and 4). The traffic manager starts at cycle 200 and
+  // returns every credit as its beat arrives. The occupancy is printed every
+  // sample interval, and the figures come from one window after the warm-up.
+  // The buffer fills after 5,000 to 32,000 cycles, and with it full the read
+  // rate still falls for up to 40,000 cycles more, so the window opens late.
+  localparam int THROUGHPUT_WARMUP = 80000;
+  localparam int THROUGHPUT_WINDOW = 16000;
+  localparam int THROUGHPUT_SAMPLE = 2000;
+  localparam int THROUGHPUT_TM_START = 200;
+
+  task automatic run_throughput();
+    int lengths [$] = '{4, 5, 6, 7, 8, 12, 16, 95};
+    int workload;
+    string manager;
+    int mode;
+    int warmup;
+    int span;
+    int interval;
+    int start;
+    int window_start;
+    int window_end;
+    int sample_time;
+    int target;
+    bit opened;
+    bit closed;
+    int held_start;
+    int held_end;
+    int oldest;
+    int empty_before;
+    int empty_count;
+    int write_before [4];
+    int read_before [4];
+    int port_rate;
+    int lowest_read;
+    int request_idle;
+    int request_waits;
+    int dropped;
+    logic [31:0] value;
+
+    if (!$value$plusargs("workload=%d", workload))
+      workload = 1;
+    if (!$value$plusargs("tm=%s", manager))
+      manager = "most";
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = THROUGHPUT_WARMUP;
+    if (!$value$plusargs("window=%d", span))
+      span = THROUGHPUT_WINDOW;
+    if (!$value$plusargs("sample=%d", interval))
+      interval = THROUGHPUT_SAMPLE;
+    case (manager)
+      "most": mode = TM_MOST;
+      "round": mode = TM_ROUND;
+      "same": mode = TM_SAME;
+      default: fail($sformatf("unknown traffic manager %s", manager));
+    endcase
+    if (workload < 1 || workload > 4)
+      fail($sformatf("unknown workload %0d", workload));
+    if (warmup < THROUGHPUT_TM_START || span < 1 || interval < 1)
+      fail($sformatf("warm-up %0d, window %0d or sample interval %0d out of range", warmup, span, interval));
+    watchdog_cycles = warmup + span + 40000;
+
+    // 255 credits on every egress port, each returned as its beat arrives
+    for (int p = 0; p < port_count; p++) begin
+      tm_capacity[p] = 255;
+      tm_free_percent[p] = 100;
+      in_gap_percent[p] = 0;
+      in_length_choices[p].delete();
+      if (workload >= 3)
+        in_length_choices[p] = lengths;
+    end
+    power_on();
+
+    // writers from cycle 0, traffic manager from cycle 200
+    @(negedge clk);
+    start = cycle;
+    note($sformatf("workload %0d, traffic manager %s, warm-up %0d, window %0d cycles", workload, manager, warmup, span));
+    for (int p = 0; p < port_count; p++)
+      ingress_now(p, (workload == 1 || workload == 4) ? port_queues(p) : 64'hF << (4 * p), 5, 5, 1000000);
+    wait_until(start + THROUGHPUT_TM_START);
+    for (int j = 0; j < port_count; j++)
+      tm_mode[j] = mode;
+
+    // Occupancy samples until the window closes. FREE_CELLS is read after a
+    // sample only when no window edge falls within the read.
+    window_start = start + warmup;
+    window_end = window_start + span;
+    sample_time = start + interval;
+    opened = 1'b0;
+    closed = 1'b0;
+    oldest = 0;
+    while (!closed) begin
+      target = opened ? window_end : window_start;
+      if (sample_time < target)
+        target = sample_time;
+      wait_until(target);
+      if (!opened && cycle >= window_start) begin
+        held_start = cells_held();
+        empty_before = 0;
+        for (int j = 0; j < port_count; j++) begin
+          write_before[j] = count_write_beats[j];
+          read_before[j] = count_read_beats[j];
+          empty_before += count_empty[j];
+        end
+        window_write_beats = 0;
+        window_read_beats = 0;
+        window_cycles = 0;
+        for (int j = 0; j < port_count; j++) begin
+          window_request_idle[j] = 0;
+          window_request_waits[j] = 0;
+        end
+        window_open = 1'b1;
+        opened = 1'b1;
+      end else if (opened && cycle >= window_end) begin
+        window_open = 1'b0;
+        closed = 1'b1;
+        held_end = cells_held();
+      end
+      if (cycle >= sample_time) begin
+        if (opened && oldest_cell_age() > oldest)
+          oldest = oldest_cell_age();
+        note($sformatf("occupancy: %0d cells held, oldest waiting %0d cycles, %0d beats written, %0d read",
+                       cells_held(), oldest_cell_age(), count_write_beats[0] + count_write_beats[1]
+                       + count_write_beats[2] + count_write_beats[3], count_read_beats[0] + count_read_beats[1]
+                       + count_read_beats[2] + count_read_beats[3]));
+        sample_time += interval;
+        target = opened ? window_end : window_start;
+        if (closed || target - cycle > 200) begin
+          register_read(FREE_CELLS, value);
+          note($sformatf("FREE_CELLS %0d", value));
+        end
+      end
+    end
+
+    // figures of the window
+    empty_count = -empty_before;
+    lowest_read = 4000;
+    request_idle = 0;
+    request_waits = 0;
+    for (int j = 0; j < port_count; j++) begin
+      empty_count += count_empty[j];
+      port_rate = (count_read_beats[j] - read_before[j]) * 1000 / window_cycles;
+      if (port_rate < lowest_read)
+        lowest_read = port_rate;
+      request_idle += window_request_idle[j];
+      request_waits += window_request_waits[j];
+      note($sformatf("port %0d: %0d beats written, %0d read, no request in %0d cycles, request not taken in %0d",
+                     j, count_write_beats[j] - write_before[j], count_read_beats[j] - read_before[j],
+                     window_request_idle[j], window_request_waits[j]));
+    end
+    // packets dropped since reset
+    dropped = 0;
+    for (int p = 0; p < port_count; p++) begin
+      register_read(PACKETS_DROPPED + 4 * p, value);
+      dropped += value;
+    end
+    note($sformatf("window of %0d cycles: %0d beats written, %0d read", window_cycles, window_write_beats,
+                   window_read_beats));
+    $display("FIGURE tm_window_cycles %0d", window_cycles);
+    $display("FIGURE tm_write_beats_per_kcycle %0d", window_write_beats * 1000 / window_cycles);
+    $display("FIGURE tm_read_beats_per_kcycle %0d", window_read_beats * 1000 / window_cycles);
+    $display("FIGURE tm_lowest_port_read_beats_per_kcycle %0d", lowest_read);
+    $display("FIGURE tm_cells_held_start %0d", held_start);
+    $display("FIGURE tm_cells_held_end %0d", held_end);
+    $display("FIGURE tm_oldest_cell_cycles %0d", oldest);
+    $display("FIGURE tm_request_idle_per_kcycle %0d", request_idle * 1000 / window_cycles);
+    $display("FIGURE tm_request_waiting_per_kcycle %0d", request_waits * 1000 / window_cycles);
+    $display("FIGURE tm_empty_responses %0d", empty_count);
+    $display("FIGURE tm_packets_dropped %0d", dropped);
+
+    // everything read back and checked
+    ingress_stop();
+    wait_ingress(20000);
+    wait_cycles(200);
+    drain_all(20000);
+    check_counters(1'b1);
+  endtask
+
   initial begin
     int name_sum;
     name_sum = 0;
@@ -4025,6 +4290,7 @@ module pbuf_tb;
       "admission": run_admission();
       "registers": run_registers();
       "compaction": run_compaction();
+      "throughput": run_throughput();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("BENCH PASS");
