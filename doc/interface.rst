@@ -207,16 +207,49 @@ response. That is 2 to 4 edges, for example 4 for a cell written on ``wr0``
 and dequeued on ``dq1``. The bound holds without contention. A wake, a full
 buffer or a queue held by another port's packet makes the wait longer.
 
-For every packet length of four beats or more, the slice takes four beats a
-cycle on the write ports and returns four beats a cycle on the read ports
-together, in steady state. This holds when the traffic manager keeps each
-egress port's requests coming for queues that hold cells and returns its
-credits as beats arrive. A port's cells can be placed, and its requests
-taken, in consecutive cycles, but the slice places at most two cells and
-takes at most two requests a cycle over its four ports, so packets shorter
-than four beats may be carried at less than full rate. After an empty
-response, or a cell read from the deferral buffer behind a wake, ``rd<j>``
-may stay idle for up to five cycles before the next cell.
+The slice is designed for four beats a cycle on the write ports and four on
+the read ports, but it does not reach that rate. With every write port
+sending back to back, the read side falls behind, the buffer fills within
+5,000 to 32,000 cycles, and from then on ``wr<i>_ready`` holds the writers
+to the read rate. The table gives that steady state for a traffic manager
+that keeps a request up on every egress port for one of its queues with
+cells complete for 20 cycles, holds it until it is taken, and returns each
+credit as its beat arrives. Three ways of choosing the queue were run (the
+one with the most such cells, the queues in turn, and the same queue again
+while it has one), and the table gives the lowest and highest figure over
+them and over four seeds. Figures for other traffic managers can be lower.
+
+.. list-table:: Steady-state throughput, beats per 1,000 cycles on four ports
+   :header-rows: 1
+
+   * - packets
+     - write port i sends to
+     - written and read
+   * - five beats
+     - the four queues of egress port i
+     - 2,890 to 3,159
+   * - five beats
+     - queues 4i to 4i+3, one of each egress port
+     - 3,094 to 3,192
+   * - 4, 5, 6, 7, 8, 12, 16 and 95 beats in equal shares
+     - queues 4i to 4i+3
+     - 3,328 to 3,502
+   * - the same mix
+     - the four queues of egress port i
+     - 3,261 to 3,328
+
+A full buffer can leave an egress port with no cell to ask for during most
+of a window while other ports' queues hold the buffer, and a cell whose
+last beat was taken can wait in its write lane for a free slot, so a
+request for it may still get an empty response. From an empty buffer the
+rates are higher for a while: 3,893 beats written and 3,694 read in the
+testbench's window of 2,001 cycles from cycle 1,000 of the 4 to 95-beat mix.
+
+A port's cells can be placed, and its requests taken, in consecutive
+cycles, but the slice places at most two cells and takes at most two
+requests a cycle over its four ports. After an empty response, or a cell
+read from the deferral buffer behind a wake, ``rd<j>`` may stay idle for up
+to five cycles before the next cell.
 
 Compaction (b0)
 ~~~~~~~~~~~~~~~
@@ -224,7 +257,7 @@ Compaction (b0)
 In b0, when ``COMPACT_CONTROL`` enables it, the slice moves cells out of
 sparse banks while no request waits, so that emptied banks can sleep. A
 move changes nothing that the data ports see: responses keep their order
-and data, and full-rate throughput is the same. A move can make one read
+and data. A move can make one read
 wait one cycle for its bank, so a latency of 11 can become 12, and the
 limit of 12 holds.
 

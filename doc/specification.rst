@@ -57,8 +57,9 @@ Main sizes
      - 22
      - 16 banks, 4 link, 2 deferral
 
-Throughput is four beats written and four read per cycle for every packet
-length of four beats (64 bytes) or more. Five beats is the hardest length,
+The throughput goal is four beats written and four read per cycle for every
+packet length of four beats (64 bytes) or more. The slice falls short of it,
+by the figures in :doc:`interface` (Latency and throughput). Five beats is the hardest length,
 because its second cell holds one beat: four ports at full rate bring 1.6
 cells a cycle to the allocator and to the queue manager, and every write
 lane and egress output is busy in every cycle. The top therefore takes two

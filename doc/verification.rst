@@ -497,6 +497,28 @@ On 7186d5c the latency run fails at the five-beat write pacing (709 cycles
 for 450 beats), and its worst-case figures were taken with that check
 switched off in a copy of the testbench. No RTL has reached the goals yet.
 
+The windows above open early, while the buffer is still filling, so they
+show more than the slice keeps up. The steady-state test
+(``+test=throughput``, run by ``make throughput`` outside CI and outside
+the sign-off bench) drives the interface's condition for a longer time.
+The write ports send back to back from cycle 0 in one of four workloads:
+five-beat packets or the 4 to 95-beat mix, drawn at random, with write
+port i sending either to the four queues of egress port i or to queues 4i
+to 4i+3. From cycle 200 a traffic manager keeps one request up on every
+egress port, held until it is taken, for a queue with cells complete for
+20 cycles and not yet asked for. It picks the queue with the most such
+cells (``+tm=most``), the queues in turn (``round``), or the queue of its
+last request again while it has one (``same``). Every port starts with
+255 credits, and each beat's credit is returned as the beat arrives. Every
+workload fills the buffer, after 5,000 to 32,000 cycles, and the read rate
+then falls for another 15,000 to 40,000 cycles, so the figures come from a
+window of 16,000 cycles that opens at cycle 80,000. Runs of 300,000 cycles
+gave windows at their end within -26 and +76 beats per 1,000 cycles of
+that one. The test prints the cells held at the window's start and end,
+and the table script marks a run whose count moves by more than 64 cells.
+Each run ends with every cell read back and checked. The interface
+(Latency and throughput) gives the figures.
+
 Model-check traces
 ~~~~~~~~~~~~~~~~~~
 
