@@ -485,6 +485,28 @@ dash means the stage was not reached.
      - none left
      - 0
      - 558.6 x 143.1 um
+   * - :doc:`top-route-eco`
+     - 6460129 (b0)
+     - slice
+     - routed ECO of three shorts south of P1; sign-off of routing, electrical and slack
+     - +5.4 ps (sign-off)
+     - 0
+     - +9.2 ps
+     - not counted
+     - 32 of 23 tracks at the shorts
+     - 0 (two loads over the slew limit)
+     - 558.6 x 143.1 um
+   * - :doc:`steady-throughput`
+     - b736c7a
+     - slice
+     - steady-state throughput, 48 bench runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

@@ -1,5 +1,5 @@
-Top: routed ECO in the register port's pin column
-=================================================
+Top: routed ECO of the router's last violations
+===============================================
 
 :doc:`release-1.2` failed the a0 top on one item of sign-off's routing check:
 
@@ -102,11 +102,71 @@ judged them. No whole sign-off of the a0 top ran after the stage was
 added, so its verdict with the stage is not recorded. In the release's run
 the a0 top failed on routing alone, with size and goals open as listed.
 
+The b0 top at f210cde
+---------------------
+
+With the ``CONTENTION`` mend of f210cde the b0 top placed and routed
+differently, and detailed routing ended with three M2 shorts in the 2.1 um
+strip south of P1, at x 166.8 to 168.1 um. The stage of 1bc9474 kept them,
+because they touch no net of the register-port group, and the final stage
+then stopped on them (``RCX-0577: 5 faults of the layout``), so release
+1.3's b0 top at f210cde has no final layout.
+
+The strip carries the rd1 data nets between P1's south pins and the output
+pins on the die's south edge, with their output, slew and hold buffers.
+Global routing had left 32 tracks in use against 23 of adjusted capacity
+at the shorts (``route_global.congestion.rpt``). Each try below read that
+routed database (``route_detail``, equal in the release clone and in a
+clone of 6460129) on 3 or 4 threads:
+
+.. code-block:: text
+
+   nets routed again                                             global route   router violations left
+   the 5 nets of the violations                                  no             6
+   nets of the cells within 2 um (56), seed 1 or 2                no             7, 7
+   nets of the cells within 4 um (88)                             no             7
+   cells within 2 or 4 um spread by 2 or 4 sites, their nets      yes            6, 7
+   the whole design again on its wires, seed 0, 1, 2              no             1, 3, 3
+   every wire destroyed, the whole design from its guides         no             126
+   nets of up to 12 pins whose pins' box meets a 1 um window
+     around a violation, pins measured at their cells (3,259)     no             3
+   the same 3,259 nets                                            yes            0
+   the same with pins measured at the pins themselves (118, 166)  yes            2, 3
+
+The stage of 6460129 takes the row that passed: a violation off the group
+routes again every signal net of up to 12 pins (``route_eco_pins``) whose
+pins' box meets a window of 1 um (``route_eco_margin``) around it,
+globally and then in detail. It measures an instance pin by its cell's
+box, so every net of up to 12 pins on P1 is in the set, which is what
+cleared the strip. On the b0 top it routed 3,259 nets and left no router
+violation, and the final stage counted none.
+
+It also made two nets long. ``net25942`` and ``net25919`` run from slew
+buffers in the strip (x 145 um) to the top region (x 217 um); they were 77 and
+78 um long before the ECO and 349 and 351 um after it, because global routing
+took them round the strip. Sign-off on that top (``--only
+electrical,routing,slack``, 1,294 s on 4 threads, its own output folder):
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst load_slew25943/A 0.3866 ns (at most 0.32), load_slew25920/A 0.3556 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed (+5.4 ps setup, +9.2 ps hold)
+
+Routing those two nets again after the ECO brought them back to about 80
+um and their slews to under 70 ps, but left two to five router violations
+in the strip, with or without their drivers sized up to BUFx4f or BUFx6f,
+and routed alone they were left open. This is not mended.
+
 Weaknesses
 ----------
 
-* The fix holds for this routed database: the nets and seed were found by
-  trying. A changed top may need another group or seed, and the stage then
-  prints the violations it leaves rather than stopping.
+* The fix holds for these routed databases: the a0 group and seed, and the
+  b0 window and pin count, were found by trying. A changed top may need
+  other settings, and the stage then prints the violations it leaves
+  rather than stopping.
+* On the b0 top the ECO leaves two nets at about 350 um and their loads
+  over the 320 ps slew limit, which sign-off's electrical check fails.
 * The flow counts the router's violations and goes on; only sign-off
   stops on them.
