@@ -2,9 +2,10 @@ include = "signoff/slice.limits.toml"
 name = "slice-$rev"
 design = "designs/slice_$rev.json"
 # The constraint audits of the top (clocks, sdc, constrained, exceptions) run on one thread a mode over the
-# top's 1,230 ports. The command's time-out of 60 minutes stopped them at 954 ports in func and 811 in
-# shift; three times the time-outs leave them room.
-patience = 3
+# top's 1,230 ports. The command's time-out of 60 minutes once stopped them at 954 ports in func and 811 in
+# shift. Its version 1.6d audits hold at every port too, and took 6.5 ports a minute in func and 5.5 in shift
+# on the a0 top of f210cde, about 190 and 225 minutes; six times the time-outs leave them room.
+patience = 6
 
 [vars]
 rev = "a0"
