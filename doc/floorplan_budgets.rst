@@ -79,9 +79,9 @@ them only through their timing views.
 The top's share holds more than twice the wire of either partition's share,
 and we have no estimate of wire delay per micrometre to set against it. The
 crossings are timed whole, with extracted parasitics, in the flat timing of
-the slice, which in release 1.2 left at least +24.4 ps of setup at SS on
-every path of a0 and +0.5 ps on every path of b0 (run record
-*Release 1.2*).
+the slice, which in release 1.3 left at least +24.9 ps of setup at SS on
+every path of a0, and in b0 missed by 0.1 ps at one endpoint in the top's
+dequeue scheduler (run record *Release 1.3*).
 
 Own ports
 ---------

@@ -474,6 +474,17 @@ dash means the stage was not reached.
      - none left
      - a0 top 1 (V4 cut spacing); others 0
      - 558.6 x 143.1 um, top 49.0% (a0) and 58.3% (b0)
+   * - :doc:`release-1.3`
+     - f210cde (a0), 6460129 (b0)
+     - bank_group, slice
+     - both revisions rebuilt; partitions signed off; a0 top killed before its audits ended; b0 top partial
+     - a0 +23.0 / +27.4 ps; b0 +30.4 / +5.4 ps (partition / top, sign-off)
+     - 0
+     - a0 +10.7 / +9.2 ps; b0 +9.8 / +9.2 ps
+     - not counted
+     - none left
+     - 0 (b0 after the routed ECO)
+     - 558.6 x 143.1 um, top 48.8% (a0) and 58.4% (b0)
    * - :doc:`top-route-eco`
      - 1bc9474 (a0)
      - slice

@@ -1,5 +1,5 @@
 name,figure,value
-bank_group-a0,bench_contention_cycles,3303
+bank_group-a0,bench_contention_cycles,3302
 bank_group-a0,bench_dequeue_latency_cycles,11
 bank_group-a0,bench_read_beats_per_kcycle,3694
 bank_group-a0,bench_worst_read_beats_per_kcycle,3492
@@ -17,7 +17,7 @@ bank_group-a0,setup_slack_ns,0.022993
 bank_group-a0,synth_cells,15348
 bank_group-a0,timed_endpoints,30655
 bank_group-a0,wire_length_um,414207
-bank_group-b0,bench_contention_cycles,3303
+bank_group-b0,bench_contention_cycles,3302
 bank_group-b0,bench_dequeue_latency_cycles,11
 bank_group-b0,bench_read_beats_per_kcycle,3694
 bank_group-b0,bench_worst_read_beats_per_kcycle,3492
@@ -35,43 +35,24 @@ bank_group-b0,setup_slack_ns,0.030442
 bank_group-b0,synth_cells,15181
 bank_group-b0,timed_endpoints,30697
 bank_group-b0,wire_length_um,460985
-slice-a0,bench_contention_cycles,3303
-slice-a0,bench_dequeue_latency_cycles,11
-slice-a0,bench_read_beats_per_kcycle,3694
-slice-a0,bench_worst_read_beats_per_kcycle,3492
-slice-a0,bench_worst_write_beats_per_kcycle,3814
-slice-a0,bench_write_beats_per_kcycle,3893
-slice-a0,cell_area_um2,8316.3
-slice-a0,core_area_um2,79932.2
-slice-a0,die_area_um2,79932.2
-slice-a0,excepted_endpoints,662
-slice-a0,exceptions,15
-slice-a0,hold_slack_ns,0.009823
-slice-a0,max_delays_ns,1
-slice-a0,period_ns,1
-slice-a0,power_mw,149.868
-slice-a0,setup_slack_ns,0.020411
-slice-a0,synth_cells,59207
-slice-a0,timed_endpoints,47746
-slice-a0,wire_length_um,792600
 slice-b0,bench_awake_bank_cycles_per_kcycle,8000
 slice-b0,bench_awake_bank_cycles_per_kcycle_off,12000
-slice-b0,bench_contention_cycles,3303
+slice-b0,bench_contention_cycles,3302
 slice-b0,bench_dequeue_latency_cycles,11
 slice-b0,bench_read_beats_per_kcycle,3694
 slice-b0,bench_worst_read_beats_per_kcycle,3492
 slice-b0,bench_worst_write_beats_per_kcycle,3814
 slice-b0,bench_write_beats_per_kcycle,3893
-slice-b0,cell_area_um2,9875.37
+slice-b0,cell_area_um2,9907.15
 slice-b0,core_area_um2,79932.2
 slice-b0,die_area_um2,79932.2
 slice-b0,excepted_endpoints,662
 slice-b0,exceptions,15
-slice-b0,hold_slack_ns,0.009093
+slice-b0,hold_slack_ns,0.009205
 slice-b0,max_delays_ns,1
 slice-b0,period_ns,1
-slice-b0,power_mw,153.54
-slice-b0,setup_slack_ns,0.004021
-slice-b0,synth_cells,68910
+slice-b0,power_mw,59.2768
+slice-b0,setup_slack_ns,0.005354
+slice-b0,synth_cells,68503
 slice-b0,timed_endpoints,51449
-slice-b0,wire_length_um,990862
+slice-b0,wire_length_um,957391
