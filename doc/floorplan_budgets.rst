@@ -76,9 +76,13 @@ to the setup of its own register, of which the wire and multiplexer take about
 80 ps. We keep most of the slack inside the partitions because the top sees
 them only through their timing views.
 
-The top's share holds more than twice the wire of either partition's share,
-and we have no estimate of wire delay per micrometre to set against it. The
-crossings are timed whole, with extracted parasitics, in the flat timing of
+The top's share holds more than twice the wire of either partition's share.
+With the platform's figures for M4, 0.0203 kohm and 0.189 fF a micrometre,
+the 125.7 um run has about 2.6 kohm and 24 fF, so the wire alone adds
+about 0.5 RC, 30 ps, if it is not buffered. That leaves about 220 ps of the
+250 ps share for the driving buffer's delay into that load, the multiplexer
+and the difference in clock arrival, which stayed within 24 ps of the
+clock's mean at the port flops of both revisions in release 1.3. The crossings are timed whole, with extracted parasitics, in the flat timing of
 the slice, which in release 1.3 left at least +24.9 ps of setup at SS on
 every path of a0, and in b0 missed by 0.1 ps at one endpoint in the top's
 dequeue scheduler (run record *Release 1.3*).
