@@ -524,7 +524,7 @@ the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/<level>.png`` draws a placed level (``flow/picture.tcl``),
 ``make runs/bank_group_route.png`` and ``make runs/slice_route.png`` the
 routed levels. ``bank_group_route.png`` is the a0 partition of the main
-build at 1bc9474, whose layout release 1.3 did not change, and
+build at 1bc9474, whose sign-off figures release 1.3 repeated, and
 ``slice_route.png`` the a0 top of release 1.3 (f210cde, drawn in the clone
 of 6460129, whose a0 layout is the same file, :doc:`release-1.3`). Each is drawn full
 size in the build folder and kept here at 1,600 pixels wide and 64 colours.
