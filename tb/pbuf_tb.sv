@@ -1290,12 +1290,20 @@ module pbuf_tb;
   endtask
 
   // Beats per 1,000 cycles over all four ports, after a warm-up
-  task automatic measure_window(input int warmup, input int span, output int write_rate, output int read_rate);
-    wait_cycles(warmup);
+  task automatic open_window();
     window_write_beats = 0;
     window_read_beats = 0;
     window_cycles = 0;
+    for (int j = 0; j < 4; j++) begin
+      window_request_idle[j] = 0;
+      window_request_waits[j] = 0;
+    end
     window_open = 1'b1;
+  endtask
+
+  task automatic measure_window(input int warmup, input int span, output int write_rate, output int read_rate);
+    wait_cycles(warmup);
+    open_window();
     wait_cycles(span);
     @(negedge clk);
     window_open = 1'b0;
@@ -4195,14 +4203,7 @@ module pbuf_tb;
           read_before[j] = count_read_beats[j];
           empty_before += count_empty[j];
         end
-        window_write_beats = 0;
-        window_read_beats = 0;
-        window_cycles = 0;
-        for (int j = 0; j < port_count; j++) begin
-          window_request_idle[j] = 0;
-          window_request_waits[j] = 0;
-        end
-        window_open = 1'b1;
+        open_window();
         opened = 1'b1;
       end else if (opened && cycle >= window_end) begin
         window_open = 1'b0;
@@ -4213,9 +4214,7 @@ module pbuf_tb;
         if (opened && oldest_cell_age() > oldest)
           oldest = oldest_cell_age();
         note($sformatf("occupancy: %0d cells held, oldest waiting %0d cycles, %0d beats written, %0d read",
-                       cells_held(), oldest_cell_age(), count_write_beats[0] + count_write_beats[1]
-                       + count_write_beats[2] + count_write_beats[3], count_read_beats[0] + count_read_beats[1]
-                       + count_read_beats[2] + count_read_beats[3]));
+                       cells_held(), oldest_cell_age(), count_write_beats.sum(), count_read_beats.sum()));
         sample_time += interval;
         target = opened ? window_end : window_start;
         if (closed || target - cycle > 200) begin
