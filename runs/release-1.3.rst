@@ -99,6 +99,66 @@ Not run or not finished in this release: the a0 top's constraint audits
 and goals (killed), b0's constraint audits (not started), the summed IR
 drop of a0 (no top report), and a whole sign-off of either top.
 
+Excerpts
+--------
+
+The a0 top, first run (killed; its last lines):
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 48 s
+           fail cells: 58641 cells (at most 52500), buffers and ties aside; 35000 planned [open: ...]
+   PASS  slack        42 of 42 items passed, 809 s
+   PASS  routing      5 of 5 items passed, 1226 s
+   PASS  drc          3 of 3 items passed, 2756 s
+   PASS  mutants      2 of 2 items passed, 2894 s
+   make[1]: *** [Makefile:181: signoff-slice] Killed
+
+   Out of memory: Killed process 24518 (python3) total-vm:13116228kB, anon-rss:8759504kB
+
+The a0 flat timing, first run:
+
+.. code-block:: text
+
+   mode/corner   setup WNS  setup TNS   hold WNS   hold TNS unannotated  no load unconstrained
+   func/ss            24.9        0.0       23.9        0.0           0     2213             0
+   func/ff           221.3        0.0       -1.7       -1.7           0     2213             0
+   FAIL func/ff: hold WNS -1.7 ps, TNS -1.7 ps
+
+The b0 partition, first run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bank_group-b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The b0 top, partial run in the clone of 6460129:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 1253 s
+           fail slew/func/SS: 2 pins over; worst load_slew25943/A 0.3866 ns (at most 0.32), load_slew25920/A 0.3556 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 1262 s
+   PASS  routing      5 of 5 items passed, 1928 s
+   PASS  drc          3 of 3 items passed, 3784 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pbuf_bank_group: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL slice-b0 (not signed off): 21 passed; failed: electrical, levels; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record; not run: clocks, sdc, constrained, exceptions
+
+The b0 flat timing and revision identity, in the same clone:
+
+.. code-block:: text
+
+   func/ss            -0.1       -0.1       24.6        0.0           0     1806             0
+   FAIL func/ss: setup WNS -0.1 ps, TNS -0.1 ps
+   == slice: build/slice/final.def against build/b0/slice/final.def
+   PASS outline: 1 and 1, 0 differ
+   PASS pins: 1235 and 1235, 0 differ
+   PASS macros: 10 and 10, 0 differ
+
+After the run, the two b0 slew items and both flat-timing misses were put
+in ``signoff/pending`` with their figures; no run has judged the top with
+those rows.
+
 Wall time: the first run from 01:19 until it was stopped at 06:05; b0's
 build in the second clone from 02:57 to 03:45 (a0's there until 04:07);
 b0's partial sign-off of the top from 04:39 to 05:45; b0's project checks
