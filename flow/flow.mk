@@ -215,6 +215,9 @@ SLICE_VIEW_LIBS := $(foreach corner,ss ff,$(FINAL_VIEWS)/pbuf_bank_group_$(corne
 SLICE_ROUTE_STAGES := $(patsubst route_detail,route_detail route_eco,$(ROUTE_STAGES))
 $(foreach stage,$(SLICE_ROUTE_STAGES),$(eval stage_extra_$(stage) := $(FLOW_DIR)/load_corners.tcl $(SLICE_VIEW_LEFS) $(SLICE_VIEW_LIBS)))
 stage_extra_final += $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/slew_guard.tcl $(FLOW_DIR)/slew_check.tcl
+# the revision's routed patch: hold buffers and faster twins that its flat timing named (flow/eco/)
+ECO_slice := $(FLOW_DIR)/eco/slice_$(or $(REV),a0).tcl
+stage_extra_route_eco += $(ECO_slice)
 $(eval $(call layout_stage,slice,cts,place_detail))
 $(eval $(call layout_stage,slice,route_global,cts))
 $(eval $(call layout_stage,slice,route_detail,route_global))
@@ -225,6 +228,7 @@ $(SLICE_ROUTE_TARGETS): private MACRO_LEFS_slice := $(SLICE_VIEW_LEFS)
 $(SLICE_ROUTE_TARGETS): private MACRO_LIBS_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 $(SLICE_ROUTE_TARGETS): private export FLOW_PARTITION_VIEWS := $(FINAL_VIEWS)
 $(SLICE_ROUTE_TARGETS): private export FLOW_ROUTER_SETTINGS := $(ROUTER_SETTINGS_slice)
+$(LAYOUT_BUILD)/slice/route_eco.odb: private export FLOW_ECO := $(ECO_slice)
 $(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(slice_$(stage)_inputs))),\
   $(sort $(foreach stage,$(SLICE_ROUTE_STAGES),$(slice_$(stage)_inputs)))),$(eval $(call content_stamp,slice,$(file))))
 

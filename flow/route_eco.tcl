@@ -1,7 +1,9 @@
 # Routed ECO: where detailed routing left router violations, the nets around them are routed again. A violation
 # on a net of the named group routes that whole group again with its own seed. Any other violation routes again,
-# globally and then in detail, every net of a few pins whose pins span a window around it. A routed database with
-# no violation is kept byte for byte.
+# globally and then in detail, every net of a few pins, and of a short span, whose pins span a window around it.
+# The revision's patch (flow/eco/), where it names any, inserts hold buffers ahead of given pins and makes given
+# cells their faster twins first, and the same routing takes the changed nets. A routed database with no
+# violation and an empty patch is kept byte for byte.
 
 set clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/load_corners.tcl
@@ -40,9 +42,13 @@ proc violation_windows {report block margin} {
   return $windows
 }
 
-# signal nets of two to route_eco_pins pins whose pins' bounding box meets a window
-proc window_nets {block windows} {
-  global route_eco_pins
+# Signal nets of two to route_eco_pins pins whose pins' bounding box meets a window. A pin on a macro or a
+# partition counts as the whole box of its instance. A net of cells and ports alone whose pins span more than
+# route_eco_span um either way keeps its wires, unless keep names it. The count of those is ::window_kept.
+proc window_nets {block windows keep} {
+  global route_eco_pins route_eco_span
+  set span [expr {round($route_eco_span * [$block getDbUnitsPerMicron])}]
+  set ::window_kept 0
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -54,7 +60,11 @@ proc window_nets {block windows} {
     }
     set xs {}
     set ys {}
+    set on_block 0
     foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set on_block 1
+      }
       set box [[$iterm getInst] getBBox]
       lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
@@ -73,7 +83,11 @@ proc window_nets {block windows} {
     foreach window $windows {
       lassign $window x0 y0 x1 y1
       if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
-        lappend nets [$net getName]
+        if {!$on_block && ($right - $left > $span || $top - $bottom > $span) && [$net getName] ni $keep} {
+          incr ::window_kept
+        } else {
+          lappend nets [$net getName]
+        }
         break
       }
     }
@@ -115,22 +129,143 @@ proc destroy_wires {block names} {
   }
 }
 
-if {![llength $hit] && ![llength $others]} {
+# the revision's patch: route_eco_hold, a list of {instance pin buffer}, and route_eco_faster, a list of instances
+set route_eco_hold {}
+set route_eco_faster {}
+if {[info exists ::env(FLOW_ECO)]} {
+  source $::env(FLOW_ECO)
+}
+set patched [expr {[llength $route_eco_hold] + [llength $route_eco_faster]}]
+
+# A hold buffer goes between a pin and its net, at the pin's cell; the legalizer then moves it, and only it, to a
+# free site. It returns the buffer's name and the names of the two nets whose pins changed.
+proc insert_hold_buffer {block instance pin buffer} {
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "route_eco: the patch names $instance, which the database lacks"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    error "route_eco: $instance has no input $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "route_eco: $instance/$pin is not connected"
+  }
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    error "route_eco: no cell $buffer"
+  }
+  set index 0
+  while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_net_$index] ne "NULL"} {
+    incr index
+  }
+  set new [odb::dbInst_create $block $master eco_hold_$index]
+  set new_net [odb::dbNet_create $block eco_hold_net_$index]
+  $new_net setSigType SIGNAL
+  lassign [$inst getLocation] x y
+  $new setOrient [$inst getOrient]
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $new_net
+  foreach new_iterm [$new getITerms] {
+    if {[$new_iterm isInputSignal]} {
+      $new_iterm connect $net
+    } elseif {[$new_iterm isOutputSignal]} {
+      $new_iterm connect $new_net
+    }
+  }
+  return [list [$new getName] [$net getName] [$new_net getName]]
+}
+
+# a cell becomes its faster twin (RVT to LVT, LVT to SLVT), with the same outline and pins
+proc make_faster {block instance} {
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "route_eco: the patch names $instance, which the database lacks"
+  }
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {_R$} $name]} {
+    set twin_name [regsub {_R$} $name {_L}]
+  } elseif {[regexp {_L$} $name]} {
+    set twin_name [regsub {_L$} $name {_SL}]
+  } else {
+    set twin_name $name
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin_name eq $name || $twin eq "NULL"} {
+    error "route_eco: $instance ([$master getName]) has no faster twin"
+  }
+  $inst swapMaster $twin
+  puts "route_eco: $instance [$master getName] to $twin_name"
+}
+
+if {![llength $hit] && ![llength $others] && !$patched} {
   file copy -force $::env(FLOW_INPUT) $::env(FLOW_BUILD)/route_eco.odb
   file copy -force [file rootname $::env(FLOW_INPUT)].def $::env(FLOW_BUILD)/route_eco.def
   puts "route_eco: the routed database is kept as it is"
 } else {
   set route_options [list -droute_end_iter $droute_end_iter]
-  if {[llength $others]} {
-    set nets [window_nets $block [violation_windows $before_report $block $route_eco_margin]]
-    if {[llength $hit]} {
-      set nets [lsort -unique [concat $nets $group]]
-    }
-    puts "route_eco: [llength $nets] nets of $route_eco_pins pins or fewer span a window of $route_eco_margin um\
-      around a violation, routed again globally and in detail"
+  if {[llength $others] || $patched} {
+    puts "route_eco: before the patch, setup wns [sta::worst_slack -max] hold wns [sta::worst_slack -min]"
     global_route -start_incremental
-    destroy_wires $block $nets
+    set nets {}
+    if {[llength $others]} {
+      set nets [window_nets $block [violation_windows $before_report $block $route_eco_margin] $others]
+      puts "route_eco: [llength $nets] nets of $route_eco_pins pins or fewer span a window of $route_eco_margin um\
+        around a violation, routed again globally and in detail; $::window_kept more, of cells and ports alone\
+        spanning over $route_eco_span um, keep their wires"
+    }
+    if {[llength $hit]} {
+      set nets [concat $nets $group]
+    }
+    if {[llength $route_eco_hold]} {
+      # Only the new buffers may move: every other cell is locked while the legalizer runs.
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      set buffers {}
+      foreach entry $route_eco_hold {
+        lassign $entry instance pin buffer
+        set changed [insert_hold_buffer $block $instance $pin $buffer]
+        lappend buffers [$block findInst [lindex $changed 0]]
+        set nets [concat $nets [lrange $changed 1 end]]
+        puts "route_eco: hold buffer $buffer ahead of $instance/$pin"
+      }
+      global_connect
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "route_eco: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+          }
+        }
+        lassign [$inst getLocation] x y
+        puts "route_eco: [$inst getName] at [expr {$x / double([$block getDbUnitsPerMicron])}]\
+          [expr {$y / double([$block getDbUnitsPerMicron])}]"
+      }
+    }
+    destroy_wires $block [lsort -unique $nets]
     global_route -end_incremental
+    # A twin has the same outline and pins, so its nets keep their wires: swapped inside the incremental session,
+    # they would be routed again.
+    foreach instance $route_eco_faster {
+      make_faster $block $instance
+    }
+    if {$patched} {
+      estimate_parasitics -global_routing
+      puts "route_eco: after the patch, on global routes, setup wns [sta::worst_slack -max] hold wns\
+        [sta::worst_slack -min]"
+    }
   } else {
     destroy_wires $block $group
     lappend route_options -or_seed $route_eco_seed
