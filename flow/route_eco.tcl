@@ -1,9 +1,9 @@
 # Routed ECO: where detailed routing left router violations, the nets around them are routed again. A violation
 # on a net of the named group routes that whole group again with its own seed. Any other violation routes again,
-# globally and then in detail, every net of a few pins, and of a short span, whose pins span a window around it.
-# The revision's patch (flow/eco/), where it names any, inserts hold buffers ahead of given pins and makes given
-# cells their faster twins first, and the same routing takes the changed nets. A routed database with no
-# violation and an empty patch is kept byte for byte.
+# globally and then in detail, every net of a few pins whose pins span a window around it.
+# The revision's patch (flow/eco/), where it names any, inserts hold buffers ahead of given pins, whose nets the
+# same incremental routing takes, and makes given cells their faster twins. A routed database with no violation
+# and an empty patch is kept byte for byte.
 
 set clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/load_corners.tcl
@@ -42,13 +42,10 @@ proc violation_windows {report block margin} {
   return $windows
 }
 
-# Signal nets of two to route_eco_pins pins whose pins' bounding box meets a window. A pin on a macro or a
-# partition counts as the whole box of its instance. A net of cells and ports alone whose pins span more than
-# route_eco_span um either way keeps its wires, unless keep names it. The count of those is ::window_kept.
-proc window_nets {block windows keep} {
-  global route_eco_pins route_eco_span
-  set span [expr {round($route_eco_span * [$block getDbUnitsPerMicron])}]
-  set ::window_kept 0
+# signal nets of two to route_eco_pins pins whose pins' bounding box meets a window; a pin on a macro or a
+# partition counts as the whole box of its instance
+proc window_nets {block windows} {
+  global route_eco_pins
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -60,11 +57,7 @@ proc window_nets {block windows keep} {
     }
     set xs {}
     set ys {}
-    set on_block 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set on_block 1
-      }
       set box [[$iterm getInst] getBBox]
       lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
@@ -83,11 +76,7 @@ proc window_nets {block windows keep} {
     foreach window $windows {
       lassign $window x0 y0 x1 y1
       if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
-        if {!$on_block && ($right - $left > $span || $top - $bottom > $span) && [$net getName] ni $keep} {
-          incr ::window_kept
-        } else {
-          lappend nets [$net getName]
-        }
+        lappend nets [$net getName]
         break
       }
     }
@@ -213,10 +202,9 @@ if {![llength $hit] && ![llength $others] && !$patched} {
     global_route -start_incremental
     set nets {}
     if {[llength $others]} {
-      set nets [window_nets $block [violation_windows $before_report $block $route_eco_margin] $others]
+      set nets [window_nets $block [violation_windows $before_report $block $route_eco_margin]]
       puts "route_eco: [llength $nets] nets of $route_eco_pins pins or fewer span a window of $route_eco_margin um\
-        around a violation, routed again globally and in detail; $::window_kept more, of cells and ports alone\
-        spanning over $route_eco_span um, keep their wires"
+        around a violation, routed again globally and in detail"
     }
     if {[llength $hit]} {
       set nets [concat $nets $group]

@@ -122,8 +122,3 @@ set route_eco_seed 1
 # shorts there; the 3,259 nets that span the window, routed again globally and then in detail, left none.
 set route_eco_margin 1.0
 set route_eco_pins 12
-# Routed again round that crowded strip, net25942 and net25919 of the b0 top at 6460129, each from a buffer at
-# x 145 um to loads at x 217 um, went from 77 and 78 um to 349 and 351 um, and their far loads broke the slew
-# limit (387 and 356 ps against 320). A net of cells and ports alone that spans more than 40 um keeps its wires;
-# nets on a partition's pins, which the shorts there need moved, are routed again whatever their span.
-set route_eco_span 40.0
