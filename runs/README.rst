@@ -485,6 +485,17 @@ dash means the stage was not reached.
      - none left
      - 0 (b0 after the routed ECO)
      - 558.6 x 143.1 um, top 48.8% (a0) and 58.4% (b0)
+   * - :doc:`release-1.4`
+     - 042f559 with b01cf3e's patches
+     - slice
+     - a0 top whole: audits passed, FAIL on levels only (its partition's run came after); a0 partition PASS; b0 top electrical and slack passed
+     - a0 +23.0 / +27.4 ps; b0 +30.4 / +7.5 ps (partition / top, sign-off)
+     - 0
+     - a0 +10.7 / +9.2 ps; b0 +9.8 / +9.2 ps
+     - not counted
+     - none left
+     - 0 on both tops
+     - 558.6 x 143.1 um, top 48.8% (a0) and 58.4% (b0)
    * - :doc:`top-route-eco`
      - 1bc9474 (a0)
      - slice
@@ -525,6 +536,7 @@ the top's margins in :doc:`top-tie-cells`. The pictures here are generated:
 ``make runs/bank_group_route.png`` and ``make runs/slice_route.png`` the
 routed levels. ``bank_group_route.png`` is the a0 partition of the main
 build at 1bc9474, whose sign-off figures release 1.3 repeated, and
-``slice_route.png`` the a0 top of release 1.3 (f210cde, drawn in the clone
-of 6460129, whose a0 layout is the same file, :doc:`release-1.3`). Each is drawn full
+``slice_route.png`` the a0 top of release 1.4 (its routed patch of b01cf3e,
+drawn in the release clone; a clean clone of 042f559 wrote the same final
+DEF, :doc:`release-1.4`). Each is drawn full
 size in the build folder and kept here at 1,600 pixels wide and 64 colours.

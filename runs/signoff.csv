@@ -35,6 +35,25 @@ bank_group-b0,setup_slack_ns,0.030442
 bank_group-b0,synth_cells,15181
 bank_group-b0,timed_endpoints,30697
 bank_group-b0,wire_length_um,460985
+slice-a0,bench_contention_cycles,3302
+slice-a0,bench_dequeue_latency_cycles,11
+slice-a0,bench_read_beats_per_kcycle,3694
+slice-a0,bench_worst_read_beats_per_kcycle,3492
+slice-a0,bench_worst_write_beats_per_kcycle,3814
+slice-a0,bench_write_beats_per_kcycle,3893
+slice-a0,cell_area_um2,8322.06
+slice-a0,core_area_um2,79932.2
+slice-a0,die_area_um2,79932.2
+slice-a0,excepted_endpoints,662
+slice-a0,exceptions,15
+slice-a0,hold_slack_ns,0.009192
+slice-a0,max_delays_ns,1
+slice-a0,period_ns,1
+slice-a0,power_mw,56.7703
+slice-a0,setup_slack_ns,0.027392
+slice-a0,synth_cells,58719
+slice-a0,timed_endpoints,47766
+slice-a0,wire_length_um,781450
 slice-b0,bench_awake_bank_cycles_per_kcycle,8000
 slice-b0,bench_awake_bank_cycles_per_kcycle_off,12000
 slice-b0,bench_contention_cycles,3302

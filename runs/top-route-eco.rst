@@ -159,6 +159,69 @@ um and their slews to under 70 ps, but left two to five router violations
 in the strip, with or without their drivers sized up to BUFx4f or BUFx6f,
 and routed alone they were left open. This is not mended.
 
+Release 1.4: the revisions' patches and the two long nets
+---------------------------------------------------------
+
+b01cf3e gives the stage a patch for each revision (``flow/eco/slice_a0.tcl``
+and ``slice_b0.tcl``), an input of this stage alone. A patch lists hold
+buffers, each put between a named pin and its net and legalized with every
+other cell locked, and cells to make their faster twin. The buffers' nets
+go into the same incremental global route as the window; the twins are
+swapped after that session ends, since a swap inside it routes their nets
+again.
+
+* a0: a BUFx2 (RVT) ahead of ``u_scheduler.u_banks.free_map[559]/SI``,
+  where flat timing in release 1.3 read hold -1.7 ps at FF. The legalizer
+  put it at (297.108, 1.350) um, the router ended with no violation, and
+  the final stage read +24.1 ps setup and +9.4 ps hold.
+* b0: ``rebuffer48735`` (INVx2) from RVT to LVT, on the path of the flat
+  setup miss of -0.1 ps at SS.
+
+The same commit tried a bound on the window: a net of cells and ports alone
+spanning more than 40 um kept its wires, so that ``net25942`` and
+``net25919`` would keep their 77 and 78 um. It did not hold. The global
+route of the window still reroutes the nets around its congestion, and
+both nets again went up over P1 on M7 at x 167 to 170 um, to y 138 um,
+and back, round the gcell column of the violations, which the window's
+nets fill on every layer. The b0 build at four threads routed with no
+violation, but the final stage's slew guard read 465.2 and 454.0 ps at
+the two loads. A scratch run of the same stage at three threads left 98
+violations after 4 rounds.
+
+042f559 takes the bound out. With every window net routed again, as at
+6460129, and the twin swapped after the incremental session, the b0 top
+at four threads routed with no violation, and both nets came out short
+(75.7 and 78.1 um). The scratch run and the build in the release clone
+wrote the same final DEF. Neither the old nor the new stage decides which
+nets the global route leads round the column; this time it led none of
+these two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b0 top, routed ECO
+     - router violations after
+     - ``net25942``, ``net25919``
+     - slew guard at the end (pins over 305 ps)
+   * - 6460129 (window of 3,259 nets)
+     - 0
+     - 349, 351 um
+     - two loads at 386.6 and 355.6 ps in sign-off
+   * - b01cf3e (33 long nets kept), four threads
+     - 0
+     - over P1 and back, as before
+     - 9, the two loads at 465.2 and 454.0 ps
+   * - b01cf3e, three threads (scratch)
+     - 98
+     - not measured
+     - not run
+   * - 042f559 (window of 3,259 nets, twin after the session)
+     - 0
+     - 75.7, 78.1 um
+     - 7: two register-file data pins at 395.9 and 394.4 ps, whose
+       Liberty limit sign-off does not apply, and five at 306.6 to
+       315.7 ps, under sign-off's 320 ps
+
 Weaknesses
 ----------
 
@@ -166,7 +229,11 @@ Weaknesses
   b0 window and pin count, were found by trying. A changed top may need
   other settings, and the stage then prints the violations it leaves
   rather than stopping.
-* On the b0 top the ECO leaves two nets at about 350 um and their loads
-  over the 320 ps slew limit, which sign-off's electrical check fails.
+* Which nets the window's global route leads round the congested column
+  is not controlled: at 6460129 it led two slew-buffer nets over P1 and
+  back, and at 042f559 none. A changed b0 top may bring such a detour
+  back, and the stage does not look for one.
+* The stage's outcome depends on the thread count: the bounded window
+  closed at four threads and left 98 violations at three.
 * The flow counts the router's violations and goes on; only sign-off
   stops on them.

@@ -1,0 +1,111 @@
+Release 1.4
+===========
+
+Release 1.4 is the routed patches of b01cf3e and the routed ECO window of
+042f559 (:doc:`top-route-eco`), on the layouts of release 1.3 up to
+detailed routing. The RTL, constraints and partition are those of release
+1.3. All runs stood in one clone under the work folder, first at b01cf3e
+and then, once pulled, at 0bd8de3 and 042f559, so that every ``lock`` check
+compared the locked limits. Each layout step ran with four threads.
+
+* a0 top: built at b01cf3e and again, after the pull, at 042f559 in the
+  same folder, and a third time from the RTL in a fresh clone of 042f559;
+  the three final DEFs are the same file (MD5 9e8d4351...). Its GDS
+  differs only in the file's date stamp, which the merge writes. The
+  sign-off and project checks below judged it.
+* b0 top: built at 042f559 (route_eco and final again; the stages before
+  them equal release 1.3's). Its final DEF equals that of the scratch run
+  of the same stage described in :doc:`top-route-eco`.
+* One whole sign-off ran, the a0 top's, with nothing else of its size
+  beside it. The b0 top had one partial run, ``--only electrical,slack``
+  on two threads (2,370 s), beside the a0 run's constraint audits, in its
+  own output folder. The a0 partition was judged again in the same clone
+  during the a0 top's audits, so that the top's ``levels`` check finds its
+  run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - a0
+     - b0
+   * - partition ``bank_group``
+     - SIGNOFF PASS, 28 checks passed (2,921 s, three threads)
+     - not run again (SIGNOFF PASS in release 1.3; layout unchanged)
+   * - slice ``pbuf_slice``
+     - SIGNOFF FAIL: 26 groups passed, the four constraint audits among
+       them; failed: levels (judged before the partition's run of the
+       same clone had finished); open: size and goals, as listed
+     - partial: electrical 13 of 17 passed, every slew and capacitance
+       item passed (worst slew ``_106164_/B2`` 305.1 ps at SS, at most
+       320); the four failures were the pending rows for the slews of
+       release 1.3, under which nothing fails now, and are removed; slack
+       42 of 42 passed (+7.5 ps setup, +9.2 ps hold)
+   * - routed ECO
+     - hold buffer ahead of ``u_scheduler.u_banks.free_map[559]/SI``, no
+       router violation
+     - 3,259 window nets and ``rebuffer48735`` made LVT, no router
+       violation; ``net25942`` and ``net25919`` 75.7 and 78.1 um
+   * - final stage (the flow's own timer)
+     - +24.1 ps setup, +9.4 ps hold
+     - +1.6 ps setup, +9.6 ps hold
+   * - flat timing of the slice
+     - passed: +24.9 ps setup at SS, +9.5 ps hold at FF;
+       ``free_map[559]/SI`` now +10.7 ps
+     - passed: +1.6 ps setup at SS
+       (``u_scheduler.u_queues.next_entry[29]/D``), +9.6 ps hold at FF
+   * - port clocks, worst skew
+     - 31.1 ps (scan, FF): passed
+     - 28.9 ps (scan, FF): passed
+   * - project checks
+     - floorplan checks of both levels (top 48.8%), SLVT share (5.2%,
+       5.4%, 5.3%), channels, four-state reset and scan shift of both
+       levels passed
+     - floorplan check of the partition, SLVT share (8.2%, 7.1%, 7.7%),
+       channels, four-state reset and scan shift passed; the floorplan
+       check of the top failed on utilization (58.4% against 55%, listed)
+
+Not run in this release: a whole sign-off of the b0 top (its constraint
+audits take about 225 minutes, and only one whole run fits beside the
+builds), the other groups of b0's top, b0's partition, the revision
+identity check, and the summed IR drop of b0.
+
+Results
+-------
+
+The a0 top's whole sign-off (``make REV=a0 SIGNOFF_THREADS=8
+SIGNOFF_RECORD=--record signoff-slice``) started at 08:25 at 0bd8de3. A
+first start at b01cf3e was stopped after 15 minutes: its electrical check
+failed on the four slew rows of ``signoff/pending``, which named the slice
+for both revisions and so covered a0, where nothing fails under them;
+0bd8de3 narrows them to b0.
+
+The run ended at 12:39 with SIGNOFF FAIL. Its constraint audits finished
+for the first time on a top, after 15,233 s (about 254 minutes), within
+patience 6, and passed. The ``levels`` check failed because the a0
+partition's own run in this clone started at 11:39, after the top's run,
+and had not finished when the top was judged; that partition run then
+passed whole (SIGNOFF PASS, 28 checks), on the same GDS. Run again after
+the partition's, the top's ``levels`` check would read that PASS; this was
+not run, so the a0 top has no OPEN verdict yet.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 958 s
+   PASS  slack        42 of 42 items passed, 961 s
+   PASS  clocks       16 of 16 items passed, 15233 s
+   PASS  exceptions   3 of 3 items passed, 15233 s
+   PASS  constrained  19 of 19 items passed, 15233 s
+   PASS  sdc          23 of 23 items passed, 15235 s
+   OPEN  size         1 of 2 items passed, 76 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pbuf_bank_group: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  goals        1 of 6 items passed, 0 s
+   SIGNOFF FAIL slice-a0 (not signed off): 26 passed; failed: levels; open: size, goals
+
+   SIGNOFF PASS bank_group-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the a0 top: +27.4 ps setup and +9.2 ps hold (sign-off's slack
+check), 58,641 cells (at most 52,500, listed), and the bench's 3,893 and
+3,694 beats per 1,000 cycles, 3,814 and 3,492 in the five-beat case,
+latency 11 and 3,302 contention cycles, as in release 1.3.
