@@ -85,9 +85,11 @@ for the first time on a top, after 15,233 s (about 254 minutes), within
 patience 6, and passed. The ``levels`` check failed because the a0
 partition's own run in this clone started at 11:39, after the top's run,
 and had not finished when the top was judged; that partition run then
-passed whole (SIGNOFF PASS, 28 checks), on the same GDS. Run again after
-the partition's, the top's ``levels`` check would read that PASS; this was
-not run, so the a0 top has no OPEN verdict yet.
+passed whole (SIGNOFF PASS, 28 checks), on the same GDS. A run of that
+check alone afterwards, at 5cd28a9 in the same clone (``--only levels``,
+its own output folder, 31 s), passed: ``PASS levels 1 of 1 items
+passed``. That run is partial, so the a0 top still has no whole-run
+verdict of OPEN; a whole run after the partition's is the next step.
 
 .. code-block:: text
 
