@@ -235,5 +235,18 @@ Weaknesses
   back, and the stage does not look for one.
 * The stage's outcome depends on the thread count: the bounded window
   closed at four threads and left 98 violations at three.
+* The patch's twin swap writes again the name change that the final
+  stage's slew guard already has (and gets right where the guard does not:
+  the guard's runs twice, so RVT goes to SLVT); one shared procedure would
+  serve both, but moving it changes the final stage's inputs and was left
+  for a release that lays the tops out again.
+* The stage reads setup and hold before its patch on the estimates it
+  loads with; those figures (-56.6 ps on b0) say nothing of the routed
+  top, cost a full timing update, and only the figures after the patch
+  and the final stage's count.
+* The hold buffer is inserted through the database, not the router's
+  ``insert_buffer``, to avoid matching the flop's bracketed name as a
+  pattern; ``insert_buffer`` with ``-buffer_name`` and ``-net_name`` was not
+  tried.
 * The flow counts the router's violations and goes on; only sign-off
   stops on them.
