@@ -529,6 +529,18 @@ dash means the stage was not reached.
      - -
      - -
      - -
+   * - :doc:`steady-throughput-long`
+     - 5248218
+     - slice
+     - steady-state throughput over 80,000 cycles, 288 bench runs on a0
+       and 192 on b0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

@@ -1,6 +1,10 @@
 Throughput in steady state, three traffic managers
 ==================================================
 
+This record's window, 16,000 cycles from cycle 80,000 over four draws, was
+not yet steady, and further draws fell below its figures. The figures that
+the documents give come from :doc:`steady-throughput-long`.
+
 The throughput goals are judged on the bench's own traffic manager, which
 asks for its queues in turn and keeps two cells of each back, over windows
 of 2,001 and 1,001 cycles that open while the buffer is still filling. The

@@ -75,11 +75,18 @@ scan-shift-slice-case:
 
 # steady-state throughput of the testbench against three traffic managers, outside CI
 # Every workload meets every traffic manager under each seed, one run after another, and the table is
-# printed from the logs. A run that fails stays in the table, and the target then fails.
+# printed from the logs. A run that fails stays in the table, and the target then fails. Each run counts
+# beats over THROUGHPUT_WINDOW cycles from cycle THROUGHPUT_WARMUP, and the table also gives the lowest
+# and highest figure of any stretch of THROUGHPUT_SPAN cycles inside that window, from the occupancy
+# samples that the run prints every 2,000 cycles. The testbench's store of 131,072 packets ends a run of
+# five-beat packets after about 205,000 cycles, so the window closes at cycle 192,000.
 THROUGHPUT_BUILD ?= $(REV_BUILD)/throughput
 THROUGHPUT_WORKLOADS ?= 1 2 3 4
 THROUGHPUT_MANAGERS ?= most round same
-THROUGHPUT_SEEDS ?= 1 2 3 4
+THROUGHPUT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+THROUGHPUT_WARMUP ?= 112000
+THROUGHPUT_WINDOW ?= 80000
+THROUGHPUT_SPAN ?= 16000
 THROUGHPUT_TIMEOUT ?= 900
 THROUGHPUT_LOGS = $(foreach workload,$(THROUGHPUT_WORKLOADS),$(foreach manager,$(THROUGHPUT_MANAGERS),\
   $(foreach seed,$(THROUGHPUT_SEEDS),$(THROUGHPUT_BUILD)/w$(workload)_$(manager)_s$(seed).log)))
@@ -95,8 +102,10 @@ throughput:
 	      log=$(THROUGHPUT_BUILD)/w$${workload}_$${manager}_s$${seed}.log; \
 	      echo "throughput $(REV): workload $$workload, $$manager, seed $$seed"; \
 	      timeout $(THROUGHPUT_TIMEOUT) $(call sim_command,$(THROUGHPUT_BUILD)/files.f,pbuf_tb,$$seed,$(call defines,slice)) \
-	        +test=throughput +workload=$$workload +tm=$$manager > $$log 2>&1 || echo "throughput $(REV): $$log failed"; \
+	        +test=throughput +workload=$$workload +tm=$$manager +warmup=$(THROUGHPUT_WARMUP) \
+	        +window=$(THROUGHPUT_WINDOW) > $$log 2>&1 || echo "throughput $(REV): $$log failed"; \
 	    done; \
 	  done; \
 	done
-	$(PYTHON) $(SCRIPTS_DIR)/throughput_table.py $(THROUGHPUT_LOGS) | tee $(THROUGHPUT_BUILD)/table.txt
+	$(PYTHON) $(SCRIPTS_DIR)/throughput_table.py --span $(THROUGHPUT_SPAN) $(THROUGHPUT_LOGS) \
+	  | tee $(THROUGHPUT_BUILD)/table.txt
