@@ -111,8 +111,9 @@ define draw_layout
 endef
 
 .PRECIOUS: runs/%.png
-runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
+runs/%.png: $(LAYOUT_BUILD)/%/place_detail.odb
 	$(call draw_layout,$(LAYOUT_BUILD)/$*,$(LAYOUT_BUILD)/$*/place_detail.def,$(MACRO_LEFS_$*),$(FLOW_ROOT)/$@)
+$(foreach level,$(LAYOUT_LEVELS),$(eval runs/$(level).png: $(call stamps,$(level),$(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl)))
 
 # floorplan and scan targets of the placed levels
 .PHONY: layout-bank_group layout-slice floorplan-check floorplan-check-slice
@@ -149,6 +150,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach file,$(sort $(foreach stage,$(LAYOUT_
   $(eval $(call content_stamp,$(level),$(file)))))
 $(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(bank_group_$(stage)_inputs))),$(ABSTRACT_INPUTS)),\
   $(eval $(call content_stamp,bank_group,$(file))))
+# scripts that make no stage but the GDS, the views and the pictures, by content as the stages' inputs
+STAMPED_SCRIPTS_bank_group := $(FLOW_DIR)/merge_gds.py $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/bank_group/views.tcl
+STAMPED_SCRIPTS_slice := $(FLOW_DIR)/merge_gds.py $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/slice/views.tcl
+$(foreach level,$(LAYOUT_LEVELS),$(foreach file,$(STAMPED_SCRIPTS_$(level)),$(eval $(call content_stamp,$(level),$(file)))))
 
 # the stages must stop on a constraint that matches nothing
 SDC_CASE := $(FLOW_ROOT)/tests/cases/sdc_matches_nothing.sdc
@@ -180,7 +185,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 MACRO_GDS_bank_group ?=
 MACRO_EMPTY_bank_group := fakeram_256x128
 
-$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(FLOW_DIR)/merge_gds.py
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(call stamp,bank_group,$(FLOW_DIR)/merge_gds.py)
 	@echo "layout: bank_group gds"
 	@$(PYTHON) $(FLOW_DIR)/merge_gds.py --def $(FINAL_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_bank_group) \
@@ -188,7 +193,8 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(FLOW_DIR)/merge_gds.py
 	  || { tail -25 $(FINAL_DIR)/gds.log; false; }
 	@tail -3 $(FINAL_DIR)/gds.log
 
-$(FINAL_VIEWS)/pbuf_bank_group_%.lib: $(FINAL_DIR)/final.odb $(FLOW_DIR)/bank_group/views.tcl $(BANK_GROUP_ABSTRACT)/views.sdc
+$(FINAL_VIEWS)/pbuf_bank_group_%.lib: $(FINAL_DIR)/final.odb $(call stamp,bank_group,$(FLOW_DIR)/bank_group/views.tcl) \
+  $(BANK_GROUP_ABSTRACT)/views.sdc
 	@mkdir -p $(@D)
 	@echo "layout: bank_group views $*"
 	@cd $(@D) && env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/bank_group.tcl \
@@ -205,7 +211,7 @@ bank_group-final: $(FINAL_DIR)/final.gds $(FINAL_VIEWS)/pbuf_bank_group.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(FINAL_VIEWS)/pbuf_bank_group_$(corner).lib $(FINAL_VIEWS)/pbuf_bank_group_$(corner).spef)
 
 # picture of the routed partition
-runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
+runs/bank_group_route.png: $(FINAL_DIR)/final.odb $(call stamps,bank_group,$(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl)
 	$(call draw_layout,$(FINAL_DIR),$(FINAL_DIR)/final.def,$(MACRO_LEFS_bank_group),$(FLOW_ROOT)/$@)
 
 # top from the clock tree to routing and the final database, on the routed partition's views
@@ -234,7 +240,7 @@ $(foreach file,$(filter-out $(sort $(foreach stage,$(LAYOUT_STAGES),$(slice_$(st
 
 # GDS of the top: the cells and the routed partitions, with the register files and banks as black boxes
 SLICE_DIR := $(LAYOUT_BUILD)/slice
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(FINAL_DIR)/final.gds $(FLOW_DIR)/merge_gds.py
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(FINAL_DIR)/final.gds $(call stamp,slice,$(FLOW_DIR)/merge_gds.py)
 	@echo "layout: slice gds"
 	@$(PYTHON) $(FLOW_DIR)/merge_gds.py --def $(SLICE_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_VIEW_LEFS) \
@@ -246,5 +252,5 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(FINAL_DIR)/final.gds $(FLOW_DIR
 slice-final: $(SLICE_DIR)/final.gds
 
 # picture of the routed top
-runs/slice_route.png: $(SLICE_DIR)/final.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl
+runs/slice_route.png: $(SLICE_DIR)/final.odb $(call stamps,slice,$(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_lefs.tcl)
 	$(call draw_layout,$(SLICE_DIR),$(SLICE_DIR)/final.def,$(SLICE_VIEW_LEFS),$(FLOW_ROOT)/$@)

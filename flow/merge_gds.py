@@ -54,7 +54,11 @@ def main():
         print(f"merge_gds: no layout for {len(missing)} masters: {' '.join(missing[:20])}")
         return 1
 
-    layout.write(args.out)
+    # no date stamps, so that the same database always streams to the same file
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: {top.name}, {len(found)} masters with layouts, {len(masters - found)} black boxes, "
           f"{sum(1 for _ in top.each_inst())} instances")
     print(f"merge_gds: wrote {args.out}")

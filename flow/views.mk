@@ -11,12 +11,12 @@ VIEW_LEVELS := bank_group slice
 SLICE_VIEWS_WORK := $(VIEWS_WORK)/slice
 SLICE_VIEW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(FINAL_VIEWS)/pbuf_bank_group_$(1).lib
 
-$(SLICE_VIEWS_WORK)/views.sdc: $(SDC_slice)
+$(SLICE_VIEWS_WORK)/views.sdc: $(call stamp,slice,$(SDC_slice))
 	@mkdir -p $(@D)
-	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $@
+	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $(SDC_slice) > $@
 
 $(SLICE_VIEWS_WORK)/pbuf_slice_%.lib $(SLICE_VIEWS_WORK)/pbuf_slice_%.spef: $(SLICE_DIR)/final.odb $(FINAL_VIEWS)/pbuf_bank_group_%.lib \
-  $(FLOW_DIR)/slice/views.tcl $(SLICE_VIEWS_WORK)/views.sdc
+  $(call stamp,slice,$(FLOW_DIR)/slice/views.tcl) $(SLICE_VIEWS_WORK)/views.sdc
 	@echo "views: slice $*"
 	@cd $(@D) && env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(@D) FLOW_SETTINGS=$(FLOW_DIR)/settings/slice.tcl \
 	  FLOW_SDC=$(SLICE_VIEWS_WORK)/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$* \
