@@ -111,3 +111,58 @@ Figures of the a0 top: +27.4 ps setup and +9.2 ps hold (sign-off's slack
 check), 58,641 cells (at most 52,500, listed), and the bench's 3,893 and
 3,694 beats per 1,000 cycles, 3,814 and 3,492 in the five-beat case,
 latency 11 and 3,302 contention cycles, as in release 1.3.
+
+Whole a0 sign-off after the partition's run
+-------------------------------------------
+
+A second clone of 5248218 (release 1.4's layouts and RTL; the commits after
+042f559 up to it changed documents only) was made in the same folder and with the same
+build as above. Its first make of the a0 layouts redid no stage, but it
+merged both GDS files and wrote every view again, because those steps
+depended on their scripts' dates; the partition's GDS then had a new
+digest, since the merge wrote new date records into it, so the partition's
+earlier run no longer served the top's ``levels`` check. 74cbb9e makes those steps
+depend on content, and the merge writes no date stamps. The a0 final DEF
+is still MD5 9e8d4351...
+
+* The a0 partition was judged whole again (``make REV=a0
+  SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record signoff-bank_group``, 16:23 to
+  16:55, 33 minutes): ``SIGNOFF PASS bank_group-a0: 28 passed``, +23.0 ps
+  setup and +10.7 ps hold, as in its earlier runs.
+* The a0 top's whole run (``make REV=a0 SIGNOFF_THREADS=8
+  SIGNOFF_RECORD=--record signoff-slice``) started at 16:56, with nothing
+  else of its size beside it.
+* The revision identity check of release 1.4's layouts (the a0 final DEFs
+  against b0's, the b0 partition unchanged since release 1.3) passed:
+  outline, 3,209 and 1,235 pins, and 4 and 10 macros alike.
+
+The top's run ended at 21:44 (17,210 s, about 287 minutes, the constraint
+audits within patience 6) with SIGNOFF OPEN: 27 groups passed, ``levels``
+among them, and size and goals are open as listed in ``signoff/pending``.
+Its power, 150.0 mW, now counts the four partitions' own runs (23.3 mW
+each); the earlier run's 56.8 mW, judged before the partition's run, left
+them out.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1030 s
+   PASS  electrical   13 of 13 items passed, 1021 s
+   PASS  drc          3 of 3 items passed, 3838 s
+   PASS  constrained  19 of 19 items passed, 17208 s
+   PASS  exceptions   3 of 3 items passed, 17208 s
+   PASS  clocks       16 of 16 items passed, 17209 s
+   PASS  sdc          23 of 23 items passed, 17210 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 100 s
+   OPEN  goals        1 of 6 items passed, 0 s
+   SIGNOFF OPEN slice-a0 (not signed off): 27 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   SIGNOFF PASS bank_group-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The summed IR drop of both a0 levels, read from these two runs (``make
+REV=a0 ir-levels``), passed: 1.735% on VDD and 1.683% on VSS (0.459% and
+0.460% in the partition, 1.276% and 1.223% at the top), at most 3.0%.
+
+Not run: a whole sign-off of the b0 top and of b0's partition in one
+clone, and the a0 rebuild at 74cbb9e, whose GDS files differ from the
+judged ones in their date records only.

@@ -49,7 +49,7 @@ slice-a0,exceptions,15
 slice-a0,hold_slack_ns,0.009192
 slice-a0,max_delays_ns,1
 slice-a0,period_ns,1
-slice-a0,power_mw,56.7703
+slice-a0,power_mw,149.999
 slice-a0,setup_slack_ns,0.027392
 slice-a0,synth_cells,58719
 slice-a0,timed_endpoints,47766
