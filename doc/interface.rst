@@ -210,50 +210,57 @@ buffer or a queue held by another port's packet makes the wait longer.
 The slice is designed for four beats a cycle on the write ports and four on
 the read ports, but it does not reach that rate. With every write port
 sending back to back, the read side falls behind, the buffer fills within
-6,000 to 38,000 cycles, and from then on ``wr<i>_ready`` holds the writers
+4,000 to 62,000 cycles, and from then on ``wr<i>_ready`` holds the writers
 to the read rate. The table gives that steady state for a traffic manager
 that keeps a request up on every egress port for one of its queues with
 cells complete for 20 cycles, holds it until it is taken, and returns each
 credit as its beat arrives. Three ways of choosing the queue were run (the
 one with the most such cells, the queues in turn, and the same queue again
-while it has one), each with 16 random draws of the workload, and 48 for
-five-beat packets to each egress port's own queues. Beats are counted from
-cycle 112,000 to cycle 192,000. The table gives, over all of those runs,
-the range of the figure over those 80,000 cycles and of the figure over
-any 16,000 of them, and a lowest figure for any 16,000 cycles: the lowest
-seen, less at least 25 and rounded down to a multiple of 50, as a margin
-for draws and windows that were not run. Figures for other traffic
-managers can be lower.
+while it has one), each with 120 random draws of every workload, so 360
+draws a workload. Beats are counted from cycle 112,000 to cycle 192,000.
+The table gives, over all of those runs, the range of the figure over those
+80,000 cycles and of the figure over any 16,000 of them (stretches that
+start every 2,000 cycles). These ranges are what the runs gave, not bounds.
+
+The last column is a lowest figure for any 16,000 cycles. It was set from
+the first 240 draws of each workload (80 with each way of choosing): the
+lowest figure seen there, less at least 200 and rounded down to a multiple
+of 50. The other 120 draws of each workload, which did not set it, stayed
+above it by 239 to 296 beats, although one of them already fell one beat
+below the lowest of the first 240. The margin is a choice and not a proven
+bound: a rarer draw, or a traffic manager that meets the same description
+but differs in its details, can come closer to it. Figures for other
+traffic managers can be lower.
 
 .. list-table:: Steady-state throughput, beats per 1,000 cycles on four
-   ports, written or read
+   ports, written or read, 360 draws a row
    :header-rows: 1
 
    * - packets
      - write port i sends to
-     - over 80,000 cycles
-     - over any 16,000 cycles
+     - over 80,000 cycles, range seen
+     - over any 16,000 cycles, range seen
      - lowest figure, any 16,000 cycles
    * - five beats
      - the four queues of egress port i
-     - 2,860 to 3,163
-     - 2,803 to 3,193
-     - 2,750
+     - 2,855 to 3,176
+     - 2,790 to 3,204
+     - 2,550
    * - five beats
      - queues 4i to 4i+3, one of each egress port
-     - 3,076 to 3,181
-     - 3,038 to 3,203
-     - 3,000
+     - 3,052 to 3,187
+     - 3,017 to 3,216
+     - 2,800
    * - 4, 5, 6, 7, 8, 12, 16 and 95 beats in equal shares
      - queues 4i to 4i+3
-     - 3,284 to 3,489
-     - 3,150 to 3,518
-     - 3,100
+     - 3,283 to 3,491
+     - 3,083 to 3,530
+     - 2,850
    * - the same mix
      - the four queues of egress port i
-     - 3,257 to 3,301
-     - 3,213 to 3,336
-     - 3,150
+     - 3,250 to 3,313
+     - 3,195 to 3,360
+     - 2,950
 
 With five-beat packets to each egress port's own queues the rate still
 falls slowly at cycle 192,000: the last 40,000 cycles of the count gave on

@@ -510,18 +510,19 @@ egress port, held until it is taken, for a queue with cells complete for
 cells (``+tm=most``), the queues in turn (``round``), or the queue of its
 last request again while it has one (``same``). Every port starts with
 255 credits, and each beat's credit is returned as the beat arrives. Every
-workload fills the buffer, after 6,000 to 38,000 cycles, and the read rate
+workload fills the buffer, after 4,000 to 62,000 cycles, and the read rate
 then falls for tens of thousands of cycles more, so ``make throughput``
 counts beats from cycle 112,000 to cycle 192,000 (``+warmup``,
 ``+window``); the testbench's store of 131,072 packets ends a run of
-five-beat packets after about 205,000 cycles. It runs 16 seeds of each workload and traffic
+five-beat packets after about 205,000 cycles. By default it runs 16 seeds of each workload and traffic
 manager, and the table script gives each run's figure over the 80,000
 cycles and the lowest and highest over any 16,000 of them, from the
 occupancy samples that the test prints every 2,000 cycles. The test prints
 the cells held at the window's start and end, and the table script marks a
 run whose count moves by more than 64 cells. Each run ends with every cell
 read back and checked. The interface (Latency and throughput) gives the
-figures.
+figures of 120 seeds of each workload and traffic manager
+(``THROUGHPUT_SEEDS``).
 
 Model-check traces
 ~~~~~~~~~~~~~~~~~~

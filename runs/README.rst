@@ -541,6 +541,18 @@ dash means the stage was not reached.
      - -
      - -
      - -
+   * - :doc:`steady-throughput-draws`
+     - 8df0e1f
+     - slice
+     - steady-state throughput over 80,000 cycles, 960 bench runs that set
+       the lowest figures and 480 that check them, on a0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

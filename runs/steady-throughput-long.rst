@@ -6,9 +6,10 @@ figure of four random draws in one window of 16,000 cycles from cycle
 80,000. Further draws of the same workloads fell below its lowest figure
 of each row: one window is no steady figure, and five-beat packets to each
 egress port's own queues were still falling at cycle 96,000. These runs
-count longer, later and over more draws, and the figures of the interface
-(Latency and throughput), the README and ``signoff/pending`` come from
-them.
+count longer, later and over more draws. Their lowest figures, the lowest
+of 48 draws less 25, were not kept by further draws of the 4 to 95-beat mix
+to queues 4i to 4i+3; the figures that the documents give come from
+:doc:`steady-throughput-draws`.
 
 Runs
 ----
@@ -81,9 +82,9 @@ What the runs show
   1 still falls by 15 beats per 1,000 cycles on average over its 144 runs
   (standard error 3); workloads 2 and 4 change by less than 4 (standard
   error 3), and workload 3 rises by 13 (standard error 8).
-* The lowest figure that the interface gives for each workload is the
-  lowest stretch seen, less at least 25 and rounded down to a multiple of
-  50: 2,750, 3,000, 3,100 and 3,150. The margin is a choice, not a bound:
+* The lowest figure that the interface gave from these runs for each
+  workload was the lowest stretch seen, less at least 25 and rounded down
+  to a multiple of 50: 2,750, 3,000, 3,100 and 3,150. The margin is a choice, not a bound:
   no run checked that further draws or later windows stay above it.
 
 Checks and what was not run
