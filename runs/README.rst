@@ -488,7 +488,7 @@ dash means the stage was not reached.
    * - :doc:`release-1.4`
      - 042f559 with b01cf3e's patches
      - slice
-     - a0 top whole: audits passed, FAIL on levels only (its partition's run came after); a0 partition PASS; b0 top electrical and slack passed; again at 5248218, a0 partition PASS and then a0 top whole OPEN (size, goals), summed IR drop and revision identity passed
+     - a0 top whole: audits passed, FAIL on levels only (its partition's run came after); a0 partition PASS; b0 top electrical and slack passed; again at 5248218, a0 partition PASS and then a0 top whole OPEN (size, goals), summed IR drop and revision identity passed; at 8df0e1f, b0 partition PASS and then b0 top whole OPEN (size, goals), summed IR drop passed
      - a0 +23.0 / +27.4 ps; b0 +30.4 / +7.5 ps (partition / top, sign-off)
      - 0
      - a0 +10.7 / +9.2 ps; b0 +9.8 / +9.2 ps

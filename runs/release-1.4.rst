@@ -163,6 +163,54 @@ The summed IR drop of both a0 levels, read from these two runs (``make
 REV=a0 ir-levels``), passed: 1.735% on VDD and 1.683% on VSS (0.459% and
 0.460% in the partition, 1.276% and 1.223% at the top), at most 3.0%.
 
-Not run: a whole sign-off of the b0 top and of b0's partition in one
-clone, and the a0 rebuild at 74cbb9e, whose GDS files differ from the
-judged ones in their date records only.
+Whole b0 sign-off
+-----------------
+
+A clone of 8df0e1f was made in the same folder and with the same build as
+above, which held release 1.4's b0 layouts. The commits after 5248218 up
+to 8df0e1f change no RTL, constraint or layout step; they change documents,
+the throughput target and, in 74cbb9e, the GDS merge (no date records) and
+what the GDS, views and pictures depend on. Its first make (``make REV=b0
+bank_group-final slice-final views``) redid no layout stage: it merged both
+b0 GDS files again, now without date records, and wrote the views again.
+After every tracked file was touched (``git ls-files | xargs touch``), a
+second make redid nothing but copy the four constraint files into the
+views. No make ran in the clone between the two sign-offs.
+
+* The b0 partition's whole run (``make REV=b0 SIGNOFF_THREADS=8
+  SIGNOFF_RECORD=--record signoff-bank_group``, 00:27 to 00:50, 23
+  minutes): ``SIGNOFF PASS bank_group-b0: 28 passed``, +30.4 ps setup and
+  +9.8 ps hold.
+* The b0 top's whole run (``make REV=b0 SIGNOFF_THREADS=8
+  SIGNOFF_RECORD=--record signoff-slice``), 00:55 to 05:46 (17,460 s, about
+  291 minutes), beside the throughput runs of
+  :doc:`steady-throughput-draws` (four at a time, and nine on ten cores
+  once the top's audits began, the audits on the other five): SIGNOFF OPEN, 27 groups passed, ``levels``
+  and the four constraint audits among them, and size and goals open as
+  listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1207 s
+   PASS  slack        42 of 42 items passed, 1211 s
+   PASS  drc          3 of 3 items passed, 4322 s
+   PASS  clocks       16 of 16 items passed, 17458 s
+   PASS  exceptions   3 of 3 items passed, 17458 s
+   PASS  constrained  19 of 19 items passed, 17458 s
+   PASS  sdc          23 of 23 items passed, 17460 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 95 s
+   OPEN  goals        1 of 6 items passed, 0 s
+   SIGNOFF OPEN slice-b0 (not signed off): 27 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   SIGNOFF PASS bank_group-b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the b0 top: +7.5 ps setup and +9.2 ps hold (sign-off's slack
+check), 68,370 cells (at most 52,500, listed), power 153.2 mW with the four
+partitions' own runs counted, and the bench's figures as for a0. The summed
+IR drop of both b0 levels, read from these two runs (``make REV=b0
+ir-levels``), passed: 1.582% on VDD and 1.670% on VSS (0.474% and 0.462% in
+the partition, 1.108% and 1.209% at the top), at most 3.0%.
+
+Not run: the a0 rebuild at 74cbb9e, whose GDS files differ from the judged
+ones in their date records only.

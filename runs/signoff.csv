@@ -67,11 +67,11 @@ slice-b0,core_area_um2,79932.2
 slice-b0,die_area_um2,79932.2
 slice-b0,excepted_endpoints,662
 slice-b0,exceptions,15
-slice-b0,hold_slack_ns,0.009205
+slice-b0,hold_slack_ns,0.009218
 slice-b0,max_delays_ns,1
 slice-b0,period_ns,1
-slice-b0,power_mw,59.2768
-slice-b0,setup_slack_ns,0.005354
+slice-b0,power_mw,153.216
+slice-b0,setup_slack_ns,0.007491
 slice-b0,synth_cells,68503
-slice-b0,timed_endpoints,51449
-slice-b0,wire_length_um,957391
+slice-b0,timed_endpoints,51469
+slice-b0,wire_length_um,956991
