@@ -84,7 +84,8 @@ What the runs show
   error 3), and workload 3 rises by 13 (standard error 8).
 * The lowest figure that the interface gave from these runs for each
   workload was the lowest stretch seen, less at least 25 and rounded down
-  to a multiple of 50: 2,750, 3,000, 3,100 and 3,150. The margin is a choice, not a bound:
+  to a multiple of 50: 2,750, 3,000, 3,100 and 3,150. The margin is a
+  choice, not a bound:
   no run checked that further draws or later windows stay above it.
 
 Checks and what was not run

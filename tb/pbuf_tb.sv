@@ -4103,9 +4103,10 @@ module pbuf_tb;
   // in equal shares (3 and 4). The traffic manager starts at cycle 200 and
   // returns every credit as its beat arrives. The occupancy is printed every
   // sample interval, and the figures come from one window after the warm-up.
-  // The buffer fills after 4,000 to 62,000 cycles, and with it full the read
-  // rate still falls for tens of thousands of cycles more, so the window
-  // opens late (make throughput counts from cycle 112,000 to 192,000).
+  // The buffer fills early (verification plan, Throughput), and with it
+  // full the read rate still falls for tens of thousands of cycles more, so
+  // the window opens late (make throughput counts from cycle 112,000 to
+  // 192,000).
   localparam int THROUGHPUT_WARMUP = 80000;
   localparam int THROUGHPUT_WINDOW = 16000;
   localparam int THROUGHPUT_SAMPLE = 2000;
