@@ -75,3 +75,40 @@ through every bank), and the check passed again at commit a75b197:
 The throughput figures still miss the goal of 4,000 beats per 1,000 cycles
 on each side, for the reason in the design review (finding D2). Coverage
 and gate-level simulation were not run.
+
+b0's bench in CI
+----------------
+
+Up to commit c8e7def, CI ran the bench of a0 alone, so a fault in b0's
+compaction logic passed every test there. One such fault sends a local
+move's write valid in the scheduler to the partition named by bit 9 of the
+source cell alone, instead of bits 9 and 8. A local move in P1, P2 or P3
+then never writes its target, and partition 0 or 1 gets a stray write
+command for its bank 0, slot 0, with a wait of 0. b0's compaction run catches it. In a scratch copy of c8e7def
+with that line changed, ``make bench REV=b0`` failed:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 121 s
+           fail run/test=compaction: %Error: pbuf_bank_control.sv:293: Assertion failed in
+           pbuf_tb.dut.u_group0.u_bank_slice.g_bank[0].u_control: bank write wait out of range
+
+The mutant check reads the RTL without its assertions, so the same run
+was repeated in the simulator (seed 1). The scoreboard stopped it when the
+moved cells of the steady traffic were drained:
+
+.. code-block:: text
+
+   BENCH FAIL compaction: rd1: queue 1 returned 004596d9e470ae4c3d89b88b29105ad6, which starts no
+   waiting packet (cycle 9352, 9353000)
+
+CI now runs ``make bench REV=b0`` (bench and coverage) after a0's bench and
+mutants. On c8e7def it passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 172 s
+
+b0's mutant draw, which holds the compaction logic, still runs only outside
+CI (``make mutants REV=b0`` and the whole sign-off).
