@@ -659,10 +659,10 @@ only in the b0 design file. The testbench tells the revisions apart by
 ``ID``. The compaction run measures its a0 figure first and then stops with
 ``BENCH FAIL`` when ``ID`` does not read b0, so on an RTL without compaction
 it fails plainly and at once. CI runs b0's bench, this run included, as
-well as a0's. Every check is made at the ports and
-registers. A move is never seen directly, so each case places its port
-events from the rules of *Sobral-PBUF specification* (Revision b0) and
-sweeps them over the cycles around the move.
+well as a0's. Every check is made at the ports and registers. A move is
+never seen directly, so each case places its port events from the rules of
+*Sobral-PBUF specification* (Revision b0) and sweeps them over the cycles
+around the move.
 
 Steady traffic
 ^^^^^^^^^^^^^^
@@ -1390,13 +1390,13 @@ Mutant survivors
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, for each revision apart, because b0's compaction logic
-changes the draw. CI runs a0's draw only, so b0's is run by hand
-(``make mutants REV=b0``) and in the whole sign-off. The survivors below are the ones that no test can catch.
-Some change no output in any state that the slice can reach, which the
-check's proof did not settle within its time on a design of this size. The
-others change nothing that the interface defines at the ports. Each was
-traced through the RTL to its last use, and any other survivor is answered
-with a sharper test.
+changes the draw. CI runs a0's draw only, so b0's is run by hand (``make
+mutants REV=b0``) and in the whole sign-off. The survivors below are the
+ones that no test can catch. Some change no output in any state that the
+slice can reach, which the check's proof did not settle within its time on a
+design of this size. The others change nothing that the interface defines at
+the ports. Each was traced through the RTL to its last use, and any other
+survivor is answered with a sharper test.
 
 .. list-table:: Mutants caught
    :header-rows: 1
