@@ -110,5 +110,16 @@ mutants. On c8e7def it passed:
    PASS  bench        16 of 16 items passed, 134 s
    PASS  coverage     3 of 3 items passed, 172 s
 
+``make ci`` of commit 1eff6f7 passed in a clean clone in 984 s, on seven
+cores. The same ``make ci`` in the scratch copy with the changed line ended
+as below, after 942 s, with every other step passed:
+
+.. code-block:: text
+
+   == ci: bench REV=b0
+   FAIL  bench        15 of 16 items passed, 121 s
+   ERROR coverage     1 of 2 items passed, 124 s
+   ci: failed: bench REV=b0
+
 b0's mutant draw, which holds the compaction logic, still runs only outside
 CI (``make mutants REV=b0`` and the whole sign-off).
