@@ -84,8 +84,9 @@ compaction logic passed every test there. One such fault sends a local
 move's write valid in the scheduler to the partition named by bit 9 of the
 source cell alone, instead of bits 9 and 8. A local move in P1, P2 or P3
 then never writes its target, and partition 0 or 1 gets a stray write
-command for its bank 0, slot 0, with a wait of 0. b0's compaction run catches it. In a scratch copy of c8e7def
-with that line changed, ``make bench REV=b0`` failed:
+command for its bank 0, slot 0, with a wait of 0. b0's compaction run
+catches it. In a scratch copy of c8e7def with that line changed,
+``make bench REV=b0`` failed:
 
 .. code-block:: text
 
@@ -94,8 +95,9 @@ with that line changed, ``make bench REV=b0`` failed:
            pbuf_tb.dut.u_group0.u_bank_slice.g_bank[0].u_control: bank write wait out of range
 
 The mutant check reads the RTL without its assertions, so the same run
-was repeated in the simulator (seed 1). The scoreboard stopped it when the
-moved cells of the steady traffic were drained:
+was repeated in the simulator (seed 1), which reports a failed assertion
+and goes on. The scoreboard stopped the run when the moved cells of the
+steady traffic were drained:
 
 .. code-block:: text
 
