@@ -124,8 +124,8 @@ early-slice: $(NETLIST_slice)
 # every landing
 # Each step runs even when an earlier one failed, so one landing shows every failure. A program that is
 # missing fails at once. Mutants wait for a passing testbench, and the placed partition's checks wait for
-# its placement. The layout steps build a0 only, but the bench runs for b0 too, because compaction and its
-# test run exist only there.
+# its placement. The layout steps build REV alone, but the bench runs for every revision, because b0's
+# compaction and its test run exist only there.
 .PHONY: ci
 ci:
 	@for program in $(TOOL_PROGRAMS) $(SIGNOFF) $(IMAGE_TOOL); do \
@@ -134,7 +134,7 @@ ci:
 	@failed=""; \
 	step() { echo "== ci: $$*"; $(MAKE) --no-print-directory "$$@" || { failed="$$failed $$*"; return 1; }; }; \
 	if step bench; then step mutants || true; fi; \
-	step bench REV=b0 || true; \
+	for revision in $(filter-out $(REV),$(REVISIONS)); do step bench REV=$$revision || true; done; \
 	step synth-bank_group || true; \
 	step sdc-check-case || true; \
 	if step bank_group-scan_stitch; then \
