@@ -553,6 +553,18 @@ dash means the stage was not reached.
      - -
      - -
      - -
+   * - :doc:`bench-and-mutants`
+     - 1dce659
+     - slice
+     - ``make ci`` with b0's bench: passed in a clean clone (964 s), failed
+       only on b0's bench in a copy with a scheduler fault on b0's moves
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Function runs are recorded in :doc:`bench-and-mutants`, and the tie cells of
 the top's margins in :doc:`top-tie-cells`. The pictures here are generated:

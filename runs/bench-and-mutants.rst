@@ -112,9 +112,11 @@ mutants. On c8e7def it passed:
    PASS  bench        16 of 16 items passed, 134 s
    PASS  coverage     3 of 3 items passed, 172 s
 
-``make ci`` of commit 1eff6f7 passed in a clean clone in 984 s, on seven
-cores. The same ``make ci`` in the scratch copy with the changed line ended
-as below, after 942 s, with every other step passed:
+``make ci`` passed in clean clones of commit 1eff6f7 (984 s) and of
+1dce659 (964 s), on seven cores. The second takes the other revision from
+the revision list instead of naming b0. The same ``make ci`` in the scratch
+copy with the changed line ended as below with each Makefile (942 s and
+916 s), with every other step passed:
 
 .. code-block:: text
 
