@@ -1390,9 +1390,9 @@ Mutant survivors
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, for each revision apart, because b0's compaction logic
-changes the draw. CI runs a0's draw only, so b0's is run by hand (``make
-mutants REV=b0``) and in the whole sign-off. The survivors below are the
-ones that no test can catch. Some change no output in any state that the
+changes the draw. CI runs a0's draw only, so b0's is run by hand
+(``make mutants REV=b0``) and in the whole sign-off. The survivors below are
+the ones that no test can catch. Some change no output in any state that the
 slice can reach, which the check's proof did not settle within its time on a
 design of this size. The others change nothing that the interface defines at
 the ports. Each was traced through the RTL to its last use, and any other
